@@ -1,0 +1,423 @@
+Cocoara-DSI interface
+=====================
+
+Cocoara-DSI (top module ``cocoara_dsi``) writes changed pixel rows into the
+frame memory of a 2176 x 1812 command-mode panel over two MIPI DSI links.
+Link 0 drives panel columns 0 to 1087 and link 1 drives columns 1088 to 2175.
+Each link addresses its half with local columns 0 to 1087, and each half has
+its own TE pin, line time and frame length. This page gives everything that
+can be seen at the ports and registers. Panel behaviour follows the reference
+document "DSI Video Mode vs Command Mode: From GRAM and TE to Panel Bring-up",
+section 3 (command mode, GRAM and TE) and section 4 (partial update).
+
+Ports
+-----
+
+Every port other than the clocks, resets, TE pins and test pins is
+synchronous to the clock given in the table and is sampled or launched on its
+rising edge.
+
+============================  =====  ===========  ==================================================
+Port                          Dir    Clock        Function
+============================  =====  ===========  ==================================================
+``core_clk``                  in                  core clock, 900 MHz
+``core_rst_n``                in     async        core reset, active low
+``pt_rst_n``                  in     async        pass-through reset, active low
+``ppi_clk``                   in                  PPI byte clock from the PHY, 281.25 MHz
+``ppi_rst_n``                 in     async        link reset, active low
+``reg_clk``                   in                  register port clock, 100 MHz
+``reg_rst_n``                 in     async        register port reset, active low
+``cmp_data[127:0]``           in     core_clk     composer word, byte k of the word in bits 8k+7:8k
+``cmp_link``                  in     core_clk     link of the word
+``cmp_last``                  in     core_clk     last word of a row (checked only)
+``cmp_valid``                 in     core_clk     word valid
+``cmp_ready[1:0]``            out    core_clk     bit L: a word of link L is accepted
+``isp_data[255:0]``           in     core_clk     pass-through data in
+``isp_be[31:0]``              in     core_clk     pass-through byte enables in
+``isp_valid``                 in     core_clk     pass-through valid in
+``isp_ready``                 out    core_clk     pass-through ready out
+``fab_data[255:0]``           out    core_clk     pass-through data out
+``fab_be[31:0]``              out    core_clk     pass-through byte enables out
+``fab_valid``                 out    core_clk     pass-through valid out
+``fab_ready``                 in     core_clk     pass-through ready in
+``ppiN_data[63:0]``           out    ppi_clk      link N high-speed data, four lanes of 16 bits
+``ppiN_byte_valid[7:0]``      out    ppi_clk      link N byte valid, one bit for each byte of ``ppiN_data``
+``ppiN_hs_req``               out    ppi_clk      link N high-speed transmit request
+``ppiN_hs_ready``             in     ppi_clk      link N PHY takes the word
+``ppiN_clk_req``              out    ppi_clk      link N high-speed clock lane request
+``te0``, ``te1``              in     async        tearing effect from the panel's two driver ICs
+``csr_req``                   in     reg_clk      register request
+``csr_write``                 in     reg_clk      1 for a write
+``csr_addr[11:0]``            in     reg_clk      byte address, bits 1:0 are ignored
+``csr_wdata[31:0]``           in     reg_clk      write data
+``csr_ack``                   out    reg_clk      one-cycle acknowledge
+``csr_rdata[31:0]``           out    reg_clk      read data, valid while ``csr_ack`` is high
+``csr_irq``                   out    reg_clk      interrupt, level, active high
+``scan_en``                   in     test         scan shift enable
+``test_mode``                 in     test         1 in every test mode
+``scan_in[7:0]``              in     test         scan chain inputs
+``scan_out[7:0]``             out    test         scan chain outputs
+============================  =====  ===========  ==================================================
+
+In functional operation ``scan_en`` and ``test_mode`` must be 0, and
+``scan_out`` carries no functional information.
+
+Reset pulses must last at least 8 cycles of every clock that the reset acts
+on. Each reset is asserted asynchronously and released synchronously inside
+its own domain, so an output that a reset gates goes low as soon as the reset
+pin goes low.
+
+Composer stream
+---------------
+
+A word of link L is transferred on a rising ``core_clk`` edge at which
+``cmp_valid`` is 1 and ``cmp_ready[cmp_link]`` is 1. A word is not committed
+until it is transferred, so while ``cmp_ready[cmp_link]`` is 0 the composer may
+replace the offered word by a word of the other link. The two ready bits are
+independent, so a link that waits on its scan never stalls the other.
+
+The composer sends the rows of each link's rectangles in that link's queue
+order, and the rows of each rectangle from top to bottom. It may interleave
+the two links' words in any way. A row is sent as the 16-byte words of the
+link's packed half line that cover the rectangle's bytes (see Pixel format).
+``cmp_ready[L]`` stays 0 until a rectangle of link L has been loaded into a
+slot, and while link L's half of the line banks has no room for a word.
+
+Each row ends after the word count that the descriptor gives. ``cmp_last`` is
+compared with that count. When ``cmp_last`` is 1 on a word other than the last
+one of its row, or 0 on the last one, the ``CMP_LAST_ERRn`` interrupt bit of
+that link is set. The row still ends at the descriptor's count.
+
+Pixel format
+------------
+
+Pixels are RGB101010. Four pixels form a 15-byte pixel group. Byte ``j`` of
+group ``g`` of a half line is byte ``15g + j`` of that half line, and byte
+``k`` of the half line is byte ``k mod 16`` of word ``k / 16``. A half line has
+272 groups (4,080 bytes). Read as one 120-bit little-endian number, a group
+holds pixel ``p`` (0 to 3, left to right) in bits ``30p+29:30p``, with red in
+the upper ten of those bits, then green, then blue in the lower ten.
+
+A rectangle starts at group ``X`` and is ``W`` groups wide. Its rows start at
+half-line byte ``15X``, which is byte ``o = 15X mod 16`` of word ``15X / 16``,
+and span ``15W`` bytes, so each row is ``ceil((o + 15W) / 16)`` words (1 to 256).
+
+On the link a row is packed as its descriptor's format says:
+
+- RGB101010: the row's ``15W`` bytes unchanged and in order.
+- RGB888: ``12W`` bytes, three for each pixel from left to right, in the order
+  red, green, blue, each being the upper eight bits of its ten-bit component.
+
+Rectangle descriptors
+---------------------
+
+A descriptor is written as two words, ``RECTn_LO`` and then ``RECTn_HI``. The
+write to ``RECTn_HI`` pushes the 64-bit descriptor into link n's rectangle
+queue, which holds 64 descriptors.
+
+=====  ==========  ==========  =======================================
+Word   Bits        Field       Meaning
+=====  ==========  ==========  =======================================
+LO     8:0         ``X``       first pixel group, 0 to 271 (pixel 4X)
+LO     24:16       ``W``       width in groups, 1 to 272
+HI     10:0        ``Y``       first row, 0 to 1811
+HI     26:16       ``H``       height in rows, 1 to 1812
+HI     31          ``FMT``     0 for RGB101010, 1 for RGB888
+=====  ==========  ==========  =======================================
+
+Other bits are ignored. A descriptor with ``W = 0``, ``H = 0``, ``X + W > 272``
+or ``Y + H > 1812`` is rejected. A descriptor pushed into a full queue is
+dropped. Both set the link's ``RECT_ERRn`` interrupt bit, and neither advances
+the push count. ``RECTn_LO`` keeps its value after a push.
+
+Rows are loaded from the head of each link's queue into one of ``SLOTS``
+rectangle slots (16 in this build, read from the ``SLOTS`` register). A link
+never holds more than ``SLOTS - 1`` slots, so the other link can always load
+one rectangle.
+
+Row scheduling and the scan
+---------------------------
+
+Each link has a line estimate ``s``, kept by a tracker from TE and the
+programmed line time.
+
+- On a rising edge of ``teN`` that is accepted, ``s`` is loaded with
+  ``TE_LINE``, the line-time counter restarts, and the count of lines since
+  TE is cleared.
+- Every ``LINE_TIME`` core cycles ``s`` advances by one and wraps from
+  ``LINES - 1`` to 0, and the count of lines since TE advances, holding at
+  4095.
+- An edge is accepted when the estimate is not valid, or when ``s`` lies
+  within ``TE_WINDOW`` lines of ``TE_LINE`` either way round the frame. Any
+  other edge is ignored and sets ``TE_GLITCHn``.
+- The estimate becomes valid at an accepted edge. It becomes not valid at
+  reset, when ``TE_SYNC_ENn`` changes from 0 to 1, and when no edge has been
+  accepted for ``LINES + LINES / 2`` lines, which also sets ``TE_MISSINGn``.
+
+``teN`` pulses must be high and low for at least 4 core cycles each. From a
+rising edge at the pin the scheduler's decision uses the new estimate within
+6 core cycles.
+
+A row ``y`` of a rectangle on link L is safe when either ``TE_SYNC_ENL`` is 0,
+or the estimate is valid and
+
+    ``guard < d < LINES - MARGIN_BASE - 2D``,   with ``d = (y - s - D) mod LINES``
+
+where ``D`` is the count of lines since TE shifted right by ``DRIFT_SHIFT``. The
+drift term ``D`` widens the unsafe band on both sides of the estimate, because
+an error in ``LINE_TIME`` adds up from each TE. The guard is fixed when the
+rectangle is loaded:
+
+    ``guard = floor((ceil(P / 2) + LATENCY) / LINE_TIME) + 1``,   ``P = B + 5184``
+
+where ``B`` is the packed bytes of one row (``12W`` or ``15W``) and 5,184 bytes
+allow for one full-width row, a full DCS queue and the packet overhead ahead of
+it. Half a core cycle a byte is more than the 0.4 that the link needs. A
+guard above 4095 is held at 4095.
+
+A row is issued when it is buffered, safe, its rectangle's earlier rows have
+been issued, no rectangle of the same link that was loaded before it and
+overlaps it (in both columns and rows) still has rows to issue, and the
+link's packetizer has room. When several rectangles of a link have an
+issuable row in the same cycle, the pick among them is round-robin, so the
+order between them is free. Rows that are not safe stay buffered, and appear
+in a later frame. A link whose estimate is not valid while ``TE_SYNC_ENn`` is 1
+issues no rows.
+
+The packetizer sends rows in the order issued on each link. A row counts as
+sent once its pixel packet has left on the PPI. Its space in the line banks
+is then returned in the order in which that link's rows arrived.
+
+Packets on each link
+--------------------
+
+All packets use virtual channel 0. A long packet is a 4-byte header (data
+identifier, word count low byte, word count high byte, ECC), the payload and
+a 2-byte checksum, low byte first. A short packet is a 4-byte header whose
+second and third bytes are its two data bytes.
+
+The ECC is the DSI header ECC over the first 24 bits of the header (bit 0 is
+bit 0 of the data identifier). Parity bit ``P0`` to ``P5`` is the XOR of the
+header bits below. ECC bits 7 and 6 are 0.
+
+====  ==========================================================================
+ECC   Header bits
+====  ==========================================================================
+P0    0 1 2 4 5 7 10 11 13 16 20 21 22 23
+P1    0 1 3 4 6 8 10 12 14 17 20 21 22 23
+P2    0 2 3 5 6 9 11 12 15 18 20 21 22
+P3    1 2 3 7 8 9 13 14 15 19 20 21 23
+P4    4 5 6 7 8 9 16 17 18 19 20 22 23
+P5    10 11 12 13 14 15 16 17 18 19 21 22 23
+====  ==========================================================================
+
+The checksum is the CRC-16 with polynomial ``x^16 + x^12 + x^5 + 1``, seed
+0xFFFF, bits taken least significant first from each payload byte in order,
+and no final inversion (0x8408 in the reflected form). An empty payload gives
+0xFFFF.
+
+Each row of a rectangle (``X``, ``W``, ``Y``, ``H``, ``FMT``) at row ``y`` is sent as
+follows.
+
+1. When the format differs from the last row sent on the link, or no row has
+   been sent since reset or a link reset, a short write ``set_pixel_format``:
+   data identifier 0x15, data bytes 0x3A and ``FMT888`` (RGB888) or
+   ``FMT101010`` (RGB101010).
+2. When the row continues the window (see below), a DCS long write
+   (identifier 0x39) with payload ``WMC`` followed by the row's packed bytes.
+3. Otherwise three DCS long writes (identifier 0x39):
+
+   - ``set_column_address``: payload 0x2A, ``SC`` high, ``SC`` low, ``EC`` high,
+     ``EC`` low with ``SC = 4X`` and ``EC = 4(X + W) - 1``;
+   - ``set_page_address``: payload 0x2B, ``SP`` high, ``SP`` low, ``EP`` high,
+     ``EP`` low with ``SP = y`` and ``EP = Y + H - 1``;
+   - the pixels: payload ``WMS`` followed by the row's packed bytes.
+
+A row continues the window when the last packet sent on the link was the
+pixel packet of row ``y - 1`` of the same rectangle. Any other packet in
+between (a queued DCS packet, ``set_pixel_format``) and any link reset clears
+that state. ``WMS`` and ``WMC`` are register fields that reset to 0x2C and
+0x2D, the values of the reference document's section 3. MIPI DCS assigns
+write_memory_continue to 0x3C and 0x2D to write_LUT, so software sets ``WMC``
+to 0x3C for a panel that follows DCS.
+
+Queued DCS packets
+------------------
+
+Software writes DCS packets to ``DCSn_DATA`` a word at a time into link n's
+DCS queue of 256 words. The first word of a packet is its header word, and a
+long packet's payload follows in ``ceil(WC / 4)`` words, bytes in order from
+bit 7:0 up. The block adds the ECC and, for a long packet, the checksum.
+
+=====  ==========  =====================================================
+Bits   Field       Meaning
+=====  ==========  =====================================================
+7:0    ``DI``      data identifier
+23:8   ``DATA``    word count of a long packet, or the two data bytes of
+                   a short packet (first data byte in 15:8)
+31     ``LONG``    1 for a long packet
+=====  ==========  =====================================================
+
+A long packet's word count is at most 1,020. A queued packet starts only when
+all its words are in the queue. Queued packets go out in order as soon as the
+link is sending no row, and otherwise after the current row's pixel packet and
+before the next row's first packet. A word written to a full queue is dropped
+and sets ``DCS_ERRn``.
+
+PPI transmitter
+---------------
+
+Each packet is one high-speed burst. The packet's bytes fill the burst's
+words in order, eight bytes a word. Byte ``b`` of the packet is in word
+``b / 8``, on lane ``b mod 4``, in half ``(b mod 8) / 4`` of that lane, so it
+stands in ``ppiN_data[16l + 8h + 7 : 16l + 8h]`` with ``l = b mod 4`` and
+``h = (b mod 8) / 4``, and ``ppiN_byte_valid[2l + h]`` is 1. All bytes of a
+word but the last word's are valid. In the last word exactly the bytes of the
+packet are valid.
+
+- ``ppiN_clk_req`` rises at least one cycle before ``ppiN_hs_req``, and falls
+  after 16 ``ppi_clk`` cycles with no burst.
+- ``ppiN_hs_req`` rises with the first word on ``ppiN_data``. A word is taken
+  at each rising ``ppi_clk`` edge at which ``ppiN_hs_req`` and
+  ``ppiN_hs_ready`` are both 1, and the next word is then presented.
+- ``ppiN_hs_req`` falls in the cycle after the last word is taken and stays
+  low for at least one cycle.
+- Once the PHY has taken the first word of a burst, the block presents a new
+  word in every cycle until the burst ends, so inside a packet one word
+  leaves on every byte clock while the PHY keeps ``ppiN_hs_ready`` at 1.
+- A burst starts only when the data for the whole packet will arrive in time,
+  so the link never waits on the core.
+
+Resets
+------
+
+================  ==================================================================
+Reset             What it does alone
+================  ==================================================================
+``core_rst_n``    Clears the slots, the line-bank pointers, both rectangle and DCS
+                  queues, both trackers, every register and the core side of both
+                  links. Both FIFOs are reset on both sides, and a burst in
+                  progress ends at once (``ppiN_hs_req`` and ``ppiN_clk_req`` fall).
+                  ``cmp_ready`` is 0 from the assertion. A register access waiting
+                  in the core is carried out after the reset ends, and
+                  acknowledged once.
+``ppi_rst_n``     Resets both links: both FIFOs, both transmitters and the
+                  packetizers' packet state. Every issued row that has not been
+                  reported sent is kept, and is sent again after the reset in
+                  full, starting with ``set_pixel_format`` and its address
+                  commands. Registers, queues and buffered rows are kept.
+``reg_rst_n``     Clears the ``reg_clk`` side of the register port. ``csr_ack`` and
+                  ``csr_irq`` are 0 from the assertion. An access that has reached
+                  the core completes there, and its acknowledge is dropped. The
+                  next access is taken only after that one has completed.
+``pt_rst_n``      Empties the pass-through. ``isp_ready`` and ``fab_valid`` are 0
+                  from the assertion. No other reset touches the pass-through.
+================  ==================================================================
+
+Software can read ``RECTn_STATUS`` and ``DCSn_STATUS`` after ``reg_rst_n`` to
+tell whether a push that was in flight took effect.
+
+Register port
+-------------
+
+The master raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata``
+and holds them until ``csr_ack``, which is high for one ``reg_clk`` cycle. It
+may raise the next request in the cycle after ``csr_ack``. For a read,
+``csr_rdata`` holds the data while ``csr_ack`` is high. Registers that are not
+in the map read 0 and ignore writes. Reserved bits read 0.
+
+Register map
+------------
+
+Addresses are byte addresses. Per-link registers of link n are at
+``0x100 + 0x80 n``.
+
+=========  ==================  ======  ==========  =============================================
+Address    Name                Access  Reset       Fields
+=========  ==================  ======  ==========  =============================================
+0x000      ``ID``              RO      0x44534901  block identifier
+0x004      ``CTRL``            RW      0           0 ``TE_SYNC_EN0``, 1 ``TE_SYNC_EN1``
+0x008      ``STATUS``          RO      0           0 ``TE_VALID0``, 1 ``TE_VALID1``,
+                                                   8 slots in use for link 0 (bits 12:8),
+                                                   16 slots in use for link 1 (bits 20:16)
+0x00C      ``IRQ_STATUS``      W1C     0           see below
+0x010      ``IRQ_ENABLE``      RW      0           one enable for each ``IRQ_STATUS`` bit
+0x014      ``SLOTS``           RO      16          number of rectangle slots
+0x100+     ``LINES``           RW      1812        11:0 lines in a frame, at least 2
+0x104+     ``LINE_TIME``       RW      4000        15:0 core cycles a line, at least 1
+0x108+     ``TE_LINE``         RW      0           11:0 line loaded at an accepted TE
+0x10C+     ``TE_WINDOW``       RW      16          11:0 lines either side of ``TE_LINE``
+0x110+     ``MARGIN``          RW      0x00070008  11:0 ``MARGIN_BASE``, 19:16 ``DRIFT_SHIFT``
+0x114+     ``LATENCY``         RW      256         15:0 core cycles added to the guard
+0x118+     ``OPCODES``         RW      0x7F772D2C  7:0 ``WMS``, 15:8 ``WMC``, 23:16 ``FMT888``,
+                                                   31:24 ``FMT101010``
+0x11C+     ``RECT_LO``         RW      0           descriptor word 0
+0x120+     ``RECT_HI``         WO      (0)         descriptor word 1, a write pushes
+0x124+     ``RECT_STATUS``     RO      0           6:0 queue level (0 to 64),
+                                                   31:16 push count
+0x128+     ``DCS_DATA``        WO      (0)         a write pushes a word
+0x12C+     ``DCS_STATUS``      RO      0           8:0 queue level (0 to 256),
+                                                   31:16 push count
+0x130+     ``ROWS_SENT``       RO      0           15:0 rows reported sent, wrapping
+0x134+     ``TRACK``           RO      0           11:0 line estimate ``s``,
+                                                   27:16 lines since TE
+=========  ==================  ======  ==========  =============================================
+
+``FMT101010`` has no DCS code, so its reset value 0x7F is only a placeholder
+for the panel's own value. ``LINES`` below 2 or ``LINE_TIME`` of 0 leaves the
+tracker's behaviour undefined.
+
+``IRQ_STATUS`` bits are set by events and cleared by writing 1. ``csr_irq`` is
+high while any bit is set with its enable.
+
+===  ===================  =====================================================
+Bit  Name                 Set when
+===  ===================  =====================================================
+0    ``CMP_LAST_ERR0``    ``cmp_last`` disagreed with a link 0 row's word count
+1    ``CMP_LAST_ERR1``    the same on link 1
+2    ``TE_MISSING0``      the link 0 estimate became not valid for lack of TE
+3    ``TE_MISSING1``      the same on link 1
+4    ``TE_GLITCH0``       a ``te0`` edge was ignored
+5    ``TE_GLITCH1``       a ``te1`` edge was ignored
+6    ``RECT_ERR0``        a link 0 descriptor was rejected or dropped
+7    ``RECT_ERR1``        the same on link 1
+8    ``DCS_ERR0``         a word written to a full link 0 DCS queue was dropped
+9    ``DCS_ERR1``         the same on link 1
+===  ===================  =====================================================
+
+When an event and a write of 1 to its bit meet in one cycle, the bit stays
+set.
+
+Requests that meet
+------------------
+
+================================================  ==============================================
+Case                                              Outcome
+================================================  ==============================================
+Composer word and a packetizer read on one bank   The write is done first. The read waits one
+                                                  cycle, which is invisible at the ports.
+Both packetizers read one bank                    Round-robin; the loser waits one cycle.
+Push to a full rectangle or DCS queue             Dropped, error bit set, count not advanced.
+Register access during ``core_rst_n``             Acknowledged after the core reset ends.
+Register access during ``reg_rst_n``              Not taken until the reset ends.
+Queued DCS packet and a row on one link           The DCS packet goes first if no row has
+                                                  started; otherwise after that row's pixel
+                                                  packet.
+Two rectangles of one link safe in one cycle      Free order, unless they overlap, in which case
+                                                  the one loaded first goes first.
+Rows of the two links                             Independent.
+Event and W1C write on one ``IRQ_STATUS`` bit     The bit stays set.
+Writes to ``RECT_HI`` of both links               Each is its own register access, so they are
+                                                  ordered by the register port.
+================================================  ==============================================
+
+Pass-through
+------------
+
+A beat is taken from ``isp_*`` when ``isp_valid`` and ``isp_ready`` are both 1,
+and offered on ``fab_*`` with ``fab_valid`` one or more cycles later. Beats
+leave in order, unchanged, with their byte enables. ``isp_ready`` and
+``fab_valid`` come straight from registers (a two-entry buffer), so no path
+runs from ``fab_ready`` to ``isp_ready`` or from ``isp_valid`` to ``fab_valid``
+within one cycle. With ``fab_ready`` held at 1 the slice passes one beat every
+cycle.

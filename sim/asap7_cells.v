@@ -1,0 +1,20 @@
+// Simulation model of the ASAP7 clock gate
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input ENA,
+  input SE,
+  input CLK
+);
+
+  reg enable_latched;
+
+  // latch the enable while the clock is low
+  always @* begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
