@@ -1,0 +1,161 @@
+Design review
+=============
+
+Reviewers who took no part in the plan worked concrete cases through it in
+two rounds (rows 14 to 18 are from the second) and reported the faults they
+could show. Each row gives the failing case, its severity, the fix now in the
+`plan <plan.rst>`_ or the reason for none, and the bench or layout run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A full-height rectangle on link 0 queued ahead of one on link 1 fills a
+       shared ring with link 0 rows. Link 1 idles for about 3.3 ms, and the
+       two halves show different frames.
+     - high
+     - ``cmp_link`` on the composer stream, and one ring half and one
+       rectangle queue of 64 for each link, each freed in its own order.
+     - bench run ``test=workload`` (both links streaming at once, word rate
+       and start times checked)
+   * - 2
+     - Rows of an RGB888 and an RGB101010 rectangle interleave on one link,
+       and the panel decodes the second with the first one's bits per pixel.
+     - high
+     - ``set_pixel_format`` before a row whose format differs from the last
+       one on the link, and before the first row after a link reset.
+     - bench run ``test=formats``
+   * - 3
+     - A queued DCS packet goes out between two rows of one window, and the
+       second row is still sent as write_memory_continue.
+     - medium
+     - Any packet other than a pixel row clears the continuation state.
+     - bench run ``test=dcs``
+   * - 4
+     - The continue opcode 0x2D of the reference document is write_LUT in
+       MIPI DCS, where write_memory_continue is 0x3C.
+     - medium
+     - ``WMC`` is a register field that resets to 0x2D as the reference
+       document's section 3 gives it. Software programs 0x3C for a panel
+       that follows DCS, as the interface specification notes.
+     - bench run ``test=dcs`` (reset value read, rows sent with 0x3C)
+   * - 5
+     - With an empty rectangle queue, sleep out, display on and brightness
+       packets wait for a row and never leave.
+     - medium
+     - Queued DCS packets go out whenever no row is being built.
+     - bench run ``test=dcs``
+   * - 6
+     - ``ppi_rst_n`` alone resets the FIFO's read pointer but not its write
+       pointer. A stale word goes out as a header, the cut row is never sent
+       again, and the ring stops freeing.
+     - high
+     - The PPI reset is also a link reset in core_clk. Both FIFO sides reset
+       together, and issued rows are kept until reported sent and are sent
+       again in full after the reset.
+     - bench run ``test=ppi_reset`` (reset in mid-burst, every row checked
+       to arrive once and intact)
+   * - 7
+     - With the line time 0.5% long, a row two lines ahead of the real scan
+       is judged safe and is shown half written. A late, missing or glitched
+       TE does the same.
+     - high
+     - Unsafe band on both sides of the estimate with a margin that grows
+       with the lines since TE, a TE acceptance window, and no rows issued
+       while TE is missing with TE synchronization on.
+     - bench run ``test=te_timing``
+   * - 8
+     - A core reset cuts the pass-through. ``fab_valid`` drops with beats
+       held, and a beat offered at the reset edge is accepted and lost.
+     - high
+     - The pass-through has its own reset ``pt_rst_n``, and every ready and
+       acknowledge output is gated by its domain's reset, which asserts
+       asynchronously.
+     - bench runs ``test=core_reset`` (pass-through traffic during the
+       reset) and ``test=pt_reset``
+   * - 9
+     - ``cmp_last`` on word 256 of a 255-word row shifts every later row of
+       the rectangle by one word.
+     - medium
+     - Rows end at the descriptor's word count. ``cmp_last`` is only checked,
+       and a mismatch sets ``CMP_LAST_ERRn``.
+     - bench run ``test=errors``
+   * - 10
+     - A descriptor push reaches the core, ``reg_rst_n`` drops its
+       acknowledge, and the driver's retry loads the rectangle twice.
+     - medium
+     - An access that has reached the core completes there, and both queues'
+       push counts can be read to decide on a retry.
+     - bench run ``test=reg_reset`` (reset during a push, then an access in
+       the first cycle after it)
+   * - 11
+     - The bank row draws 48 mW in about 190 x 84 um (3 W/mm2). Scaled from
+       a sparse mesh, the drop there reaches about 2.6% at the virus power,
+       over the limit of 2.4%.
+     - high
+     - The grid is derived over the bank row first, with dense M5 to M7
+       straps over the banks, M8 and M9 sized from that density, and bumps
+       modelled as 16 um pads.
+     - sign-off ir on the virus workload, and the project's IR map at 1.25
+       times virus power, for each rail
+   * - 12
+     - The slot range cannot reach 50,000 logic cells (about 45,400 at 24
+       slots), while hold buffers at the SRAM inputs add thousands of placed
+       cells.
+     - medium
+     - The size counts placed cells on the routed layout. ``SLOTS`` is set
+       from the first synthesis and placement, and the planned size is
+       corrected if 24 slots fall short.
+     - first synthesis and placement records in ``runs/``, and
+       ``placed_cells`` of the first routed layout
+   * - 13
+     - The locked 2.4% equals 3% at 1.25 times virus power only if SRAM
+       power is scaled too.
+     - low
+     - The factor of 1.25 applies to the whole virus power, SRAM included,
+       which is the stricter reading.
+     - the derivation of the IR budget in the plan
+   * - 14
+     - Two overlapping rectangles of one link are both safe, and the
+       round-robin pick sends a row of the newer one before the same row of the
+       older one, so the older content is left on the panel.
+     - high
+     - An overlap-blocker mask is recorded at load. The newer slot waits
+       until every older overlapping slot has issued all its rows.
+     - bench run ``test=overlap``
+   * - 15
+     - Link 0 takes every slot while it waits on its scan, and with a single
+       ``cmp_ready`` its words also stall link 1, which deadlocks.
+     - high
+     - A link never holds more than ``SLOTS - 1`` slots, and ``cmp_ready``
+       is one bit per link.
+     - bench runs ``test=te_timing`` (one link held by a missing TE while
+       the other streams) and ``test=workload``
+   * - 16
+     - A panel that starts out of phase with the estimate sends every TE
+       outside the acceptance window, so no TE is ever accepted.
+     - high
+     - While the estimate is not valid (after reset and when TE
+       synchronization is enabled), the first edge is accepted at any line.
+     - bench run ``test=te_timing``
+   * - 17
+     - With a toggle handshake in the register bridge, a reset of one side
+       alone leaves the toggles unequal, and an access is repeated or lost.
+     - medium
+     - A four-phase level handshake, in which a new request is raised only
+       when the synchronized acknowledge is low.
+     - bench runs ``test=reg_reset`` and ``test=core_reset``
+   * - 18
+     - Line-time drift was allowed for only behind the estimate. With a
+       programmed line time that is too long, the estimate falls behind the
+       real scan, which then overtakes a row judged safe just ahead of it.
+     - high
+     - The drift term ``D`` is applied on both sides of the estimate.
+     - bench run ``test=te_timing``

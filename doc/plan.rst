@@ -1,0 +1,628 @@
+Cocoara-DSI plan
+================
+
+Cocoara-DSI (top module ``cocoara_dsi``) is the main-panel display pipe of a
+phone application processor. It takes dirty rectangles of pixels from the
+composer, holds up to four panel lines of them in eight line banks, and writes
+each row into the frame memory of a 2176 x 1812 command-mode OLED over two
+MIPI DSI links, one for each half of the panel. A row is sent only when the
+panel's scan cannot reach it before the write lands, so no row is shown half
+written. The block is one flat level in ASAP7 with about 50,000 placed cells
+and 11 SRAM macros, and its core clock runs at 900 MHz.
+
+This page is the specification of the design with its floorplan and clocking.
+What you can see at the ports and registers, including what each reset does
+alone, is given in the `interface specification`_ and is not repeated here.
+Panel behaviour follows the reference document "DSI Video Mode vs Command
+Mode: From GRAM and TE to Panel Bring-up".
+
+.. _interface specification: interface.rst
+.. _design review: design_review.rst
+
+Data flow
+---------
+
+1. Software writes rectangle descriptors through the register port. Each
+   push goes into its link's circular queue of 64 descriptors in the
+   rectangle queue memory.
+2. The write scheduler loads descriptors from the head of each link's queue
+   into free rectangle slots. Any slot can hold a rectangle of either link,
+   but a link never holds more than ``SLOTS - 1`` slots, so the other link can
+   always load one rectangle.
+3. The composer streams rows over ``cmp_*``, with ``cmp_link`` naming the
+   link. The line fill unit ends each row at the descriptor's word count,
+   writes it into that link's half of the line-bank ring and counts it as
+   buffered in its slot. ``cmp_last`` is only checked.
+4. In every cycle the scheduler compares the next buffered row of each slot
+   with its link's scanline estimate and, for each link whose packetizer can
+   take a row, issues one safe row.
+5. The link's packetizer reads the row from the ring, realigns and packs it,
+   wraps it in DCS packets and hands 64-bit PPI words to the byte clock
+   through an asynchronous FIFO.
+6. When the PPI side reports the row's pixel packet sent, the row's ring
+   space is returned, in the order in which that link's rows arrived.
+
+Rows that are not safe stay buffered, and their content appears in a later
+frame. Each link has its own ring half, rectangle queue and ready bit, so a
+link that waits on its scan never holds back the other. The composer ready is
+one bit per link (``cmp_ready[1:0]``) rather than a single bit, because with
+one bit a word of the waiting link blocks the stream for both (see the
+`design review`_).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 50 16
+
+   * - Unit
+     - Clock
+     - Function
+     - Cells (estimate)
+   * - ``pass_through``
+     - core_clk
+     - ISP-to-fabric register slice, a two-entry buffer with the forward and
+       ready paths each registered once
+     - 1,400
+   * - ``line_fill``
+     - core_clk
+     - composer input register, ready bit of each link, row to slot
+       assignment, ring write address, ``cmp_last`` check
+     - 800
+   * - ``line_banks``
+     - core_clk
+     - eight 256x128 banks, bank arbitration, two read ports with 8:1 read
+       muxes
+     - 3,000
+   * - ``rect_queue``
+     - core_clk
+     - 128x64 descriptor memory with two circular queues, push from the
+       register file, pop to the scheduler
+     - 400
+   * - ``scanline_tracker`` (x2)
+     - core_clk
+     - TE synchronizer, edge detect, acceptance window, line and line-time
+       counters, drift term
+     - 2 x 250
+   * - ``write_scheduler``
+     - core_clk
+     - ``SLOTS`` rectangle slots, guard divider, overlap-blocker masks,
+       compare and pick for each link
+     - 9,000 at 16 slots
+   * - ``packetizer`` (x2)
+     - core_clk, ppi_clk
+     - ``row_reader``, ``byte_realigner``, ``pixel_packer``,
+       ``packet_builder`` (ECC, CRC-16), ``dcs_queue`` (256x32),
+       ``lane_distributor``, ``async_fifo``, ``ppi_transmitter``
+     - 2 x 11,000
+   * - ``csr_bridge``
+     - reg_clk, core_clk
+     - four-phase handshake from the register port into the core domain
+     - 300
+   * - ``csr_regs``
+     - core_clk
+     - register file, status, interrupt, push counts
+     - 3,000
+   * - wrappers
+     - all
+     - ``sram_256x128``, ``sram_128x64``, ``sram_256x32``, ``clock_gate``,
+       ``sync_bits``, ``reset_sync``
+     - 500
+
+The cell counts are estimates, about 40,000 logic cells in all, to be
+replaced by the first synthesis. The size of about 50,000 counts placed cells
+on the routed layout (sign-off's ``placed_cells``, without fill, tap or
+decap), which adds the clock tree and the hold and repair buffers. Hold
+buffers at the 1,104 bank inputs alone may number several thousand. The first
+synthesis and the first placement count the cells, and ``SLOTS`` (8 to 24, 16
+until then) is set so that the placed count, with the tree and hold buffers
+still to come, lands nearest 50,000. The first routed layout checks that
+choice. If 24 slots still fall short, the planned size is corrected and no
+logic is added to reach it. Every unit is built at its full size from the
+first synthesis.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 14 14 36
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Power (estimate)
+     - Contents
+   * - 8 line banks
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 6 mW each
+     - the line-bank ring of 2,048 words of 16 bytes
+   * - rectangle queue
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 2 mW
+     - link L's 64 descriptors in rows 64L to 64L + 63
+   * - 2 DCS queues
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 2 mW each
+     - 256 words of queued DCS packets for one link
+
+The ring is addressed by an 11-bit word address ``a``. Bit ``a[10]`` is the
+link, ``a[2:0]`` the bank and ``a[10:3]`` the row within the bank. Consecutive
+words of a row therefore go to consecutive banks, so a row of 256 words takes
+32 words from each bank, and a reader and the fill unit that both step through
+addresses rarely meet on one bank. In each cycle a bank serves the fill
+unit's write if there is one, and otherwise one read, with round-robin
+between the two packetizers. Each half holds 1,024 words, which is four half
+lines (see `Ring capacity`_).
+
+All macros are on core_clk, behind one wrapper for each macro type. Read
+data are valid only in the cycle after the access, so they are registered in
+that cycle. The Liberty views are typical only, so paths through the macros
+carry a 10% derate, and every figure that rests on them is an estimate. The
+power figures are the specification's estimates at one access a cycle, because
+the models carry no power. ``fakeram7_128x64`` ships no simulation model, so
+the project keeps its own in ``sim/``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 18 30 18
+
+   * - Clock
+     - Frequency (period)
+     - Setup / hold uncertainty
+     - Source
+     - Reset pins
+   * - ``core_clk``
+     - 900 MHz (1.111 ns)
+     - 33 / 8 ps
+     - pin
+     - ``core_rst_n``, ``pt_rst_n``
+   * - ``ppi_clk``
+     - 281.25 MHz (3.555 ns)
+     - 107 / 8 ps
+     - PHY byte clock, shared by both links
+     - ``ppi_rst_n``
+   * - ``reg_clk``
+     - 100 MHz (10 ns)
+     - 300 / 8 ps
+     - register port
+     - ``reg_rst_n``
+
+The three clocks are asynchronous to each other. Each reset pin is asserted
+asynchronously and released through a ``reset_sync`` in the domain that it
+acts on. Functional registers use the synchronized reset synchronously,
+because ASAP7 has no scan flop with an asynchronous reset. Every ready and
+acknowledge output is gated by its domain's synchronized reset, which asserts
+asynchronously, so no port accepts a transfer from the moment its reset is
+asserted. The section Resets of the `interface specification`_ gives what
+each reset does alone. The synchronizers are wired as follows.
+
+=====================  ============================  =========  ===========================================
+Synchronized reset     From                          Into       Acts on
+=====================  ============================  =========  ===========================================
+core reset             ``core_rst_n``                core_clk   all core-domain logic but the pass-through
+link reset             ``ppi_rst_n``                 core_clk   packet state and FIFO write side of both
+                                                                packetizers (issued rows are kept)
+PPI-side reset         ``ppi_rst_n & core_rst_n``    ppi_clk    FIFO read sides and both transmitters
+pass-through reset     ``pt_rst_n``                  core_clk   ``pass_through``
+register-port reset    ``reg_rst_n``                 reg_clk    reg_clk side of ``csr_bridge``
+=====================  ============================  =========  ===========================================
+
+Apart from the resets, every crossing goes through ``sync_bits``, either as a
+level that stays stable for several cycles of the receiving clock or as a
+Gray-coded pointer. ``te0`` and ``te1`` enter a
+synchronizer in their tracker. The register access crosses in the four-phase
+handshake of ``csr_bridge``, with address and data held in registers until it
+completes. The PPI words cross in each link's ``async_fifo``. Every crossing
+path is bounded to one core period (1.111 ns), which the TE latency below
+relies on.
+
+There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0 and the
+clocks run as in the table. In ``shift``, both are 1, all three clock pins run
+at 100 MHz, and ``test_mode`` bypasses the reset synchronizers so that the
+resets are controlled from the pins.
+
+Write scheduler and TE timing
+-----------------------------
+
+A slot holds its rectangle's descriptor, the next row to issue, the count of
+buffered rows, the ring address of the next row, a guard in lines and an
+overlap-blocker mask. When a slot is loaded, one divider that all slots share
+computes the guard, and the mask records every older slot of the same link
+whose rectangle overlaps the new one in both columns and rows and still has
+rows to issue.
+
+Each link's tracker keeps the line estimate ``s`` and presents registered
+values of its valid bit, ``s_ahead = (s + D) mod LINES`` and
+``hi_limit = LINES - MARGIN_BASE - 2D``. A row ``y`` is safe when TE
+synchronization is off for its link, or when the estimate is valid and ::
+
+    guard < d < LINES - MARGIN_BASE - 2D,   d = (y - s - D) mod LINES
+
+Counted from the estimate, a row is unsafe from ``MARGIN_BASE + D`` lines
+behind ``s`` to ``guard + D`` lines ahead of it. The part ahead keeps the scan
+from overtaking a row while it is written. The part behind covers rows that
+the real scan has not yet passed when it runs late against the estimate.
+
+The drift term is ``D = lines_since_TE >> DRIFT_SHIFT``. It grows with the
+lines counted since the last accepted TE, because an error in ``LINE_TIME``
+adds up over the frame, and it is applied on both sides of the estimate,
+because the error can have either sign. With the reset value
+``DRIFT_SHIFT = 7``, ``D`` covers a line-time error of up to 1/128 (0.78%) and
+reaches 14 lines at the end of an 1,812-line frame. With ``MARGIN_BASE = 8``
+and a guard of 2, the unsafe band is then 39 lines, about 2% of the frame.
+
+The guard is the number of lines the scan can advance before a row issued
+now has landed::
+
+    guard = floor((ceil(P / 2) + LATENCY) / LINE_TIME) + 1,   P = B + 5184
+
+``B`` is the row's packed bytes. A packetizer takes a new row only when no
+issued row waits behind the one it is sending, so at most one earlier row
+stands ahead on the link (at most 4,080 bytes). Queued DCS packets may go out
+at the row boundary between the two, which adds at most a full DCS queue
+(1,024 bytes). The remaining 80 bytes hold the packet overhead of both rows,
+33 bytes each for ``set_pixel_format``, the two address writes and the pixel
+packet's header, opcode and checksum, with 14 bytes to spare. The link moves
+2.5 bytes a core cycle, so ``P`` bytes take ``0.4 P`` core cycles. Half a core
+cycle a byte leaves ``0.1 P`` (at least 519 core cycles) for the rounding of
+each burst's last word, the idle cycle between bursts and the checksums of
+queued long packets, and it makes the division by two a shift. ``LATENCY``
+covers the PHY's start of each burst and the path outside the block. Its reset
+value is 256 core cycles (284 ns). If your PHY takes longer to enter
+high-speed mode, or you queue many short DCS packets, raise it. The last line
+covers the phase of the line counter, since the real scan may be anywhere
+within line ``s``. For a full-width RGB101010 row (``B`` = 4,080) at the reset
+values, ``ceil(P / 2) + LATENCY`` is 4,888 cycles and the guard is 2 lines.
+
+A TE edge is accepted while the estimate is not valid, or when ``s`` lies
+within ``TE_WINDOW`` lines of ``TE_LINE``. The estimate is not valid after
+reset and when TE synchronization is enabled, so the first edge is accepted
+at any line. A panel that starts out of phase with the reset estimate is
+therefore caught at its first TE, instead of having every edge rejected.
+Later edges outside the window are counted as glitches and ignored. When no
+edge has been accepted for ``LINES + LINES / 2`` lines, the estimate becomes
+not valid, ``TE_MISSINGn`` is set, and the link issues no rows until the next
+accepted edge.
+
+From the TE edge to the decision the stages are these, counted in core clock
+edges after the edge reaches the first synchronizer stage.
+
+=====================  =============================================================
+Core clock edge        Event
+=====================  =============================================================
+1, or 2 if missed      the first synchronizer stage captures ``te``
+2 (3)                  the second stage captures, and the edge detect (second stage
+                       high, its delayed copy low) is combinational after it
+3 (4)                  the tracker loads ``s``, ``s_ahead``, ``hi_limit`` and the
+                       valid bit
+4 (5)                  compare and pick use the new values, and the decision is
+                       registered
+=====================  =============================================================
+
+An edge that just misses edge 1, or whose first stage resolves late, is
+captured at edge 2, so the decision is registered at most five cycles after
+the edge reaches the synchronizer, against the limit of six. The path from
+the pin to the first stage is bounded to one core period, so even at that
+bound the decision follows the pin within 5 x 1.111 ns + 1.111 ns, which is
+six cycles. The synchronizer stands next to the TE pins, so the real path is
+far shorter.
+
+Compare, pick and update form a loop of one cycle, because each pick
+advances the slot's next row, ring address and buffered count, and the next
+cycle's compare reads them. For each slot the loop computes ``y - s_ahead``
+and ``y - s_ahead + LINES`` in parallel and selects one, compares the result
+with the slot's guard and the link's ``hi_limit``, and ANDs in the slot's
+valid, link, buffered and overlap bits. A round-robin priority over up to 24
+slots then picks one slot for each link, and the winner's registers load
+their precomputed successors. The loop closes in one cycle because it reads
+only registers. The guard is computed at load, ``s_ahead`` and ``hi_limit``
+are registered in the tracker, the blocker test ORs a registered mask with
+the registered "rows to issue" bits, and the successors of the next row and
+ring address are kept ready, so the update is a load enable. The path is
+about 25 gate levels at 24 slots, which is an estimate that the first
+synthesis confirms at the slow corner. It is thinnest at 24 slots, so the
+timing of this loop also bounds the choice of ``SLOTS``.
+
+A slot whose mask names an older slot that still has rows to issue does not
+issue. Rows of overlapping rectangles of one link therefore reach the panel
+in load order, and the newer content wins. The two links' picks are
+independent, since a slot belongs to one link.
+
+Packetizer
+----------
+
+Each link has one packetizer, a pipeline that emits one 64-bit PPI word (8
+bytes) a core cycle when nothing stalls it.
+
+1. ``row_reader`` requests one ring word a cycle for the issued row. Data
+   arrive two cycles after the grant (SRAM read, then the 8:1 read mux into a
+   register).
+2. ``byte_realigner`` shifts the word stream by the row's start offset, so
+   that the row's first byte becomes byte 0.
+3. ``pixel_packer`` passes RGB101010 bytes unchanged, or keeps the upper
+   eight bits of each component for RGB888 (12 bytes for each 15-byte pixel
+   group).
+4. ``packet_builder`` forms the packets, with header ECC and a CRC-16 that
+   takes eight bytes a cycle, and a masked form for the packet's last word.
+   It reads queued DCS packets from ``dcs_queue``.
+5. ``lane_distributor`` places the bytes on the four lanes of a PPI word,
+   with its byte valid bits.
+6. ``async_fifo`` carries the words to ppi_clk, and ``ppi_transmitter`` runs
+   the high-speed request and clock request.
+
+For each row the builder sends ``set_pixel_format`` when the format changes
+or after a link reset, then either the two address writes and a
+write_memory_start packet, or a single write_memory_continue packet when the
+row directly follows the last pixel packet on the same window. Queued DCS
+packets go out when no row is being built, and otherwise at the next row
+boundary. The `interface specification`_ gives the bytes of every packet.
+The memory write opcodes are register fields. ``WMC`` resets to 0x2D, the
+value of the reference document's section 3, whereas MIPI DCS uses 0x3C for
+write_memory_continue (0x2D is write_LUT there), so software programs 0x3C
+for a panel that follows DCS.
+
+The link drains 8 bytes a byte clock, which is 8 x 281.25 / 900 = 2.5 bytes
+a core cycle, so the pipeline's 8 bytes a core cycle give a margin of 3.2.
+Bank conflicts cost each read at most one cycle for the fill unit's write and
+one for the other reader, so in the worst case a 16-byte word takes three
+cycles. The core side then still delivers 5.3 bytes a cycle in RGB101010 and
+4.3 in RGB888, 2.1 and 1.7 times the link's rate. Queued DCS packets come
+from the 32-bit queue at 4 bytes a cycle, 1.6 times the link's rate.
+
+Since the core side outruns the link inside a packet, the transmitter starts
+a burst once the FIFO holds the whole packet or 8 words, whichever is less.
+The longest pause in the core's output inside a packet is the restart of the
+row read between the pixel packet's header and its first pixels, about 7
+pipeline cycles plus two conflict cycles, which is under 3 byte clocks and so
+under 3 words. The threshold of 8 words holds more than twice that. The FIFO
+has 16 entries, a power of two for its Gray pointers, more than both the
+threshold and the 5 words that the link drains while a freed entry's pointer
+crosses back to the core and the next word crosses forward. Inside a long
+packet one PPI word therefore leaves on every byte clock. The threshold and
+depth are estimates that the packetizer's RTL and the bench's word-rate
+figure confirm.
+
+Pass-through
+------------
+
+The ISP's 256-bit write bus with its 32 byte enables enters on the west edge,
+is registered once at the centre of the block, and leaves on the east edge.
+The slice is a two-entry buffer, so ``isp_ready`` and ``fab_valid`` both come
+from registers. Its reset is ``pt_rst_n``, which the integrator asserts with
+the ISP's and the fabric's resets, so a reset of the display pipe never cuts
+the ISP's traffic. The slice's flops are scan flops of this block and are
+timed with it.
+
+Register port
+-------------
+
+``csr_bridge`` carries each access from reg_clk into the core domain with a
+four-phase level handshake. The reg_clk side captures the access into
+holding registers and raises a request level. The core side sees it through
+``sync_bits``, performs the access, stores the read data and raises an
+acknowledge level. The reg_clk side sees that, pulses ``csr_ack`` with
+``csr_rdata`` and lowers the request, and the core side then lowers the
+acknowledge. A new request is raised only when the synchronized acknowledge
+is low. The register file, both queue windows and all status are in the core
+domain, and the data words cross only while the handshake holds them stable.
+
+A toggle handshake is not used because it repeats or loses an access when one
+side is reset alone. A reset returns that side's toggle to 0 while the other
+keeps its value, and the difference then reads as a new request or as an
+acknowledge that never came. With levels, a side that is reset returns to
+idle low, and the other side finishes the access in progress and waits for
+the levels to agree, so no access is repeated or lost.
+
+Scan and clock gating
+---------------------
+
+Every functional flop is a scan flop (SDFH, swapped in for the synthesized
+flops). ASAP7's SDFH has only an inverted output, so the chains invert. There
+are 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``). Chains do not cross clock
+domains, so no lockup latch is needed, and they are split between the domains
+by flop count after the first synthesis. No chain ends on a synchronizer's
+first stage. Clock gates are the kit's ICG behind ``clock_gate``, with the
+test enable driven by ``scan_en``. They gate the slot registers, the
+pass-through entries, packetizer stages, FIFO entries and the register file.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+The macros take 8 x 16.72 x 84.0 + 16.72 x 21.6 + 2 x 8.36 x 42.0 =
+11,236 + 361 + 702 = 12,299 um2. The standard cells are estimated at about
+7,000 um2. At 53% utilization the core needs (7,000 + 12,299) / 0.53 =
+36,400 um2, which at 2:1 is about 270 x 135 um (500 rows of 0.27 um). The
+first synthesis gives the real cell area, and the outline is fixed at RTL
+freeze.
+
+Ring capacity
+~~~~~~~~~~~~~
+
+A half line is 272 pixel groups of 15 bytes, 4,080 bytes, and a row that
+starts mid-word takes at most 256 words. To keep a link busy across row
+boundaries, its half holds the row being sent, the issued row waiting behind
+it, the row that the composer is filling, and one more that lets the fill run
+ahead while a sent row's report is still on its way back. Four rows of 256
+words make 1,024 words a half and 2,048 words in all, exactly the eight banks
+of 256 words.
+
+Link rate
+~~~~~~~~~
+
+Each link has 4 lanes at 4.5 Gb/s, which is 2.25 GB/s. At a byte clock of
+281.25 MHz that is 8 bytes a byte clock, one 64-bit PPI word, and at 900 MHz
+it is 2.5 bytes a core cycle. A full half frame of RGB101010 (1,812 rows of
+4,080 bytes) takes about 3.3 ms of link time, less than half of a frame at
+the reset ``LINE_TIME`` (1,812 lines of 4.44 us, 8.05 ms).
+
+Port timing budgets
+~~~~~~~~~~~~~~~~~~~
+
+The external budgets leave the following time inside the block, after the
+setup uncertainty. That time must hold the wire and logic between the pin and
+the port register, with the register's setup or clock-to-output.
+
+======================  ========  ==================  =========  ===========
+Ports                   Budget    Counted from        Period     Left inside
+======================  ========  ==================  =========  ===========
+``cmp_*``               444 ps    mean clock arrival  1,111 ps   634 ps
+``isp_*``, ``fab_*``    556 ps    mean clock arrival  1,111 ps   522 ps
+``ppi0_*``, ``ppi1_*``  1,600 ps  ``ppi_clk`` pin     3,555 ps   1,848 ps
+``csr_*``               3,500 ps  mean clock arrival  10,000 ps  6,200 ps
+======================  ========  ==================  =========  ===========
+
+The composer's input register and ``cmp_ready`` registers stand within a few
+tens of microns of their pins. The pass-through spans about 135 um on each
+side of its central register, which leaves most of the 522 ps for the
+repeaters on that wire. The PPI budget counts from the ``ppi_clk`` pin,
+because the PHY samples with its own clock, so the 1,848 ps must also hold the
+ppi_clk tree's insertion delay. The minimum delays are 0 ps, so for hold each
+port path only has to exceed the register's hold time and the 8 ps
+uncertainty.
+
+IR drop
+~~~~~~~
+
+The specification's limit is 3% static drop per rail at 1.25 times the power
+of the virus vectors. Static drop is linear in current, so that equals the
+locked limit of 2.4% at the virus power itself, and the virus run is the
+sign-off power workload. The factor of 1.25 is applied to the whole virus
+power, SRAM included. That is the stricter reading, since scaling only the
+standard cells would allow up to 3% over the SRAM-dominated bank row. The
+virus vectors must draw at least 1.3 times the standard-cell power of the
+sustained run.
+
+Sign-off's power and IR checks use the typical corner, which in ASAP7 has a
+0.70 V supply, so the limit is 0.70 V x 2.4% = 16.8 mV per rail. The grid is
+planned for 15 mV and keeps 1.8 mV in reserve, which also keeps it within
+2.4% of the slow corner's 0.63 V. The 15 mV are split between the parts of
+the path as follows.
+
+==============================================  ==========
+Part of the path                                Budget
+==============================================  ==========
+M1 and M2 rails and their vias up to M5         2 mV
+M5 to M7 straps, their vias and SRAM M4 pins    3 mV
+M8 and M9 straps                                7 mV
+bump feed (16 um pad on M9)                     3 mV
+==============================================  ==========
+
+The bank row sets the drop. Its eight banks draw 8 x 6 mW = 48 mW in about 190
+x 84 um (15,960 um2), which is 3.0 W/mm2 before any logic. That is 48 mW /
+0.70 V = 69 mA on each rail. Each rail has one bump per 5,000 um2, so about
+three of each rail lie over the row and each feeds about 22 mA. Taken as a
+sheet of ``R`` ohm per square, the M8 and M9 mesh drops ``I R / 2 pi x (ln(40
+/ 9) - 0.5)``, about ``0.16 I R``, between the edge of a pad (radius about 9
+um) and the edge of the bump's own area (radius about 40 um). M8 and M9 have
+about 0.4 ohm per square, so a rail that covers a quarter of each layer gives
+``R`` = 1.6 ohm and a drop of about 5.6 mV, within its 7 mV. A sparse mesh
+scaled to this density reaches about 2.6% (see the `design review`_), which is
+why the row gets the dense straps below. M1 and M2 rails carry one row's
+current for a few microns to the nearest M5 strap, which is well under 1 mV
+even at 3 W/mm2. The current in the middle band depends on the virus vectors,
+and the first IR map at virus power replaces these estimates.
+
+First strap plan over the bank row, for each rail:
+
+=====  ==========  ========  ===================  ==================================
+Layer  Direction   Width     Pitch for each rail  Purpose
+=====  ==========  ========  ===================  ==================================
+M4     horizontal  0.096 um  0.768 um             SRAM supply pins (in the macro)
+M5     vertical    0.216 um  2.16 um              crosses every M4 supply pin
+M6     horizontal  0.288 um  4.32 um              leaves tracks for the write bus
+M7     vertical    0.544 um  4.32 um              stacked on the M5 straps
+M8     horizontal  2.0 um    8.0 um               25% of the layer (2.0 um is its
+                                                  widest strap)
+M9     vertical    2.0 um    8.0 um               25% of the layer, two straps of
+                                                  each rail under every pad
+=====  ==========  ========  ===================  ==================================
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle of about 270 x 135 um with its long axis east
+to west. The floorplan follows the data flow from north to south.
+
+The eight banks stand in a row along the north edge, in the middle 190 um of
+the width, as four pairs that face each other across a pin channel of about
+14 um. The channels also hold the hold buffers of the bank inputs, about five
+for each input (an estimate). The composer input register stands at the north
+end of the two middle channels, under the ``cmp_*`` pins, and the write data
+reach every bank over the macros on M6. Below the bank row, a middle band
+holds the read muxes, both realigners, the scheduler and, at the centre, the
+pass-through registers. The south band holds link 0 in its west half and link
+1 in its east half, mirrored, with their PPI and TE pins below them. The DCS
+queue of each link stands at that link's end of the bank row, near the south
+corner. The rectangle queue stands at the east end, next to the register
+file.
+
+The macros' pins are all on the left edge, on horizontal M4. Macros are
+therefore placed in R0, MY, MX or R180 and never turned by 90 degrees. In
+each pair the west bank is MY and the east bank R0, so both face the channel.
+
+============  =====  ====================================================================
+Edge          Pins   Contents
+============  =====  ====================================================================
+north         133    ``cmp_*``, over the middle channels
+south         156    ``ppi0_*`` and ``te0`` in the west half, ``ppi1_*`` and ``te1`` in
+                     the east half, ``ppi_clk``, ``ppi_rst_n``, ``core_clk`` and
+                     ``core_rst_n`` at the middle
+east          372    ``fab_*`` at the middle band's height, ``csr_*``, ``reg_clk`` and
+                     ``reg_rst_n`` beside the register file
+west          309    ``isp_*`` at the middle band's height, ``pt_rst_n``, ``scan_en``,
+                     ``test_mode``, ``scan_in``, ``scan_out``
+============  =====  ====================================================================
+
+Pins on the north and south edges use vertical layers, and pins on the east
+and west edges use M4 and M6. The 290 pass-through pins of each side span the
+middle band's height on those two layers. The pass-through enters and leaves
+at the same height, so each half of its path is about 135 um, and it crosses
+the read muxes and realigners, where the virus current concentrates.
+
+Power grid
+----------
+
+Signals route on M2 to M7, and M8 and M9 carry power alone. The grid has M1
+and M2 rails along the cell rows, stacked straps on M5, M6 and M7, and M8 and
+M9 straps. Power comes from bumps on a 50 um pitch across the whole block, in
+a checkerboard in which the four neighbours of each bump are of the other
+rail. Each bump is modelled as a 16 um pad on M9, with feed points on the M9
+straps under it. Every SRAM gets M5 straps across its M4 supply pins.
+
+The grid is derived over the bank row first, with the straps of the table
+above. Over the banks only the write bus uses M5 to M7, so the straps there
+are dense. M8 and M9 keep the same straps over the whole block, since they
+carry no signals. In the middle band the bus, the bank outputs and the M5 to
+M7 straps compete for the same tracks, so the strap widths and pitches there
+are set from the IR map and the congestion map together, starting from half
+the bank row's density on M5 to M7.
+
+Clock structure
+---------------
+
+The core_clk tree starts at the middle of the south edge and serves the
+middle band, both packetizers' core sides, the bank row and the register
+file. The SRAM clock pins are hung on the register tree, not on a separate
+macro tree, so that the banks and their read registers are balanced. Clock
+buffers are kept out of the pass-through band where the layout allows, to
+avoid adding to the hot spot there. The ppi_clk tree serves the two south
+clusters from its pin between them, and the reg_clk tree stays at the east
+edge with the register port.
+
+Hierarchy
+---------
+
+The design is hardened as one flat level, ``cocoara_dsi``. Flat timing across
+a hierarchy therefore does not apply, and the IR limit is not shared out
+between levels.
