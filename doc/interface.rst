@@ -125,7 +125,7 @@ HI     26:16       ``H``       height in rows, 1 to 1812
 HI     31          ``FMT``     0 for RGB101010, 1 for RGB888
 =====  ==========  ==========  =======================================
 
-Other bits are ignored. A descriptor with ``W = 0``, ``H = 0``, ``X + W > 272``
+Other bits are ignored and read back as 0. A descriptor with ``W = 0``, ``H = 0``, ``X + W > 272``
 or ``Y + H > 1812`` is rejected. A descriptor pushed into a full queue is
 dropped. Both set the link's ``RECT_ERRn`` interrupt bit, and neither advances
 the push count. ``RECTn_LO`` keeps its value after a push.
@@ -305,7 +305,10 @@ Reset             What it does alone
                   packetizers' packet state. Every issued row that has not been
                   reported sent is kept, and is sent again after the reset in
                   full, starting with ``set_pixel_format`` and its address
-                  commands. Registers, queues and buffered rows are kept.
+                  commands. A row whose report was crossing at the reset can
+                  be sent twice. A queued DCS packet that has already left
+                  its queue is lost. Registers, queues and buffered rows are
+                  kept.
 ``reg_rst_n``     Clears the ``reg_clk`` side of the register port. ``csr_ack`` and
                   ``csr_irq`` are 0 from the assertion. An access that has reached
                   the core completes there, and its acknowledge is dropped. The
@@ -315,7 +318,10 @@ Reset             What it does alone
 ================  ==================================================================
 
 Software can read ``RECTn_STATUS`` and ``DCSn_STATUS`` after ``reg_rst_n`` to
-tell whether a push that was in flight took effect.
+tell whether a push that was in flight took effect. An access that was
+carried out just before a core reset is carried out again after it, because
+the request is still held. Its effect then stands once, on the state after
+the reset.
 
 Register port
 -------------
