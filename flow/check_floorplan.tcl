@@ -1,0 +1,498 @@
+# Floorplan and scan check
+
+source $::env(FLOW_DIR)/settings.tcl
+
+# Targets
+set target_utilization 53.0
+set utilization_tolerance 0.5
+set target_aspect 2.0
+set allowed_orientations {R0 MY MX R180}
+set target_chains 8
+set bottom_signal_layer M2
+set edges_of_ports {
+  top {cmp_* core_clk core_rst_n}
+  bottom {ppi0_* ppi1_* te0 te1 ppi_clk ppi_rst_n}
+  right {csr_* fab_* reg_clk reg_rst_n}
+  left {isp_* scan_* test_mode pt_rst_n}
+}
+set macro_counts [list $bank_master 8 $rect_queue_master 1 $dcs_queue_master 2]
+
+set limits_file $::env(LIMITS_FILE)
+set channel [open $limits_file]
+set limits [read $channel]
+close $channel
+regexp -line {^top_layer\s*=\s*"(\S+)"} $limits -> top_signal_layer
+regexp -line {^top_supply_layer\s*=\s*"(\S+)"} $limits -> top_supply_layer
+
+read_db $::env(CHECK_DB)
+set stage $::env(CHECK_STAGE)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set units [$block getDbUnitsPerMicron]
+set misses 0
+
+proc miss {text} {
+  global misses
+  incr misses
+  puts "MISS  $text"
+}
+
+proc pass {text} {
+  puts "pass  $text"
+}
+
+proc um {value} {
+  return [expr {double($value) / $::units}]
+}
+
+# Apply a deliberate fault from a test case, to see the check fail on it
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) != ""} {
+  puts "check: applying the fault of $::env(CHECK_CASE)"
+  source $::env(CHECK_CASE)
+}
+
+# Check the settings against the targets
+if {abs(100.0 * $core_utilization - $target_utilization) > 1e-6} {
+  miss "utilization setting [expr {100.0 * $core_utilization}]% is not the ${target_utilization}% of the plan"
+}
+if {$signal_layer_bottom != $bottom_signal_layer || $signal_layer_top != $top_signal_layer} {
+  miss "signal layers $signal_layer_bottom to $signal_layer_top, not $bottom_signal_layer to $top_signal_layer"
+}
+if {$supply_layer_top != $top_supply_layer} {
+  miss "top supply layer $supply_layer_top, not $top_supply_layer"
+}
+if {$scan_chain_count != $target_chains} {
+  miss "$scan_chain_count scan chains set, not $target_chains"
+}
+
+# Check the routing layers stored in the design
+set bottom_level [[$tech findLayer $bottom_signal_layer] getRoutingLevel]
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+if {[$block getMinRoutingLayer] != $bottom_level || [$block getMaxRoutingLayer] != $top_level} {
+  miss "design routes signals on levels [$block getMinRoutingLayer] to [$block getMaxRoutingLayer], not $bottom_level to $top_level"
+} else {
+  pass "signals route on $bottom_signal_layer to $top_signal_layer"
+}
+
+# Check the outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect - $target_aspect) > 0.02 * $target_aspect} {
+  miss [format "core %.3f x %.3f um is %.3f:1, not %.1f:1 east-west" $core_width $core_height $aspect $target_aspect]
+} else {
+  pass [format "core %.3f x %.3f um, %.3f:1 east-west" $core_width $core_height $aspect]
+}
+
+# Check the utilization: cells, taps and macros over the core
+set placed_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![$master isBlock] && [$master getType] != "CORE_WELLTAP"} {
+    incr cells
+  }
+}
+set utilization [expr {100.0 * $placed_area / ([um [$core dx]] * [um [$core dy]])}]
+if {$stage == "floorplan" && abs($utilization - $target_utilization) > $utilization_tolerance} {
+  miss [format "utilization %.2f%% at the floorplan, target %.1f%%" $utilization $target_utilization]
+} else {
+  pass [format "utilization %.2f%% with %d cells" $utilization $cells]
+}
+
+# Check the macros: count, orientation, inside the core, on the grids, apart
+set row_site [[lindex [$block getRows] 0] getSite]
+set site_dbu [$row_site getWidth]
+set row_dbu [$row_site getHeight]
+set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+set m4_tracks [$block findTrackGrid [$tech findLayer M4]]
+set m4_origin [lindex [$m4_tracks getGridY] 0]
+set m4_pitch [expr {[lindex [$m4_tracks getGridY] 1] - $m4_origin}]
+set macros {}
+array set macro_count {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    incr macro_count([[$inst getMaster] getName])
+  }
+}
+foreach {master count} $macro_counts {
+  set found [expr {[info exists macro_count($master)] ? $macro_count($master) : 0}]
+  if {$found != $count} {
+    miss "$found instances of $master, not $count"
+  }
+}
+set macro_faults 0
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  lassign [$inst getOrigin] x y
+  if {[lsearch -exact $allowed_orientations [$inst getOrient]] < 0} {
+    miss "macro $name is turned to [$inst getOrient]"
+    incr macro_faults
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    miss "macro $name is [$inst getPlacementStatus], not fixed"
+    incr macro_faults
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    miss "macro $name lies outside the core"
+    incr macro_faults
+  }
+  if {$x % $grid || $y % $grid || ([$box xMin] - [$core xMin]) % $site_dbu || ([$box yMin] - [$core yMin]) % $row_dbu} {
+    miss "macro $name is off the site and row grid"
+    incr macro_faults
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer pin_box
+      set center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      if {[$layer getName] == "M4" && ($center - $m4_origin) % $m4_pitch} {
+        miss "macro $name has pin [[$iterm getMTerm] getName] off the M4 tracks"
+        incr macro_faults
+        break
+      }
+    }
+    if {$macro_faults} {
+      break
+    }
+  }
+  foreach other $macros {
+    if {$other != $inst && [$other getName] > $name} {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        miss "macros $name and [$other getName] overlap"
+        incr macro_faults
+      }
+    }
+  }
+}
+if {$macro_faults == 0} {
+  pass "[llength $macros] macros inside the core, apart, on the grids, in $allowed_orientations"
+}
+
+# Check the bank row: along the north edge, pins of each pair facing each other
+set banks {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] == $bank_master} {
+    lappend banks [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set banks [lsort -integer -index 0 $banks]
+set row_faults 0
+foreach entry $banks orientation {MY R0 MY R0 MY R0 MY R0} {
+  set inst [lindex $entry 1]
+  if {[um [expr {[$core yMax] - [[$inst getBBox] yMax]}]] > 2 * $core_margin} {
+    miss "bank [$inst getName] is not along the north edge"
+    incr row_faults
+  }
+  if {[$inst getOrient] != $orientation} {
+    miss "bank [$inst getName] is [$inst getOrient], so its pair does not face across the channel"
+    incr row_faults
+  }
+}
+if {$row_faults == 0} {
+  pass "eight banks along the north edge in four facing pairs"
+}
+
+# Check the keep-outs: no row within the halo of a macro
+set halo [expr {round($macro_halo * $units)}]
+set keepout_faults 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$row_box xMin] < [$box xMax] + $halo && [$box xMin] - $halo < [$row_box xMax] && [$row_box yMin] < [$box yMax] + $halo && [$box yMin] - $halo < [$row_box yMax]} {
+      incr keepout_faults
+    }
+  }
+}
+if {$keepout_faults > 0} {
+  miss "$keepout_faults rows reach into the $macro_halo um keep-out of a macro"
+} else {
+  pass "no row within $macro_halo um of a macro"
+}
+
+# Check every port is placed on its planned edge, link 0 in the west half and link 1 in the east half
+set pin_faults 0
+set die_center [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] == "POWER" || [$bterm getSigType] == "GROUND"} {
+    continue
+  }
+  set planned ""
+  foreach {edge patterns} $edges_of_ports {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set planned $edge
+      }
+    }
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    miss "port $name is not placed"
+    incr pin_faults
+    continue
+  }
+  set box [[lindex $pins 0] getBBox]
+  set actual ""
+  if {[$box yMax] >= [$die yMax]} {
+    set actual top
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set actual bottom
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set actual right
+  } elseif {[$box xMin] <= [$die xMin]} {
+    set actual left
+  }
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$planned == "" || $actual != $planned} {
+    miss "port $name is on the $actual edge, planned [expr {$planned == "" ? "nowhere" : $planned}]"
+    incr pin_faults
+  } elseif {([string match ppi0_* $name] && $center > $die_center) || ([string match ppi1_* $name] && $center < $die_center)} {
+    miss "port $name is in the wrong half of the south edge"
+    incr pin_faults
+  }
+  set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getRoutingLevel]
+  if {$layer < $bottom_level || $layer > $top_level} {
+    miss "port $name is on a layer outside the signal layers"
+    incr pin_faults
+  }
+}
+if {$pin_faults == 0} {
+  pass "[llength [$block getBTerms]] ports on their planned edges"
+}
+
+# Check the supply pins are all joined to VDD and VSS
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type == "POWER" || $type == "GROUND"} {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net getName] != [expr {$type == "POWER" ? "VDD" : "VSS"}]} {
+        incr open_supplies
+      }
+    }
+  }
+}
+if {$open_supplies > 0} {
+  miss "$open_supplies supply pins are not on VDD or VSS"
+} else {
+  pass "every supply pin on VDD or VSS"
+}
+
+proc driver_term {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|HB|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]
+}
+
+# Name the clock port behind a clock pin, through repeaters and clock gates
+proc clock_port {net} {
+  for {set hops 0} {$hops < 64 && $net != "NULL"} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_term $net]
+    if {$driver == "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[llength [signal_inputs $inst]] == 1} {
+      set net [[lindex [signal_inputs $inst] 0] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Name the clocks and TE pins whose data reach a net through logic
+proc data_sources {net} {
+  global data_sources_of scan_async_inputs
+  if {$net == "NULL"} {
+    return {}
+  }
+  set key [$net getName]
+  if {[info exists data_sources_of($key)]} {
+    return $data_sources_of($key)
+  }
+  set data_sources_of($key) {}
+  set sources {}
+  foreach bterm [$net getBTerms] {
+    if {[lsearch -exact $scan_async_inputs [$bterm getName]] >= 0} {
+      lappend sources [$bterm getName]
+    }
+  }
+  set driver [driver_term $net]
+  if {$driver != "NULL"} {
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      foreach pin {CLK clk} {
+        if {[$inst findITerm $pin] != "NULL"} {
+          lappend sources [clock_port [[$inst findITerm $pin] getNet]]
+        }
+      }
+    } else {
+      foreach iterm [signal_inputs $inst] {
+        lappend sources {*}[data_sources [$iterm getNet]]
+      }
+    }
+  }
+  set data_sources_of($key) [lsort -unique $sources]
+  return $data_sources_of($key)
+}
+
+# Find the scan inputs and scan outputs that a net reaches through repeaters
+proc scan_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match $::scan_out_port* [$bterm getName]]} {
+        lappend sinks [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] == "SI"} {
+        lappend sinks $inst
+      } elseif {[is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Check the scan chains: complete, one domain each, not ending on a crossing
+if {$stage != "floorplan"} {
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  set chained 0
+  set chain_faults 0
+  array set on_chain {}
+  for {set index 0} {$index < $target_chains} {incr index} {
+    set port "$scan_in_port\[$index\]"
+    set bterm [$block findBTerm $port]
+    if {$bterm == "NULL" || [$bterm getNet] == "NULL"} {
+      miss "scan chain $index has no input"
+      incr chain_faults
+      continue
+    }
+    set sinks [scan_sinks [$bterm getNet]]
+    set domains {}
+    set length 0
+    set last NULL
+    set complete 0
+    while {1} {
+      if {[llength $sinks] != 1} {
+        miss "scan chain $index forks or stops after $length flops, at [expr {$last == "NULL" ? $port : [$last getName]}] with [llength $sinks] next"
+        incr chain_faults
+        break
+      }
+      set sink [lindex $sinks 0]
+      if {$sink == "$scan_out_port\[$index\]"} {
+        set complete 1
+        break
+      }
+      if {[string match scan_out* $sink] || [info exists on_chain([$sink getName])]} {
+        miss "scan chain $index runs into $sink"
+        incr chain_faults
+        break
+      }
+      set on_chain([$sink getName]) 1
+      lappend domains [clock_port [[$sink findITerm CLK] getNet]]
+      incr length
+      set last $sink
+      set sinks [scan_sinks [[$sink findITerm QN] getNet]]
+    }
+    set domains [lsort -unique $domains]
+    if {[llength $domains] != 1} {
+      miss "scan chain $index crosses the clock domains $domains"
+      incr chain_faults
+    }
+    if {$complete && $last != "NULL"} {
+      set own [clock_port [[$last findITerm CLK] getNet]]
+      foreach source [data_sources [[$last findITerm D] getNet]] {
+        if {$source != $own} {
+          miss "scan chain $index ends on [$last getName], which captures from $source"
+          incr chain_faults
+          break
+        }
+      }
+    }
+    incr chained $length
+    puts [format "check: scan chain %d, %s, %d flops" $index [join $domains] $length]
+  }
+  if {$chained != $scan_flops} {
+    miss "$chained of $scan_flops scan flops are on the chains"
+    incr chain_faults
+  }
+  if {$chain_faults == 0} {
+    pass "$target_chains scan chains hold all $scan_flops scan flops, each in one domain"
+  }
+
+  # Check the scan enable reaches every scan flop through a buffer tree
+  set enable_net [[$block findBTerm $scan_enable_port] getNet]
+  set direct 0
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr direct
+    }
+  }
+  if {$direct > $scan_enable_fanout} {
+    miss "scan enable drives $direct pins without a buffer tree"
+  } else {
+    pass "scan enable buffered, $direct loads on its port"
+  }
+}
+
+if {$misses > 0} {
+  puts "check: $misses misses at $stage"
+  exit 1
+}
+puts "check: all pass at $stage"
+exit 0

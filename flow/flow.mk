@@ -1,0 +1,126 @@
+# Layout flow through placement
+
+# Keep the including makefile's default goal
+layout_default_goal := $(.DEFAULT_GOAL)
+
+LAYOUT_DIR ?= build/layout
+DESIGN_NETLIST ?= build/synth/cocoara_dsi.v
+DESIGN_SDC ?= constraints/flow.sdc
+DESIGN_SDC_FILES ?= $(wildcard constraints/*.sdc)
+LIMITS_FILE ?= signoff/cocoara_dsi.limits.toml
+PICTURE_TOOL ?= openroad -no_init -no_splash -exit
+
+LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl
+LAYOUT_ENV = FLOW_DIR=$(abspath flow) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
+  DESIGN_NETLIST=$(abspath $(DESIGN_NETLIST)) DESIGN_SDC=$(abspath $(DESIGN_SDC))
+LAYOUT_SUMS = $(LAYOUT_DIR)/sums
+LAYOUT_LOGS = $(LAYOUT_DIR)/logs
+
+.PHONY: layout-floorplan layout-scan layout-place-global layout-stitch layout-place layout-picture \
+  layout-check layout-check-placed layout-check-fault layout-ci layout-times layout-clean
+
+layout-floorplan: $(LAYOUT_DIR)/2_floorplan.odb
+layout-scan: $(LAYOUT_DIR)/3_scan.odb
+layout-place-global: $(LAYOUT_DIR)/3_gpl.odb
+layout-stitch: $(LAYOUT_DIR)/3_stitch.odb
+layout-place: $(LAYOUT_DIR)/3_place.odb
+layout-picture: $(LAYOUT_DIR)/3_place.png
+
+# Hash the inputs of a stage: $(call layout_sum,NAME,SOURCES,BUILT)
+# The sum file is rewritten only when the content of a script, setting, checkpoint or design file changes,
+# so that a stage reruns on changed content and never on a changed date alone.
+define layout_sum
+$(LAYOUT_SUMS)/$(1).sum: $(2) $(3) layout-always
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) $(3); echo "$(LAYOUT_ENV)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Run a stage script and record its log and run time: $(call layout_stage,SCRIPT)
+define layout_stage
+	@mkdir -p $(LAYOUT_LOGS)
+	@echo "layout: $(1)"
+	@start=$$(date +%s); \
+	if $(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1; then \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" > $(LAYOUT_LOGS)/$(1).time; \
+	else \
+	  tail -n 30 $(LAYOUT_LOGS)/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_LOGS)/$(1).log"; exit 1; \
+	fi
+endef
+
+$(eval $(call layout_sum,floorplan,flow/floorplan.tcl flow/macros.tcl $(LAYOUT_COMMON) $(DESIGN_SDC_FILES),$(DESIGN_NETLIST)))
+$(eval $(call layout_sum,pins,flow/pins.tcl $(LAYOUT_COMMON),$(LAYOUT_DIR)/2_1_floorplan.odb))
+$(eval $(call layout_sum,pdn,flow/pdn.tcl $(LAYOUT_COMMON),$(LAYOUT_DIR)/2_2_pins.odb))
+$(eval $(call layout_sum,scan_swap,flow/scan_swap.tcl $(LAYOUT_COMMON),$(LAYOUT_DIR)/2_floorplan.odb))
+$(eval $(call layout_sum,place_global,flow/place_global.tcl $(LAYOUT_COMMON) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/3_scan.odb))
+$(eval $(call layout_sum,scan_stitch,flow/scan_stitch.tcl $(LAYOUT_COMMON) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/3_gpl.odb))
+$(eval $(call layout_sum,place_detail,flow/place_detail.tcl $(LAYOUT_COMMON) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/3_stitch.odb))
+$(eval $(call layout_sum,picture,flow/picture.tcl,$(LAYOUT_DIR)/3_place.odb))
+
+$(LAYOUT_DIR)/2_1_floorplan.odb: $(LAYOUT_SUMS)/floorplan.sum
+	$(call layout_stage,floorplan)
+
+$(LAYOUT_DIR)/2_2_pins.odb: $(LAYOUT_SUMS)/pins.sum
+	$(call layout_stage,pins)
+
+$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_SUMS)/pdn.sum
+	$(call layout_stage,pdn)
+
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_SUMS)/scan_swap.sum
+	$(call layout_stage,scan_swap)
+
+$(LAYOUT_DIR)/3_gpl.odb: $(LAYOUT_SUMS)/place_global.sum
+	$(call layout_stage,place_global)
+
+$(LAYOUT_DIR)/3_stitch.odb: $(LAYOUT_SUMS)/scan_stitch.sum
+	$(call layout_stage,scan_stitch)
+
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_SUMS)/place_detail.sum
+	$(call layout_stage,place_detail)
+
+# Draw the placed layout from its DEF
+$(LAYOUT_DIR)/3_place.png: $(LAYOUT_SUMS)/picture.sum
+	@echo "layout: picture"
+	@PICTURE_DEF=$(abspath $(LAYOUT_DIR))/3_place.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) flow/picture.tcl > $(LAYOUT_LOGS)/picture.log 2>&1 || { tail -n 20 $(LAYOUT_LOGS)/picture.log; exit 1; }
+
+# Hold the floorplan and the stitched design to the floorplan and scan targets
+LAYOUT_CHECK = $(LAYOUT_ENV) LIMITS_FILE=$(abspath $(LIMITS_FILE)) $(PNR) flow/check_floorplan.tcl
+
+layout-check: $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_DIR)/3_stitch.odb
+	@echo "layout: check of the floorplan"
+	@CHECK_DB=$(LAYOUT_DIR)/2_floorplan.odb CHECK_STAGE=floorplan $(LAYOUT_CHECK) > $(LAYOUT_LOGS)/check_floorplan.log 2>&1 \
+	  || { grep -E "^(MISS|check|Error)" $(LAYOUT_LOGS)/check_floorplan.log; exit 1; }
+	@echo "layout: check of the stitched placement"
+	@CHECK_DB=$(LAYOUT_DIR)/3_stitch.odb CHECK_STAGE=stitched $(LAYOUT_CHECK) > $(LAYOUT_LOGS)/check_stitch.log 2>&1 \
+	  || { grep -E "^(MISS|check|Error)" $(LAYOUT_LOGS)/check_stitch.log; exit 1; }
+	@grep -hE "^(pass|check)" $(LAYOUT_LOGS)/check_floorplan.log $(LAYOUT_LOGS)/check_stitch.log
+
+layout-check-placed: $(LAYOUT_DIR)/3_place.odb
+	@echo "layout: check of the detailed placement"
+	@CHECK_DB=$(LAYOUT_DIR)/3_place.odb CHECK_STAGE=placed $(LAYOUT_CHECK) > $(LAYOUT_LOGS)/check_place.log 2>&1 \
+	  || { grep -E "^(MISS|check|Error)" $(LAYOUT_LOGS)/check_place.log; exit 1; }
+	@grep -hE "^(pass|check)" $(LAYOUT_LOGS)/check_place.log
+
+# See the check fail on a turned bank
+layout-check-fault: $(LAYOUT_DIR)/2_floorplan.odb
+	@echo "layout: check of a floorplan with a turned bank, which must fail"
+	@if CHECK_DB=$(LAYOUT_DIR)/2_floorplan.odb CHECK_STAGE=floorplan CHECK_CASE=$(abspath tests/cases/layout_turned_bank.tcl) \
+	  $(LAYOUT_CHECK) > $(LAYOUT_LOGS)/check_fault.log 2>&1; then \
+	  echo "layout: the check passed a turned bank"; exit 1; \
+	else \
+	  grep -E "^MISS" $(LAYOUT_LOGS)/check_fault.log; echo "layout: the check failed on the fault, as it must"; \
+	fi
+
+# Continuous integration: through global placement and stitching, with the check
+layout-ci: layout-check
+
+layout-times:
+	@cat $(LAYOUT_LOGS)/*.time
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)
+
+layout-always:
+
+.DEFAULT_GOAL := $(layout_default_goal)

@@ -1,0 +1,49 @@
+# Layout settings by stage
+
+set design_name cocoara_dsi
+
+# Floorplan
+set core_utilization 0.53
+set core_aspect 0.5
+set core_margin 2.16
+set tap_distance 25.0
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Macros
+set macro_halo 2.0
+set bank_master fakeram_256x128
+set rect_queue_master fakeram7_128x64
+set dcs_queue_master fakeram7_256x32
+set bank_row_span 190.0
+
+# The pin channels keep room for the hold buffers that the SRAM inputs need later.
+set channel_max_density 60
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_min_tracks 2
+set link_pin_span 40.0
+
+# Routing
+set signal_layer_bottom M2
+set signal_layer_top M7
+set supply_layer_top M9
+
+# Power grid
+set bump_pitch 50.0
+set bump_size 16.0
+
+# Scan
+set scan_chain_count 8
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
+set scan_async_inputs {te0 te1}
+
+# Placement
+set place_density 0.62
+set setup_margin 0.0
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
