@@ -131,7 +131,7 @@ dropped. Both set the link's ``RECT_ERRn`` interrupt bit, and neither advances
 the push count. ``RECTn_LO`` keeps its value after a push.
 
 Rows are loaded from the head of each link's queue into one of ``SLOTS``
-rectangle slots (16 in this build, read from the ``SLOTS`` register). A link
+rectangle slots (8 in this build, read from the ``SLOTS`` register). A link
 never holds more than ``SLOTS - 1`` slots, so the other link can always load
 one rectangle.
 
@@ -348,7 +348,7 @@ Address    Name                Access  Reset       Fields
                                                    16 slots in use for link 1 (bits 20:16)
 0x00C      ``IRQ_STATUS``      W1C     0           see below
 0x010      ``IRQ_ENABLE``      RW      0           one enable for each ``IRQ_STATUS`` bit
-0x014      ``SLOTS``           RO      16          number of rectangle slots
+0x014      ``SLOTS``           RO      8           number of rectangle slots
 0x100+     ``LINES``           RW      1812        11:0 lines in a frame, at least 2
 0x104+     ``LINE_TIME``       RW      4000        15:0 core cycles a line, at least 1
 0x108+     ``TE_LINE``         RW      0           11:0 line loaded at an accepted TE

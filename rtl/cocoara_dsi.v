@@ -1,6 +1,6 @@
 // Cocoara-DSI top level
 module cocoara_dsi #(
-  parameter SLOTS = 16
+  parameter SLOTS = 8
 ) (
   input core_clk,
   input core_rst_n,
