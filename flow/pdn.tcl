@@ -102,7 +102,7 @@ foreach bump $bumps {
 
 # Write the feed points as power sources for sign-off, and the bump list
 set channel [open $layout_dir/$design_name.bumps.toml w]
-puts $channel "# Power bumps of $design_name: [format %.0f $bump_size] um pads on M9, [format %.0f $bump_pitch] um checkerboard"
+puts $channel "# Power bumps of $design_name, written by flow/pdn.tcl: [format %.0f $bump_size] um pads on M9, [format %.0f $bump_pitch] um checkerboard"
 puts $channel "\[power\]"
 foreach net {VDD VSS} {
   puts $channel "sources.$net = \["

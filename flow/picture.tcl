@@ -15,5 +15,5 @@ set options [list -display_option {Nets/Power false} -display_option {Nets/Groun
 foreach layer {M1 M2 M3 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 1600 {*}$options $::env(PICTURE_PNG)
+save_image -width 800 {*}$options $::env(PICTURE_PNG)
 puts "picture: wrote $::env(PICTURE_PNG)"

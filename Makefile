@@ -1,0 +1,85 @@
+# Cocoara-DSI build
+
+include tools/tools.mk
+
+TOP = cocoara_dsi
+RTL = $(sort $(wildcard rtl/*.v))
+SIM_MODELS = $(sort $(wildcard sim/*.v))
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SYNTH_DIR = build/synth
+SYNTH_SDC = constraints/func.sdc
+DESIGN_NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+include flow/flow.mk
+
+.PHONY: all ci lint bumps bench unit model-test synth place-global place check-floorplan equivalence \
+  signoff-function signoff-early signoff clean always
+
+all: place
+
+ci:
+	scripts/ci.sh
+
+# Lint the RTL
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-LATCH --top-module $(TOP) $(RTL) $(SIM_MODELS)
+
+# Run the testbench and the unit tests in Verilator
+bench:
+	tests/run_bench.sh
+
+unit:
+	tests/unit/infra/run.sh
+	tests/unit/scheduler/run.sh
+	tests/unit/packetizer/run.sh
+
+# Check the reference model against its own known values
+model-test:
+	python3 model/test_model.py
+
+# Synthesize when the sources or constraints change in content
+$(SYNTH_DIR)/inputs.sum: $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk always
+	@mkdir -p $(@D)
+	@sha256sum $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(DESIGN_NETLIST): $(SYNTH_DIR)/inputs.sum
+	@echo "synthesis: $(TOP)"
+	$(SYNTH) $(TOP) $(SYNTH_SDC) $(SYNTH_DIR) $(SYNTH_THREADS) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -m1 "cells" $(SYNTH_DIR)/cells.rpt
+
+synth: $(DESIGN_NETLIST)
+
+# Layout through global placement with stitched chains, and through detailed placement
+place-global: layout-stitch
+
+place: layout-place layout-picture
+
+# Keep the committed bump list equal to the one the grid step writes
+signoff/$(TOP).bumps.toml: $(LAYOUT_DIR)/2_floorplan.odb
+	cp $(LAYOUT_DIR)/$(TOP).bumps.toml $@
+
+bumps: signoff/$(TOP).bumps.toml
+
+check-floorplan: layout-check layout-check-fault
+
+# Prove the last netlist of the flow equal to the RTL
+equivalence: $(LAYOUT_DIR)/3_stitch.v
+	$(EQUIV) -top $(TOP) -netlist $(abspath $(LAYOUT_DIR)/3_stitch.v) -hints $(abspath $(SYNTH_DIR)/stages) \
+	  -work build/eq $(abspath $(RTL))
+
+# Sign-off runs, each with its own output folder
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_function
+
+signoff-early: $(LAYOUT_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out build/signoff_early
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full
+
+clean:
+	rm -rf build/*
+
+always:
