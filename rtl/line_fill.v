@@ -41,6 +41,13 @@ module line_fill #(
   localparam integer LAST = SLOTS - 1;
   localparam [INDEX_BITS-1:0] LAST_ENTRY = LAST[INDEX_BITS-1:0];
 
+  // Pad the slot tables to 32 entries, so that no slot number reads past their end
+  wire [32*9-1:0] slot_words;
+  wire [32*11-1:0] slot_rows;
+
+  assign slot_words = {{((32 - SLOTS) * 9){1'b0}}, fill_slot_words};
+  assign slot_rows = {{((32 - SLOTS) * 11){1'b0}}, fill_slot_rows};
+
   reg [1:0] ready;
   reg write_valid;
   reg [10:0] write_addr;
@@ -193,8 +200,8 @@ module line_fill #(
           if (fetch) begin
             reserve_busy <= 1'b1;
             reserve_slot <= fetch_slot;
-            reserve_words <= fill_slot_words[fetch_slot*9 +: 9];
-            reserve_rows <= fill_slot_rows[fetch_slot*11 +: 11];
+            reserve_words <= slot_words[fetch_slot*9 +: 9];
+            reserve_rows <= slot_rows[fetch_slot*11 +: 11];
             reserve_first <= 1'b1;
             reserve_index <= reserve_index_next;
           end
@@ -292,8 +299,8 @@ module line_fill #(
           if (free_fetch) begin
             free_busy <= 1'b1;
             free_entry <= head_slot;
-            free_words <= fill_slot_words[head_slot*9 +: 9];
-            free_rows <= fill_slot_rows[head_slot*11 +: 11];
+            free_words <= slot_words[head_slot*9 +: 9];
+            free_rows <= slot_rows[head_slot*11 +: 11];
           end
           else if (free_now) begin
             free_rows <= free_rows - 11'd1;

@@ -107,6 +107,7 @@ module packet_builder (
   wire header_long;
   wire [14:0] header_words;
   wire fetch_allowed;
+  wire command_coming;
   wire fetch_req;
   wire stream_req;
   wire stream_data;
@@ -152,6 +153,10 @@ module packet_builder (
   assign header_words = {1'b0, header_word[23:10]} + {14'd0, header_word[9:8] != 2'd0};
   assign fetch_allowed = (state != COMMAND_HEAD) & (state != COMMAND_BODY) & (state != COMMAND_TAIL);
   assign fetch_req = fetch_allowed & !header_held & !header_fetch & (dcs_avail != 9'd0);
+  // Hold a new row while a whole queued command is on its way, so that every
+  // command complete in the queue goes out at this row boundary.
+  assign command_coming = ((dcs_avail != 9'd0) & !header_held) | header_fetch |
+    (header_held & !command_ready & (!header_long | ({6'd0, dcs_avail} >= header_words)));
   assign stream_req = (state == COMMAND_BODY) & (words_left != 15'd0) & queue_free & !put;
   assign dcs_rd_req = fetch_req | stream_req;
   assign stream_data = stream_wait & dcs_rd_valid;
@@ -260,7 +265,7 @@ module packet_builder (
           if (command_ready) begin
             state <= COMMAND_HEAD;
           end
-          else if (row_valid) begin
+          else if (row_valid & !command_coming) begin
             page <= 1'b0;
             continue_row <= continues & format_known & (format_last == row_fmt);
             if (!format_known | (format_last != row_fmt)) begin

@@ -105,7 +105,7 @@ module scanline_tracker (
       te_last <= 1'b1;
       settle <= 2'b00;
       sync_en_last <= 1'b0;
-      line_timer <= 16'd0;
+      line_timer <= line_time - 16'd1;
       line <= 12'd0;
       since <= 13'd0;
       drift <= 12'd0;
