@@ -176,9 +176,11 @@ it. Half a core cycle a byte is more than the 0.4 that the link needs. A
 guard above 4095 is held at 4095.
 
 A row is issued when it is buffered, safe, its rectangle's earlier rows have
-been issued, no rectangle of the same link that was loaded before it and
-overlaps it (in both columns and rows) still has rows to issue, and the
-link's packetizer has room. When several rectangles of a link have an
+been issued, no rectangle of the same link that was loaded before it still has
+a row to issue that lies in the new rectangle's rows and overlaps its columns
+(this is judged when the rectangle is loaded, and then holds the whole
+rectangle back), and the link's packetizer has room. Every pixel that two
+rectangles of a link both write therefore lands from the one loaded later. When several rectangles of a link have an
 issuable row in the same cycle, the pick among them is round-robin, so the
 order between them is free. Rows that are not safe stay buffered, and appear
 in a later frame. A link whose estimate is not valid while ``TE_SYNC_ENn`` is 1
@@ -260,9 +262,11 @@ Bits   Field       Meaning
 
 A long packet's word count is at most 1,020. A queued packet starts only when
 all its words are in the queue. Queued packets go out in order as soon as the
-link is sending no row, and otherwise after the current row's pixel packet and
-before the next row's first packet. A word written to a full queue is dropped
-and sets ``DCS_ERRn``.
+link is sending no row. Otherwise every packet that is complete in the queue
+when the packetizer starts building the next row goes out before that row.
+The packetizer builds up to one FIFO (16 words) ahead of the link, so a packet
+completed near the end of a row can still follow the next row. A word written
+to a full queue is dropped and sets ``DCS_ERRn``.
 
 PPI transmitter
 ---------------
@@ -406,11 +410,12 @@ Both packetizers read one bank                    Round-robin; the loser waits o
 Push to a full rectangle or DCS queue             Dropped, error bit set, count not advanced.
 Register access during ``core_rst_n``             Acknowledged after the core reset ends.
 Register access during ``reg_rst_n``              Not taken until the reset ends.
-Queued DCS packet and a row on one link           The DCS packet goes first if no row has
-                                                  started; otherwise after that row's pixel
-                                                  packet.
-Two rectangles of one link safe in one cycle      Free order, unless they overlap, in which case
-                                                  the one loaded first goes first.
+Queued DCS packet and a row on one link           The DCS packet goes first if the row has
+                                                  not started building; otherwise after
+                                                  that row's pixel packet.
+Two rectangles of one link safe in one cycle      Free order, unless the one loaded first still
+                                                  has a row to issue in the other's rows and
+                                                  columns, in which case it goes first.
 Rows of the two links                             Independent.
 Event and W1C write on one ``IRQ_STATUS`` bit     The bit stays set.
 Writes to ``RECT_HI`` of both links               Each is its own register access, so they are
