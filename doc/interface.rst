@@ -277,7 +277,7 @@ words in order, eight bytes a word. Byte ``b`` of the packet is in word
 stands in ``ppiN_data[16l + 8h + 7 : 16l + 8h]`` with ``l = b mod 4`` and
 ``h = (b mod 8) / 4``, and ``ppiN_byte_valid[2l + h]`` is 1. All bytes of a
 word but the last word's are valid. In the last word exactly the bytes of the
-packet are valid.
+packet are valid, and the bytes that are not valid are 0.
 
 - ``ppiN_clk_req`` rises at least one cycle before ``ppiN_hs_req``, and falls
   after 16 ``ppi_clk`` cycles with no burst.
@@ -310,9 +310,10 @@ Reset             What it does alone
                   reported sent is kept, and is sent again after the reset in
                   full, starting with ``set_pixel_format`` and its address
                   commands. A row whose report was crossing at the reset can
-                  be sent twice. A queued DCS packet that has already left
-                  its queue is lost. Registers, queues and buffered rows are
-                  kept.
+                  be sent twice. A queued DCS packet that has been read out
+                  of its queue completely is lost. One that was still being
+                  read is sent again whole. Registers, queues and buffered
+                  rows are kept.
 ``reg_rst_n``     Clears the ``reg_clk`` side of the register port. ``csr_ack`` and
                   ``csr_irq`` are 0 from the assertion. An access that has reached
                   the core completes there, and its acknowledge is dropped. The
