@@ -12,7 +12,7 @@ DESIGN_NETLIST = $(SYNTH_DIR)/$(TOP).v
 
 include flow/flow.mk
 
-.PHONY: all ci lint bumps bench unit model-test synth place-global place check-floorplan equivalence \
+.PHONY: all ci lint bumps te-latency bench unit model-test synth place-global place check-floorplan equivalence \
   signoff-function signoff-early signoff clean always
 
 all: place
@@ -69,9 +69,14 @@ equivalence: $(LAYOUT_DIR)/3_stitch.v
 	$(EQUIV) -top $(TOP) -netlist $(abspath $(LAYOUT_DIR)/3_stitch.v) -hints $(abspath $(SYNTH_DIR)/stages) \
 	  -work build/eq $(abspath $(RTL))
 
+# Check the TE pin to decision latency
+te-latency:
+	tests/te_latency/run.sh
+	tests/te_latency/run.sh --fault
+
 # Sign-off runs, each with its own output folder
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
 
 signoff-early: $(LAYOUT_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out build/signoff_early

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+# run one check and count it
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   $name FAILED in $((SECONDS - start)) s, last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+step function make signoff-function
+step model make model-test
+step flow make place-global
+step floorplan make check-floorplan
+step equivalence make equivalence
+step early make signoff-early
+step te_latency make te-latency
+
+echo
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
