@@ -45,7 +45,8 @@ covers it.
      - ``WMC`` is a register field that resets to 0x2D as the reference
        document's section 3 gives it. Software programs 0x3C for a panel
        that follows DCS, as the interface specification notes.
-     - bench run ``test=dcs`` (reset value read, rows sent with 0x3C)
+     - bench runs ``test=regs`` (reset value 0x2D) and ``test=dcs`` (rows
+       sent with 0x3C)
    * - 5
      - With an empty rectangle queue, sleep out, display on and brightness
        packets wait for a row and never leave.
@@ -60,7 +61,7 @@ covers it.
      - The PPI reset is also a link reset in core_clk. Both FIFO sides reset
        together, and issued rows are kept until reported sent and are sent
        again in full after the reset.
-     - bench run ``test=ppi_reset`` (reset in mid-burst, every row checked
+     - bench run ``test=rst_ppi`` (reset in mid-burst, every row checked
        to arrive once and intact)
    * - 7
      - With the line time 0.5% long, a row two lines ahead of the real scan
@@ -70,7 +71,8 @@ covers it.
      - Unsafe band on both sides of the estimate with a margin that grows
        with the lines since TE, a TE acceptance window, and no rows issued
        while TE is missing with TE synchronization on.
-     - bench run ``test=te_timing``
+     - bench runs ``test=te_faults`` (late, missing and glitched TE) and
+       ``test=te_drift_lock`` (line time 0.5% off both ways)
    * - 8
      - A core reset cuts the pass-through. ``fab_valid`` drops with beats
        held, and a beat offered at the reset edge is accepted and lost.
@@ -78,22 +80,22 @@ covers it.
      - The pass-through has its own reset ``pt_rst_n``, and every ready and
        acknowledge output is gated by its domain's reset, which asserts
        asynchronously.
-     - bench runs ``test=core_reset`` (pass-through traffic during the
-       reset) and ``test=pt_reset``
+     - bench runs ``test=rst_core`` (pass-through traffic during the
+       reset) and ``test=rst_reg_pt``
    * - 9
      - ``cmp_last`` on word 256 of a 255-word row shifts every later row of
        the rectangle by one word.
      - medium
      - Rows end at the descriptor's word count. ``cmp_last`` is only checked,
        and a mismatch sets ``CMP_LAST_ERRn``.
-     - bench run ``test=errors``
+     - bench run ``test=order``
    * - 10
      - A descriptor push reaches the core, ``reg_rst_n`` drops its
        acknowledge, and the driver's retry loads the rectangle twice.
      - medium
      - An access that has reached the core completes there, and both queues'
        push counts can be read to decide on a retry.
-     - bench run ``test=reg_reset`` (reset during a push, then an access in
+     - bench run ``test=rst_reg_pt`` (reset during a push, then an access in
        the first cycle after it)
    * - 11
      - The bank row draws 48 mW in about 190 x 84 um (3 W/mm2). Scaled from
@@ -128,34 +130,39 @@ covers it.
        older one, so the older content is left on the panel.
      - high
      - An overlap-blocker mask is recorded at load. The newer slot waits
-       until every older overlapping slot has issued all its rows.
-     - bench run ``test=overlap``
+       until every older slot whose rows still to issue overlap it has issued
+       all its rows.
+     - bench run ``test=order``
    * - 15
      - Link 0 takes every slot while it waits on its scan, and with a single
        ``cmp_ready`` its words also stall link 1, which deadlocks.
      - high
      - A link never holds more than ``SLOTS - 1`` slots, and ``cmp_ready``
        is one bit per link.
-     - bench runs ``test=te_timing`` (one link held by a missing TE while
-       the other streams) and ``test=workload``
+     - bench runs ``test=te_faults`` (link 0 held by a missing TE with its
+       ring half full while link 1 streams) and ``test=order`` (link 0 holding
+       every slot but one while link 1's rows come first)
    * - 16
      - A panel that starts out of phase with the estimate sends every TE
        outside the acceptance window, so no TE is ever accepted.
      - high
      - While the estimate is not valid (after reset and when TE
        synchronization is enabled), the first edge is accepted at any line.
-     - bench run ``test=te_timing``
+     - bench run ``test=te_drift_lock`` (each panel starts about half a
+       frame away from the estimate)
    * - 17
      - With a toggle handshake in the register bridge, a reset of one side
        alone leaves the toggles unequal, and an access is repeated or lost.
      - medium
      - A four-phase level handshake, in which a new request is raised only
        when the synchronized acknowledge is low.
-     - bench runs ``test=reg_reset`` and ``test=core_reset``
+     - bench runs ``test=rst_reg_pt`` and ``test=rst_core``, and the unit
+       test ``tests/unit/infra`` that sweeps each reset across every
+       handshake phase
    * - 18
      - Line-time drift was allowed for only behind the estimate. With a
        programmed line time that is too long, the estimate falls behind the
        real scan, which then overtakes a row judged safe just ahead of it.
      - high
      - The drift term ``D`` is applied on both sides of the estimate.
-     - bench run ``test=te_timing``
+     - bench run ``test=te_drift_lock`` (panels 0.5% slow and 0.5% fast)
