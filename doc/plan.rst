@@ -110,17 +110,28 @@ Units
        ``sync_bits``, ``reset_sync``
      - 500
 
-The cell counts are estimates, about 40,000 logic cells in all, to be
-replaced by the first synthesis. The size of about 50,000 counts placed cells
-on the routed layout (sign-off's ``placed_cells``, without fill, tap or
-decap), which adds the clock tree and the hold and repair buffers. Hold
-buffers at the 1,104 bank inputs alone may number several thousand. The first
-synthesis and the first placement count the cells, and ``SLOTS`` (8 to 24, 16
-until then) is set so that the placed count, with the tree and hold buffers
-still to come, lands nearest 50,000. The first routed layout checks that
-choice. If 24 slots still fall short, the planned size is corrected and no
-logic is added to reach it. Every unit is built at its full size from the
-first synthesis.
+The cell counts in the table are the estimates made before the RTL. The size
+of about 50,000 counts placed cells on the routed layout (sign-off's
+``placed_cells``, without fill, tap or decap), which adds the clock tree and
+the hold and repair buffers. Hold buffers at the 1,104 bank inputs alone may
+number several thousand. The first synthesis and the first placement counted
+the cells, and ``SLOTS`` (8 to 24) was set so that the placed count, with the
+tree and hold buffers still to come, lands nearest 50,000.
+
+=====================  ===========  ==========
+Count                  16 slots     8 slots
+=====================  ===========  ==========
+Synthesized cells      49,802       40,249
+Placed cells           56,474       43,352
+=====================  ===========  ==========
+
+Each slot costs about 1,200 synthesized and 1,650 placed cells, more than the
+estimate of the table above, because each slot keeps its own safety compare
+and hold multiplexers behind a single clock gate. At 16 slots the placed count
+would end far above 50,000 once the buffers are added, so ``SLOTS`` is 8. The
+runs are recorded in ``runs/trial_slots16.rst`` and ``runs/trial_slots8.rst``,
+and the first routed layout checks the choice. Every unit is built at its full
+size.
 
 Memories
 --------
@@ -236,8 +247,9 @@ A slot holds its rectangle's descriptor, the next row to issue, the count of
 buffered rows, the ring address of the next row, a guard in lines and an
 overlap-blocker mask. When a slot is loaded, one divider that all slots share
 computes the guard, and the mask records every older slot of the same link
-whose rectangle overlaps the new one in both columns and rows and still has
-rows to issue.
+whose rows still to issue overlap the new rectangle in both columns and rows.
+An older slot whose overlapping rows were issued before the load has already
+sent them ahead of the new rectangle, so it does not block.
 
 Each link's tracker keeps the line estimate ``s`` and presents registered
 values of its valid bit, ``s_ahead = (s + D) mod LINES`` and
@@ -320,16 +332,17 @@ advances the slot's next row, ring address and buffered count, and the next
 cycle's compare reads them. For each slot the loop computes ``y - s_ahead``
 and ``y - s_ahead + LINES`` in parallel and selects one, compares the result
 with the slot's guard and the link's ``hi_limit``, and ANDs in the slot's
-valid, link, buffered and overlap bits. A round-robin priority over up to 24
+valid, link, buffered and overlap bits. A round-robin priority over the
 slots then picks one slot for each link, and the winner's registers load
 their precomputed successors. The loop closes in one cycle because it reads
 only registers. The guard is computed at load, ``s_ahead`` and ``hi_limit``
 are registered in the tracker, the blocker test ORs a registered mask with
 the registered "rows to issue" bits, and the successors of the next row and
 ring address are kept ready, so the update is a load enable. The path is
-about 25 gate levels at 24 slots, which is an estimate that the first
-synthesis confirms at the slow corner. It is thinnest at 24 slots, so the
-timing of this loop also bounds the choice of ``SLOTS``.
+about 25 gate levels at 24 slots. Synthesis of the scheduler alone at the slow
+corner left 14 ps at 16 slots and 4 ps at 24, so the loop also bounds the
+choice of ``SLOTS``. At 8 slots the placed design has 75 ps to spare on
+core_clk, and the loop is not its worst path.
 
 A slot whose mask names an older slot that still has rows to issue does not
 issue. Rows of overlapping rectangles of one link therefore reach the panel
@@ -363,7 +376,8 @@ or after a link reset, then either the two address writes and a
 write_memory_start packet, or a single write_memory_continue packet when the
 row directly follows the last pixel packet on the same window. Queued DCS
 packets go out when no row is being built, and otherwise at the next row
-boundary. The `interface specification`_ gives the bytes of every packet.
+boundary: the builder takes no new row while a command that is complete in
+the queue is being fetched, so every such command goes out first. The `interface specification`_ gives the bytes of every packet.
 The memory write opcodes are register fields. ``WMC`` resets to 0x2D, the
 value of the reference document's section 3, whereas MIPI DCS uses 0x3C for
 write_memory_continue (0x2D is write_LUT there), so software programs 0x3C
@@ -386,9 +400,9 @@ under 3 words. The threshold of 8 words holds more than twice that. The FIFO
 has 16 entries, a power of two for its Gray pointers, more than both the
 threshold and the 5 words that the link drains while a freed entry's pointer
 crosses back to the core and the next word crosses forward. Inside a long
-packet one PPI word therefore leaves on every byte clock. The threshold and
-depth are estimates that the packetizer's RTL and the bench's word-rate
-figure confirm.
+packet one PPI word therefore leaves on every byte clock. The RTL uses this
+threshold and depth, and the bench's sustained workload measures 100% of the
+byte clocks carrying a word inside long packets on both links.
 
 Pass-through
 ------------
