@@ -78,10 +78,6 @@ set resets [get_ports {core_rst_n pt_rst_n ppi_rst_n reg_rst_n}]
 set_max_delay 1111 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# A reset reaches the ready, valid, acknowledge and request outputs that it gates without a clock, and the receiver takes that edge as a reset, not as a transfer, so these paths are not held to the port budgets.
-set reset_gated_outputs [get_ports {cmp_ready[*] isp_ready fab_valid ppi0_hs_req ppi0_clk_req ppi1_hs_req ppi1_clk_req csr_ack csr_irq}]
-set_false_path -from $resets -to $reset_gated_outputs
-
 # Scan ports
 # Functional mode deselects the chains, so the scan ports carry nothing here and are timed in the shift mode. Once a chain reaches them, one core period bounds them.
 proc reaches_cells {pins} {
@@ -113,6 +109,7 @@ if {[info exists free_test_pins]} {
     # The test pins settle while the clocks are stopped, so they are timed for setup alone.
     set_false_path -hold -from $test_inputs
     # Test mode passes the resets to the outputs that they gate, which the receiver takes as a reset and not as a transfer.
+    set reset_gated_outputs [get_ports {cmp_ready[*] isp_ready fab_valid ppi0_hs_req ppi0_clk_req ppi1_hs_req ppi1_clk_req csr_ack csr_irq}]
     set_false_path -from [get_ports test_mode] -to $reset_gated_outputs
 }
 
