@@ -116,6 +116,11 @@ def te_drift_lock():
     for _ in range(6):
         for link in (0, 1):
             case.add_random(1, link, (4, 12, 30, 60), (0, lines), (1, 4))
+    # seven narrow link 0 rectangles just ahead of line 20, one for each slot but the last
+    for index in range(7):
+        case.add(2, 0, 36 * index, (4, 6, 8)[index % 3], 22 + index // 2, 1 + index % 3, index % 2)
+    for _ in range(2):
+        case.add_random(3, 1, (4, 12, 30), (0, lines), (2, 4))
     return case
 
 
@@ -166,6 +171,13 @@ def order():
                               (200, 20, 500, 5, (210, 30, 499, 3)), (60, 16, 600, 3, (70, 2, 602, 1))):
         case.add(4, 1, x, w, y, h, m.RGB888)
         case.add(4, 1, *later, m.RGB888)
+    # two rows at the guard and one line past it, 30 packed bytes each
+    case.add(5, 0, 0, 2, 2, 1, m.RGB101010)
+    case.add(5, 0, 10, 2, 3, 1, m.RGB101010)
+    # slot sharing again, after every slot has been used and freed
+    for index in range(15):
+        case.add(6, 0, 8 + 4 * index, 2, 700 + 2 * index, 1, index % 2)
+    case.add(7, 1, 30, 30, 800, 3, m.RGB888)
     return case
 
 

@@ -211,6 +211,9 @@ module cocoara_dsi_tb;
     int order;
     int next_row;
     int received;
+    int delivered;
+    int guard;
+    int push_id;
     bit live;
     bit done;
     bit pushed;
@@ -245,6 +248,7 @@ module cocoara_dsi_tb;
   int csr_gap = 0;
   real csr_raise_time = 0.0;
   real csr_ack_times [int];
+  real csr_raise_times [int];
   int csr_latency_min = 1000;
   int csr_latency_max = 0;
   bit csr_measure = 1'b1;
@@ -260,10 +264,15 @@ module cocoara_dsi_tb;
   int reg_te_line [2] = '{0, 0};
   int reg_te_window [2] = '{16, 16};
   bit [31:0] reg_opcodes [2] = '{OPCODES_RESET, OPCODES_RESET};
+  int reg_margin_base [2] = '{8, 8};
+  int reg_drift_shift [2] = '{7, 7};
+  int reg_latency [2] = '{256, 256};
   bit [1:0] reg_ctrl = 2'b00;
   bit [31:0] irq_expected = 32'h0;
 
   real shadow_accept [2] = '{-1.0, -1.0};
+  real shadow_accept_before [2] = '{-1.0, -1.0};
+  real sync_on_time [2] = '{0.0, 0.0};
   real shadow_invalid [2] = '{0.0, 0.0};
   real te_slack_ns [2] = '{5000.0, 5000.0};
 
@@ -384,6 +393,11 @@ module cocoara_dsi_tb;
   int sb_wmc_rows [2] = '{0, 0};
   int sb_format_packets [2] = '{0, 0};
   int sb_dcs_packets [2] = '{0, 0};
+  real sb_row_first_time [2];
+  int sb_safe_checked [2] = '{0, 0};
+  int sb_deferred [2] = '{0, 0};
+  real sb_lookback_max [2] = '{0.0, 0.0};
+  int cmp_current_rect [2] = '{-1, -1};
   real sb_first_pixel [2] = '{-1.0, -1.0};
   real sb_last_pixel [2] = '{-1.0, -1.0};
   int link_order [2][$];
@@ -396,6 +410,9 @@ module cocoara_dsi_tb;
 
   // reset times
   real core_release_time = 0.0;
+
+  // issue to first packet beyond the guard's allowance, for PHY waits
+  localparam real SAFE_SLACK_NS = 300.0;
 
   // run limit
   real watchdog_ns = 500000.0;
@@ -476,6 +493,9 @@ module cocoara_dsi_tb;
         rects[r].order = -1;
         rects[r].next_row = rects[r].y;
         rects[r].received = 0;
+        rects[r].delivered = 0;
+        rects[r].guard = 0;
+        rects[r].push_id = -1;
         rects[r].live = 1'b0;
         rects[r].done = 1'b0;
         rects[r].pushed = 1'b0;
@@ -670,6 +690,7 @@ module cocoara_dsi_tb;
       csr_addr_next = csr_current.addr;
       csr_wdata_next = csr_current.write ? csr_current.wdata : rnd(RND_CSR);
       csr_raise_time = $realtime;
+      csr_raise_times[csr_current.id] = $realtime;
       csr_edges = 0;
       csr_active = 1'b1;
     endfunction
@@ -740,10 +761,90 @@ module cocoara_dsi_tb;
         accept = circular_distance(shadow_line(link, now), reg_te_line[link], reg_lines[link]) <= reg_te_window[link];
       end
       if (accept) begin
+        shadow_accept_before[link] = shadow_accept[link];
         shadow_accept[link] = now;
       end
       else begin
         irq_expected[IRQ_TE_GLITCH + link] = 1'b1;
+      end
+    endfunction
+
+    // guard of a rectangle with the link's registers at its push
+    function automatic int row_budget(int r);
+      int packed_bytes;
+      packed_bytes = rects[r].fmt ? 12 * rects[r].w : 15 * rects[r].w;
+      return (packed_bytes + 5184 + 1) / 2 + reg_latency[rects[r].link];
+    endfunction
+
+    function automatic int row_guard(int r);
+      int guard;
+      guard = row_budget(r) / reg_line_time[rects[r].link] + 1;
+      return guard > 4095 ? 4095 : guard;
+    endfunction
+
+    // safe condition at time t from the expected estimate: 1 safe, 0 not, -1 unknown
+    function automatic int row_safe_at(int link, int y, int guard, real t);
+      real accept;
+      int since;
+      int s;
+      int drift;
+      int d;
+      if (t < sync_on_time[link]) return -1;
+      accept = t >= shadow_accept[link] ? shadow_accept[link] : shadow_accept_before[link];
+      if (accept < 0.0 || t < accept) return -1;
+      if (shadow_invalid[link] > accept && shadow_invalid[link] <= t) return 0;
+      if (t >= accept + missing_ns(link)) return 0;
+      since = int'($floor((t - accept) / line_ns(link)));
+      s = (reg_te_line[link] + since) % reg_lines[link];
+      if (since > 4095) since = 4095;
+      drift = since >> reg_drift_shift[link];
+      d = ((y - s - drift) % reg_lines[link] + reg_lines[link]) % reg_lines[link];
+      return guard < d && d < reg_lines[link] - reg_margin_base[link] - 2 * drift;
+    endfunction
+
+    function automatic string estimate_text(int link, real t);
+      real accept;
+      int since;
+      accept = t >= shadow_accept[link] ? shadow_accept[link] : shadow_accept_before[link];
+      if (accept < 0.0) return "no TE";
+      since = int'($floor((t - accept) / line_ns(link)));
+      return $sformatf("TE at %0.1f ns, estimate %0d, %0d lines since TE", accept,
+                       (reg_te_line[link] + since) % reg_lines[link], since);
+    endfunction
+
+    // The row was issued after its push and at most the guard's allowance
+    // before its first packet, and it was safe then. The tracker follows the
+    // TE pin by up to 6 core cycles, so the search starts that much earlier.
+    function automatic void check_row_safe(int link, int r, int y, real sent_at);
+      real low;
+      real step;
+      real found;
+      int id;
+      if (!reg_ctrl[link]) return;
+      low = sent_at - real'(row_budget(r)) * core_period - SAFE_SLACK_NS;
+      id = rects[r].push_id;
+      if (id >= 0 && csr_raise_times.exists(id)) begin
+        if (y == rects[r].y && row_safe_at(link, y, rects[r].guard, csr_raise_times[id]) == 0) sb_deferred[link]++;
+        if (csr_raise_times[id] > low) low = csr_raise_times[id];
+      end
+      low = low - 8.0 * core_period;
+      step = line_ns(link) / 8.0 < 100.0 ? line_ns(link) / 8.0 : 100.0;
+      found = -1.0;
+      for (real t = sent_at; t > low - step; t -= step) begin
+        real at;
+        at = t < low ? low : t;
+        if (row_safe_at(link, y, rects[r].guard, at) != 0) begin
+          found = at;
+          break;
+        end
+      end
+      sb_safe_checked[link]++;
+      if (found < 0.0) begin
+        fail($sformatf("link %0d rectangle %0d row %0d sent at %0.1f ns, not safe at any time since %0.1f ns (guard %0d, %s)",
+                       link, rects[r].ident, y, sent_at, low, rects[r].guard, estimate_text(link, sent_at)));
+      end
+      else if (sent_at - found > sb_lookback_max[link]) begin
+        sb_lookback_max[link] = sent_at - found;
       end
     endfunction
 
@@ -790,6 +891,7 @@ module cocoara_dsi_tb;
       int stop;
       int mode;
       r = cmp_rows_rect[link].pop_front();
+      cmp_current_rect[link] = r;
       y = cmp_rows_y[link].pop_front();
       start = 15 * rects[r].x;
       stop = start + 15 * rects[r].w;
@@ -857,6 +959,9 @@ module cocoara_dsi_tb;
         else begin
           void'(cmp_words[cmp_offer_link].pop_front());
           void'(cmp_lasts[cmp_offer_link].pop_front());
+          if (cmp_words[cmp_offer_link].size() == 0 && cmp_current_rect[cmp_offer_link] >= 0) begin
+            rects[cmp_current_rect[cmp_offer_link]].delivered++;
+          end
           if (trace && cmp_words[cmp_offer_link].size() == 0) begin
             $display("%0.1f ns trace composer link %0d row complete", $realtime, cmp_offer_link);
           end
@@ -1130,6 +1235,13 @@ module cocoara_dsi_tb;
         fail($sformatf("link %0d byte valid 0x%02h is not a packet's last word", link, valid));
       end
       if (valid != 8'hFF) burst_partial[link] = 1'b1;
+      for (int position = 0; position < 8; position++) begin
+        if (!valid[position] && data[8 * position +: 8] != 8'h00) begin
+          fail($sformatf("link %0d byte 0x%02h in lane %0d half %0d of a last word is not valid but not 0", link,
+                         data[8 * position +: 8], position / 2, position % 2));
+          break;
+        end
+      end
       for (int b = 0; b < 8; b++) begin
         int position;
         position = byte_position(b);
@@ -1251,6 +1363,7 @@ module cocoara_dsi_tb;
     function automatic void row_sequence_start(int link);
       real valid_end;
       sb_rows_started[link]++;
+      sb_row_first_time[link] = burst_first_time[link];
       sb_start_cont[link] = sb_cont[link];
       sb_start_cont_rect[link] = sb_cont_rect[link];
       sb_start_cont_row[link] = sb_cont_row[link];
@@ -1427,6 +1540,12 @@ module cocoara_dsi_tb;
         end
       end
 
+      // row buffered and safe when it was issued
+      if (y - rects[r].y >= rects[r].delivered) begin
+        fail($sformatf("link %0d rectangle %0d row %0d sent before the composer delivered it", link, rects[r].ident, y));
+      end
+      check_row_safe(link, r, y, sb_row_first_time[link]);
+
       // no row written while the panel scans it
       if (scan_check[link] && scanned_during(link, y, burst_first_time[link], burst_last_time[link])) begin
         fail($sformatf("link %0d row %0d written while the panel scanned it (%0.1f to %0.1f ns)", link, y,
@@ -1544,6 +1663,10 @@ module cocoara_dsi_tb;
         reg_te_line[l] = 0;
         reg_te_window[l] = 16;
         reg_opcodes[l] = OPCODES_RESET;
+        reg_margin_base[l] = 8;
+        reg_drift_shift[l] = 7;
+        reg_latency[l] = 256;
+        shadow_accept_before[l] = -1.0;
         shadow_accept[l] = -1.0;
         shadow_invalid[l] = $realtime;
       end
@@ -1647,14 +1770,23 @@ module cocoara_dsi_tb;
       reg_te_line[link] = te_line;
       reg_te_window[link] = te_window;
       reg_opcodes[link] = opcodes;
+      reg_margin_base[link] = margin_base;
+      reg_drift_shift[link] = drift_shift;
+      reg_latency[link] = latency;
     endtask
 
+    // Rows count as unchecked from before a write that turns TE sync off
+    // until after one that turns it on, because either may land first.
     task automatic set_ctrl(bit [1:0] value);
       bit [1:0] rising;
       rising = value & ~reg_ctrl;
+      reg_ctrl = reg_ctrl & value;
       csr_wr(REG_CTRL, value);
       for (int l = 0; l < 2; l++) begin
-        if (rising[l]) shadow_invalid[l] = $realtime;
+        if (rising[l]) begin
+          shadow_invalid[l] = $realtime;
+          sync_on_time[l] = $realtime;
+        end
       end
       reg_ctrl = value;
     endtask
@@ -1668,6 +1800,8 @@ module cocoara_dsi_tb;
       rects[r].done = 1'b0;
       rects[r].received = 0;
       rects[r].next_row = rects[r].y;
+      rects[r].delivered = 0;
+      rects[r].guard = row_guard(r);
       rects[r].order = load_count[link];
       load_count[link]++;
       link_order[link].push_back(r);
@@ -1683,7 +1817,7 @@ module cocoara_dsi_tb;
       link = rects[r].link;
       void'(csr_post(1'b1, link_reg(link, RECT_LO), rects[r].x | rects[r].w << 16, -1));
       cmp_ready_held_low[link] = 1'b0;
-      void'(csr_post(1'b1, link_reg(link, RECT_HI), rects[r].y | rects[r].h << 16 | rects[r].fmt << 31, -1));
+      rects[r].push_id = csr_post(1'b1, link_reg(link, RECT_HI), rects[r].y | rects[r].h << 16 | rects[r].fmt << 31, -1);
       rect_accepted(r);
       while (csr_queue.size() > 8) #(reg_period * 4.0);
     endtask
@@ -1744,10 +1878,10 @@ module cocoara_dsi_tb;
         packet.push_back(header_ecc(data_id, 8'(data & 255), 8'(data >> 8)));
       end
       words.push_back({long_packet, 7'h00, 16'(data), data_id});
+      // bytes of the last word past the word count are not part of the packet
       for (int k = 0; k < payload.size(); k += 4) begin
-        word = 32'h0;
         for (int j = 0; j < 4; j++) begin
-          if (k + j < payload.size()) word[8 * j +: 8] = payload[k + j];
+          word[8 * j +: 8] = k + j < payload.size() ? payload[k + j] : dcs_payload_byte(seed + 1, k + j);
         end
         words.push_back(word);
       end
@@ -2347,6 +2481,22 @@ module cocoara_dsi_tb;
       push_groups_mixed(1, 1);
       wait_traffic(400000.0, "after the new phase");
       check_track(0);
+
+      // seven link 0 rectangles loaded together just ahead of its scan, then link 1's
+      begin
+        int deferred;
+        deferred = sb_deferred[0];
+        while (!(panel_line[0] == 20)) #(20.0);
+        note($sformatf("link 0 rectangles pushed at panel lines %0d and %0d", panel_line[0], panel_line[1]));
+        push_group(2);
+        push_group(3);
+        #(2000.0);
+        check_track(0);
+        check_track(1);
+        wait_traffic(400000.0, "rectangles ahead of the scan");
+        note($sformatf("%0d link 0 rectangles waited for the scan", sb_deferred[0] - deferred));
+        if (sb_deferred[0] - deferred < 3) fail("too few link 0 rectangles loaded inside the guard");
+      end
       wait_pass_through_drained();
       check_counts();
       check_irq("after drift and lock");
@@ -2398,7 +2548,9 @@ module cocoara_dsi_tb;
         if (dcs_expect_length[0].size() > 0) fail("queued DCS packets not sent with no rectangle queued");
       end
 
-      // packets between rows of a rectangle, with write_memory_continue at 0x3C
+      // packets between rows of a rectangle, with write_memory_continue at 0x3C,
+      // and rows issued as soon as the slow composer has buffered them
+      cmp_idle_pct = 92;
       fork
         push_group(0);
         begin
@@ -2409,6 +2561,7 @@ module cocoara_dsi_tb;
         end
       join
       wait_traffic(200000.0, "DCS between rows");
+      cmp_idle_pct = 0;
       note($sformatf("link 1: %0d continued rows, %0d DCS packets", sb_wmc_rows[1], sb_dcs_packets[1]));
       if (sb_wmc_rows[1] < 10) fail("write_memory_continue hardly used");
 
@@ -2438,6 +2591,17 @@ module cocoara_dsi_tb;
       check_irq("with the DCS queue full");
       phy_stall[0] = 1'b0;
       wait_traffic(200000.0, "DCS queue drained");
+
+      // link reset early in a 1,020-byte packet: it is still being read, so it goes again whole
+      begin
+        int cut;
+        cut = bursts_cut[1];
+        queue_dcs(1, 8'h39, 1020, 1'b1, 8);
+        wait_burst_kind(1, 3, 6, 20000.0);
+        reset_pulse(PIN_PPI, $realtime + 0.9, 40.0);
+        wait_traffic(20000.0, "queued packet cut by a link reset");
+        if (bursts_cut[1] - cut != 1) fail($sformatf("link 1 had %0d bursts cut by the link reset", bursts_cut[1] - cut));
+      end
       wait_pass_through_drained();
       check_counts();
       check_irq("after DCS");
@@ -2498,6 +2662,49 @@ module cocoara_dsi_tb;
       // overlapping pairs with every row safe once buffered
       push_group(4);
       wait_traffic(100000.0, "overlapping pairs without TE sync");
+
+      // Guard at its bound: with a line time of 65,535 cycles the estimate
+      // stays on TE_LINE with no line since TE, and ceil(P / 2) + LATENCY is
+      // exactly one line for 30 packed bytes, so the guard is 2.
+      set_ctrl(2'b00);
+      scan_check = 2'b00;
+      program_link(0, 40, 65535, 0, 16, 8, 7, 65535 - (30 + 5184 + 1) / 2, OPCODES_RESET);
+      set_ctrl(2'b01);
+      begin
+        real asked;
+        asked = $realtime;
+        panel_line_ns[0] = 65535.0 * core_period;
+        panel_jump[0] = 0;
+        while (!(shadow_accept[0] > asked) && $realtime - asked < 5000.0) #(20.0);
+      end
+      wait_valid(0, 5000.0);
+      csr_expect(link_reg(0, TRACK), 32'h0, 32'h0FFF0FFF, "TRACK of link 0 after TE");
+      a = 0;
+      while (rects[a].group != 5) a++;
+      push_rect(a);
+      push_rect(a + 1);
+      if (rects[a].guard != 2) fail($sformatf("bench guard %0d for 30 packed bytes, expected 2", rects[a].guard));
+      wait_rect_done(a + 1, 20000.0);
+      #(3000.0);
+      csr_expect(link_reg(0, TRACK), 32'h0, 32'h0FFF0FFF, "TRACK of link 0 while the rows wait");
+      if (rects[a].received != 0) fail("row at d = guard sent while the estimate stood still");
+      set_ctrl(2'b00);
+      wait_traffic(20000.0, "row at the guard after TE sync is off");
+
+      // slot sharing again, after every slot has been used and freed
+      cmp_mode = 1;
+      cmp_first_link = 1;
+      cmp_idle_pct = 100;
+      push_group(6);
+      push_group(7);
+      #(500.0);
+      csr_expect(REG_STATUS, 32'h00010000 | 32'(slots - 1) << 8, 32'h001F1F00, "STATUS slots again with link 0 holding all but one and link 1 one");
+      cmp_idle_pct = 0;
+      for (int r = 0; r < rect_count; r++) begin
+        if (rects[r].group == 7) wait_rect_done(r, 30000.0);
+      end
+      cmp_mode = 0;
+      wait_traffic(100000.0, "slot sharing again");
       wait_pass_through_drained();
       check_counts();
     endtask
@@ -2866,6 +3073,12 @@ module cocoara_dsi_tb;
     else if (test_name == "regs") bench.run_regs();
     else bench.fail($sformatf("no run named %s", test_name));
     run_over = 1'b1;
+    for (int l = 0; l < 2; l++) begin
+      if (sb_safe_checked[l] > 0) begin
+        bench.note($sformatf("link %0d: %0d rows checked against the safe condition, latest issue %0.0f ns before the first packet",
+                             l, sb_safe_checked[l], sb_lookback_max[l]));
+      end
+    end
     $display("FIGURE cycles %0d", core_cycles);
     if (test_name == "workload") begin
       real rate;
