@@ -36,6 +36,8 @@ module scanline_tracker (
   wire [12:0] line_next;
   wire line_wrap;
   wire [11:0] since_held;
+  wire [12:0] since_step;
+  wire [11:0] since_step_held;
   wire [12:0] missing_limit;
   wire missing_now;
   wire [12:0] ahead_sum;
@@ -74,6 +76,8 @@ module scanline_tracker (
 
   // Hold lines since TE at 4095 for the outputs
   assign since_held = since[12] ? 12'hfff : since[11:0];
+  assign since_step = (since == 13'h1fff) ? since : since + 13'd1;
+  assign since_step_held = since_step[12] ? 12'hfff : since_step[11:0];
 
   // Detect a missing TE
   assign missing_limit = {1'b0, lines} + {2'b00, lines[11:1]};
@@ -137,17 +141,18 @@ module scanline_tracker (
         est_valid <= 1'b1;
       end
       else begin
+        // Step the drift with the line, so that the estimate and its drift
+        // never come from different lines.
         if (tick) begin
           line_timer <= line_time - 16'd1;
           line <= line_wrap ? 12'd0 : line_next[11:0];
-          if (since != 13'h1fff) begin
-            since <= since + 13'd1;
-          end
+          since <= since_step;
+          drift <= since_step_held >> drift_shift;
         end
         else begin
           line_timer <= line_timer - 16'd1;
+          drift <= since_held >> drift_shift;
         end
-        drift <= since_held >> drift_shift;
         s_ahead <= ahead_over ? ahead_less[11:0] : ahead_sum[11:0];
         hi_limit <= (limit_full < 15'sd0) ? 13'd0 : limit_full[12:0];
         if (sync_rise | missing_now) begin
