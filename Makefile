@@ -11,6 +11,7 @@ SYNTH_SDC = constraints/func.sdc
 DESIGN_NETLIST = $(SYNTH_DIR)/$(TOP).v
 
 include flow/flow.mk
+include tests/checks.mk
 
 .PHONY: all ci lint bumps te-latency bench unit model-test synth place-global place check-floorplan equivalence \
   signoff-function signoff-early signoff clean always

@@ -408,8 +408,9 @@ while {1} {
   foreach group $groups {
     set x [expr {([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]]) / [llength $group]}]
     set y [expr {([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]) / [llength $group]}]
+    # Name the buffer apart from its net, since a written netlist cannot hold both under one name
     set name "scan_enable_${level}_$number"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm Y] connect $net
     foreach item $group {

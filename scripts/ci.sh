@@ -32,6 +32,8 @@ step floorplan make check-floorplan
 step equivalence make equivalence
 step early make signoff-early
 step te_latency make te-latency
+step reset_x make reset-x
+step slvt make slvt-share
 
 echo
 if [ $failed -gt 0 ]; then
