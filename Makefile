@@ -66,7 +66,7 @@ bumps: signoff/$(TOP).bumps.toml
 check-floorplan: layout-check layout-check-fault
 
 # Prove the last netlist of the flow equal to the RTL
-equivalence: $(LAYOUT_DIR)/3_stitch.v
+equivalence: $(LAYOUT_DIR)/3_stitch.odb
 	$(EQUIV) -top $(TOP) -netlist $(abspath $(LAYOUT_DIR)/3_stitch.v) -hints $(abspath $(SYNTH_DIR)/stages) \
 	  -work build/eq $(abspath $(RTL))
 
@@ -79,7 +79,7 @@ te-latency:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
 
-signoff-early: $(LAYOUT_DIR)/3_place.def
+signoff-early: $(LAYOUT_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out build/signoff_early
 
 signoff:
