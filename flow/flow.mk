@@ -1,4 +1,4 @@
-# Layout flow through placement
+# Layout flow
 
 # Keep the including makefile's default goal
 layout_default_goal := $(.DEFAULT_GOAL)
@@ -6,17 +6,23 @@ layout_default_goal := $(.DEFAULT_GOAL)
 LAYOUT_DIR ?= build/layout
 DESIGN_NETLIST ?= build/synth/cocoara_dsi.v
 DESIGN_SDC ?= constraints/flow.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 DESIGN_SDC_FILES ?= $(wildcard constraints/*.sdc)
 LIMITS_FILE ?= signoff/cocoara_dsi.limits.toml
+LAYOUT_TOP ?= cocoara_dsi
+LAYOUT_MACROS ?= fakeram_256x128 fakeram7_128x64 fakeram7_256x32
 PICTURE_TOOL ?= openroad -no_init -no_splash -exit
+GDS_TOOL ?= klayout -zz -r
 
 LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl
+LAYOUT_CORNERS = flow/corners.tcl $(LAYOUT_COMMON)
 LAYOUT_ENV = FLOW_DIR=$(abspath flow) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
-  DESIGN_NETLIST=$(abspath $(DESIGN_NETLIST)) DESIGN_SDC=$(abspath $(DESIGN_SDC))
+  DESIGN_NETLIST=$(abspath $(DESIGN_NETLIST)) DESIGN_SDC=$(abspath $(DESIGN_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC))
 LAYOUT_SUMS = $(LAYOUT_DIR)/sums
 LAYOUT_LOGS = $(LAYOUT_DIR)/logs
 
 .PHONY: layout-floorplan layout-scan layout-place-global layout-stitch layout-place layout-picture \
+  layout-tree layout-cts layout-grt layout-route layout-final layout-gds \
   layout-check layout-check-placed layout-check-fault layout-ci layout-times layout-clean
 
 layout-floorplan: $(LAYOUT_DIR)/2_floorplan.odb
@@ -25,6 +31,12 @@ layout-place-global: $(LAYOUT_DIR)/3_gpl.odb
 layout-stitch: $(LAYOUT_DIR)/3_stitch.odb
 layout-place: $(LAYOUT_DIR)/3_place.odb
 layout-picture: $(LAYOUT_DIR)/3_place.png
+layout-tree: $(LAYOUT_DIR)/4_1_tree.odb
+layout-cts: $(LAYOUT_DIR)/4_cts.odb
+layout-grt: $(LAYOUT_DIR)/5_1_grt.odb
+layout-route: $(LAYOUT_DIR)/5_route.odb
+layout-final: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.png
+layout-gds: $(LAYOUT_DIR)/6_final.gds
 
 # Hash the inputs of a stage: $(call layout_sum,NAME,SOURCES,BUILT)
 # The sum file is rewritten only when the content of a script, setting, checkpoint or design file changes,
@@ -56,6 +68,14 @@ $(eval $(call layout_sum,place_global,flow/place_global.tcl $(LAYOUT_COMMON) $(D
 $(eval $(call layout_sum,scan_stitch,flow/scan_stitch.tcl $(LAYOUT_COMMON) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/3_gpl.odb))
 $(eval $(call layout_sum,place_detail,flow/place_detail.tcl $(LAYOUT_COMMON) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/3_stitch.odb))
 $(eval $(call layout_sum,picture,flow/picture.tcl,$(LAYOUT_DIR)/3_place.odb))
+$(eval $(call layout_sum,cts,flow/cts.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/3_place.odb))
+$(eval $(call layout_sum,cts_repair,flow/cts_repair.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/4_1_tree.odb))
+$(eval $(call layout_sum,cts_shift,flow/cts_shift.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/4_2_repair.odb))
+$(eval $(call layout_sum,global_route,flow/global_route.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/4_cts.odb))
+$(eval $(call layout_sum,detail_route,flow/detail_route.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/5_1_grt.odb))
+$(eval $(call layout_sum,final,flow/final.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/5_route.odb))
+$(eval $(call layout_sum,gds,flow/gds_merge.py,$(LAYOUT_DIR)/6_final.def))
+$(eval $(call layout_sum,final_picture,flow/picture.tcl,$(LAYOUT_DIR)/6_final.def))
 
 $(LAYOUT_DIR)/2_1_floorplan.odb: $(LAYOUT_SUMS)/floorplan.sum
 	$(call layout_stage,floorplan)
@@ -77,6 +97,43 @@ $(LAYOUT_DIR)/3_stitch.odb: $(LAYOUT_SUMS)/scan_stitch.sum
 
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_SUMS)/place_detail.sum
 	$(call layout_stage,place_detail)
+
+$(LAYOUT_DIR)/4_1_tree.odb: $(LAYOUT_SUMS)/cts.sum
+	$(call layout_stage,cts)
+
+$(LAYOUT_DIR)/4_2_repair.odb: $(LAYOUT_SUMS)/cts_repair.sum
+	$(call layout_stage,cts_repair)
+
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_SUMS)/cts_shift.sum
+	$(call layout_stage,cts_shift)
+
+$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_SUMS)/global_route.sum
+	$(call layout_stage,global_route)
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_SUMS)/detail_route.sum
+	$(call layout_stage,detail_route)
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_SUMS)/final.sum
+	$(call layout_stage,final)
+
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb ;
+
+# Merge the routed DEF with the cells' layout
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_SUMS)/gds.sum
+	@echo "layout: gds"
+	@start=$$(date +%s); \
+	if GDS_DESIGN=$(LAYOUT_TOP) GDS_DEF=$(abspath $(LAYOUT_DIR))/6_final.def GDS_OUT=$(abspath $@) \
+	  GDS_MACROS="$(LAYOUT_MACROS)" $(GDS_TOOL) flow/gds_merge.py > $(LAYOUT_LOGS)/gds.log 2>&1; then \
+	  echo "gds $$(( $$(date +%s) - start )) s" > $(LAYOUT_LOGS)/gds.time; \
+	else \
+	  tail -n 20 $(LAYOUT_LOGS)/gds.log; rm -f $@; exit 1; \
+	fi
+
+# Draw the routed layout from its DEF
+$(LAYOUT_DIR)/6_final.png: $(LAYOUT_SUMS)/final_picture.sum
+	@echo "layout: final picture"
+	@PICTURE_DEF=$(abspath $(LAYOUT_DIR))/6_final.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) flow/picture.tcl > $(LAYOUT_LOGS)/final_picture.log 2>&1 || { tail -n 20 $(LAYOUT_LOGS)/final_picture.log; exit 1; }
 
 # Draw the placed layout from its DEF
 $(LAYOUT_DIR)/3_place.png: $(LAYOUT_SUMS)/picture.sum

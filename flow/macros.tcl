@@ -90,7 +90,11 @@ lassign [master_size $bank_master] bank_width bank_height
 set pair_pitch [expr {round($bank_row_span / 4.0 / $site_width) * $site_width}]
 set row_left [snap_down [expr {($core_left + $core_right - 4 * $pair_pitch) / 2.0}] $site_width $core_left]
 set bank_y [snap_down [expr {$core_top - $bank_height}] $y_step 0.0]
-set east_offset [expr {floor(($pair_pitch - $bank_width) / $site_width) * $site_width}]
+
+# Keep the back-to-back banks of neighbouring pairs at least the M4 spacing apart, because a narrower sliver between
+# their obstructions is a spacing fault that no routing can mend
+set bank_gap [microns [[[[ord::get_db] getTech] findLayer M4] getSpacing]]
+set east_offset [expr {floor(($pair_pitch - $bank_width - $bank_gap) / $site_width) * $site_width}]
 set channel_width [expr {$east_offset - $bank_width}]
 puts [format "macros: bank row %.3f um wide, channels %.3f um" [expr {4 * $pair_pitch}] $channel_width]
 for {set pair 0} {$pair < 4} {incr pair} {

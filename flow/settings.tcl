@@ -47,3 +47,20 @@ set scan_async_inputs {te0 te1}
 set place_density 0.62
 set setup_margin 0.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# Clock trees
+set port_buffer BUFx2_ASAP7_75t_R
+set clock_max_skew 40.0
+set clock_max_sink_slew 70.0
+set clock_cluster_size 24
+set clock_cluster_diameter 40.0
+set hold_margin 5.0
+
+# Routing
+set clock_layer_bottom M4
+set route_adjustments {M2-M7 0.25}
+set route_time_limit 5400
+
+# Fill of every threshold voltage, since each row segment takes the implant of its neighbours
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+  FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -37,19 +37,22 @@ proc read_physical_libraries {} {
 }
 
 # Read the constraints and stop on any warning, so that a pattern that matches nothing ends the run
-proc read_constraints {} {
+proc read_constraints {{sdc_file ""}} {
+  if {$sdc_file == ""} {
+    set sdc_file $::env(DESIGN_SDC)
+  }
   set log $::report_dir/sdc_read.log
   log_begin $log
-  read_sdc $::env(DESIGN_SDC)
+  read_sdc $sdc_file
   log_end
   set channel [open $log]
   set messages [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} [read $channel]]
   close $channel
   if {[llength $messages] > 0} {
     puts [join $messages \n]
-    error "constraints: [llength $messages] warnings or errors while reading $::env(DESIGN_SDC)"
+    error "constraints: [llength $messages] warnings or errors while reading $sdc_file"
   }
-  puts "constraints: read $::env(DESIGN_SDC) cleanly"
+  puts "constraints: read $sdc_file cleanly"
 }
 
 # Tell whether a port has a timed path, such as one that a set_max_delay bounds

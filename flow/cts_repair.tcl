@@ -1,0 +1,25 @@
+# Timing repair behind the clock trees
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/corners.tcl
+open_corner_stage 4_1_tree
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners with a margin for the SRAM inputs, and legalize
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/cts_placement.rpt
+
+# Report the repaired tree and timing
+estimate_parasitics -placement
+report_clock_skew
+report_clock_slacks cts
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/cts_timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast >> $report_dir/cts_timing.rpt
+report_cells cts
+
+save_stage 4_2_repair
