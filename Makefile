@@ -12,11 +12,12 @@ DESIGN_NETLIST = $(SYNTH_DIR)/$(TOP).v
 
 include flow/flow.mk
 include tests/checks.mk
+include tests/power.mk
 
-.PHONY: all ci lint bumps te-latency bench unit model-test synth place-global place check-floorplan equivalence \
+.PHONY: all ci lint bumps te-latency layout equivalence-final bench unit model-test synth place-global place check-floorplan equivalence \
   signoff-function signoff-early signoff clean always
 
-all: place
+all: layout
 
 ci:
 	scripts/ci.sh
@@ -57,6 +58,9 @@ place-global: layout-stitch
 
 place: layout-place layout-picture
 
+# Layout through routing, the final database, the GDS and its picture
+layout: layout-final
+
 # Keep the committed bump list equal to the one the grid step writes
 signoff/$(TOP).bumps.toml: $(LAYOUT_DIR)/2_floorplan.odb
 	cp $(LAYOUT_DIR)/$(TOP).bumps.toml $@
@@ -65,10 +69,14 @@ bumps: signoff/$(TOP).bumps.toml
 
 check-floorplan: layout-check layout-check-fault
 
-# Prove the last netlist of the flow equal to the RTL
+# Prove the netlist after stitching, and the final one, equal to the RTL
 equivalence: $(LAYOUT_DIR)/3_stitch.odb
 	$(EQUIV) -top $(TOP) -netlist $(abspath $(LAYOUT_DIR)/3_stitch.v) -hints $(abspath $(SYNTH_DIR)/stages) \
 	  -work build/eq $(abspath $(RTL))
+
+equivalence-final: $(LAYOUT_DIR)/6_final.odb
+	$(EQUIV) -top $(TOP) -netlist $(abspath $(LAYOUT_DIR)/6_final.v) -hints $(abspath $(SYNTH_DIR)/stages) \
+	  -work build/eq_final $(abspath $(RTL))
 
 # Check the TE pin to decision latency
 te-latency:
@@ -77,12 +85,12 @@ te-latency:
 
 # Sign-off runs, each with its own output folder
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_function
 
 signoff-early: $(LAYOUT_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out build/signoff_early
 
-signoff:
+signoff: layout
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full
 
 clean:
