@@ -1,0 +1,143 @@
+#!/usr/bin/env bash
+# Power virus to workload ratio
+#
+# tests/power/run.sh           simulate the workload and the virus, and hold their standard-cell power ratio to 1.3
+# tests/power/run.sh --fault   take the workload in place of the virus, which must fail
+
+set -u
+cd "$(dirname "$0")/../.."
+
+BUILD=build/power
+LAYOUT_DIR=${LAYOUT_DIR:-build/layout}
+PERIOD=1.111
+MIN_RATIO=1.3
+SCOPE=power_top/bench/dut
+TB_FILES=(tests/power/power_top.sv tb/bench_pkg.sv tb/cocoara_dsi_tb.sv)
+TOOL=${POWER_TOOL:-openroad -no_init -no_splash -exit -threads 2}
+MODE=normal
+if [ "${1:-}" = "--fault" ]; then
+  MODE=fault
+fi
+
+# report a failed check
+give_up() {
+  echo "$1"
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
+mkdir -p "$BUILD" || give_up "cannot create $BUILD"
+command -v verilator > /dev/null || give_up "verilator not found"
+command -v "${TOOL%% *}" > /dev/null || give_up "${TOOL%% *} not found"
+[ -n "${FLOW_HOME:-}" ] || give_up "FLOW_HOME is not set"
+DUT_FILES=(rtl/*.v)
+SIM_FILES=(sim/*.v)
+[ -e "${DUT_FILES[0]}" ] || give_up "no design files found (rtl/*.v)"
+for FILE in 6_final.def 6_final.spef; do
+  [ -s "$LAYOUT_DIR/$FILE" ] || give_up "missing $LAYOUT_DIR/$FILE"
+done
+
+# Build unless the binary is newer than every source
+BINARY="$BUILD/obj/power_top"
+STALE=1
+if [ -x "$BINARY" ] && [ -z "$(find "${TB_FILES[@]}" "${DUT_FILES[@]}" "${SIM_FILES[@]}" "$0" -newer "$BINARY" 2> /dev/null)" ]; then
+  STALE=0
+  echo "testbench in $BUILD is up to date"
+fi
+if [ $STALE = 1 ]; then
+  echo "building the testbench with activity dumps in $BUILD"
+  START=$SECONDS
+  rm -f "$BINARY"
+  verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --trace-saif --trace-underscore --top-module power_top -Mdir "$BUILD/obj" -o power_top \
+    "${TB_FILES[@]}" "${DUT_FILES[@]}" "${SIM_FILES[@]}" > "$BUILD/build.log" 2>&1 \
+    || { grep -m 20 "%Error" "$BUILD/build.log"; give_up "build failed, see $BUILD/build.log"; }
+  echo "built in $((SECONDS - START)) s"
+fi
+
+# Simulate each run unless its activity is newer than the binary
+simulate() {
+  local name=$1
+  local log="$BUILD/$name.log"
+  if [ -s "$BUILD/$name.saif" ] && [ "$BUILD/$name.saif" -nt "$BINARY" ] && grep -q "^BENCH PASS" "$log" 2> /dev/null; then
+    echo "$name: activity in $BUILD/$name.saif is up to date"
+    return 0
+  fi
+  local start=$SECONDS
+  rm -f "$BUILD/$name.saif"
+  timeout 600 "$BINARY" "+test=$name" "+period_ns=$PERIOD" "+saif=$BUILD/$name.saif" > "$log" 2>&1
+  if ! grep -v '^- ' "$log" | tail -n 1 | grep -q "^BENCH PASS" || [ ! -s "$BUILD/$name.saif" ]; then
+    echo "$name: the run failed, see $log"
+    return 1
+  fi
+  echo "$name: simulated in $((SECONDS - start)) s, $(grep -h '^FIGURE cycles' "$log")"
+}
+
+# Map the activity onto the netlist and report its power, once for each activity file and layout
+measure() {
+  local name=$1
+  local key
+  key=$(cat "$BUILD/$name.saif" "$LAYOUT_DIR/6_final.def" "$LAYOUT_DIR/6_final.spef" tests/power/power.tcl \
+    tests/power/saif_table.py | sha256sum | cut -c 1-12)
+  local result="$BUILD/power_$key"
+  if [ -s "$result.txt" ]; then
+    echo "$name: power of this activity already measured ($result.txt)"
+  else
+    local start=$SECONDS
+    python3 tests/power/saif_table.py "$BUILD/$name.saif" "$result.activity" --scope "$SCOPE" || return 1
+    if ! LAYOUT_DIR="$LAYOUT_DIR" POWER_SAIF="$BUILD/$name.saif" POWER_SCOPE="$SCOPE" POWER_TABLE="$result.activity" \
+        POWER_OUTPUT="$result" \
+        POWER_SDC=constraints/func.sdc $TOOL tests/power/power.tcl > "$result.log" 2>&1 || [ ! -s "$result.txt" ]; then
+      grep -E "Error|ERROR" "$result.log" | head -n 5
+      echo "$name: power analysis failed, see $result.log"
+      rm -f "$result.txt"
+      return 1
+    fi
+    grep "^power:" "$result.log" | sed "s/^power:/$name:/"
+    echo "$name: power measured in $((SECONDS - start)) s"
+  fi
+  ln -sf "$(basename "$result").txt" "$BUILD/$name.power.txt"
+  ln -sf "$(basename "$result").instances.tsv" "$BUILD/$name.instances.tsv"
+  ln -sf "$(basename "$result").power.rpt" "$BUILD/$name.power.rpt"
+}
+
+simulate workload & WORKLOAD_JOB=$!
+simulate virus & VIRUS_JOB=$!
+wait $WORKLOAD_JOB || give_up "the workload run failed"
+wait $VIRUS_JOB || give_up "the virus run failed"
+
+# The fault takes the workload's activity for the virus, which gives a ratio of 1.0.
+HIGH=virus
+if [ $MODE = fault ]; then
+  echo "fault: the workload's activity stands in for the virus"
+  HIGH=workload
+  measure workload || give_up "no power for the workload"
+else
+  measure workload & WORKLOAD_JOB=$!
+  measure virus & VIRUS_JOB=$!
+  wait $WORKLOAD_JOB || give_up "no power for the workload"
+  wait $VIRUS_JOB || give_up "no power for the virus"
+fi
+
+# Compare the standard-cell power of the two runs
+figure() {
+  awk -v key="$2" '$1 == key { print $2 }' "$BUILD/$1.power.txt"
+}
+LOW_POWER=$(figure workload cell_power_mw)
+HIGH_POWER=$(figure $HIGH cell_power_mw)
+[ -n "$LOW_POWER" ] && [ -n "$HIGH_POWER" ] || give_up "power figures missing"
+for NAME in $(printf '%s\n' workload $HIGH | uniq); do
+  printf '%-9s standard cells %8.3f mW, macros %7.3f mW, %s of %s pins annotated\n' "$NAME" \
+    "$(figure $NAME cell_power_mw)" "$(figure $NAME macro_power_mw)" "$(figure $NAME annotated_pins)" "$(figure $NAME pins)"
+done
+RATIO=$(awk -v high="$HIGH_POWER" -v low="$LOW_POWER" 'BEGIN { if (low > 0) printf "%.3f", high / low }')
+[ -n "$RATIO" ] || give_up "the workload draws no power"
+echo "FIGURE virus_power_ratio $RATIO"
+if awk -v ratio="$RATIO" -v limit="$MIN_RATIO" 'BEGIN { exit !(ratio >= limit) }'; then
+  echo "pass: the virus draws $RATIO times the workload's standard-cell power, at least $MIN_RATIO"
+  echo "1 passed, 0 failed"
+  exit 0
+fi
+echo "FAIL: the virus draws $RATIO times the workload's standard-cell power, under $MIN_RATIO"
+echo "0 passed, 1 failed"
+exit 1
