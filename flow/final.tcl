@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/corners.tcl
-open_corner_stage 5_route
+open_corner_stage 5_2_eco
 set ::clock_tree_built 1
 read_constraints
 

@@ -9,6 +9,9 @@ DESIGN_SDC ?= constraints/flow.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 DESIGN_SDC_FILES ?= $(wildcard constraints/*.sdc)
 LIMITS_FILE ?= signoff/cocoara_dsi.limits.toml
+# Sign-off's extracted parasitics steer a hold ECO round when named here. Left empty, the round takes the
+# flow's own extraction, so a clean checkout rebuilds the same database.
+ECO_PARASITICS ?=
 LAYOUT_TOP ?= cocoara_dsi
 LAYOUT_MACROS ?= fakeram_256x128 fakeram7_128x64 fakeram7_256x32
 PICTURE_TOOL ?= openroad -no_init -no_splash -exit
@@ -22,7 +25,7 @@ LAYOUT_SUMS = $(LAYOUT_DIR)/sums
 LAYOUT_LOGS = $(LAYOUT_DIR)/logs
 
 .PHONY: layout-floorplan layout-scan layout-place-global layout-stitch layout-place layout-picture \
-  layout-tree layout-cts layout-grt layout-route layout-final layout-gds \
+  layout-tree layout-cts layout-grt layout-route layout-eco layout-final layout-gds \
   layout-check layout-check-placed layout-check-fault layout-ci layout-times layout-clean
 
 layout-floorplan: $(LAYOUT_DIR)/2_floorplan.odb
@@ -35,6 +38,7 @@ layout-tree: $(LAYOUT_DIR)/4_1_tree.odb
 layout-cts: $(LAYOUT_DIR)/4_cts.odb
 layout-grt: $(LAYOUT_DIR)/5_1_grt.odb
 layout-route: $(LAYOUT_DIR)/5_route.odb
+layout-eco: $(LAYOUT_DIR)/5_2_eco.odb
 layout-final: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.png
 layout-gds: $(LAYOUT_DIR)/6_final.gds
 
@@ -48,12 +52,12 @@ $(LAYOUT_SUMS)/$(1).sum: $(2) $(3) layout-always
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# Run a stage script and record its log and run time: $(call layout_stage,SCRIPT)
+# Run a stage script and record its log and run time: $(call layout_stage,SCRIPT[,MORE_ENVIRONMENT])
 define layout_stage
 	@mkdir -p $(LAYOUT_LOGS)
 	@echo "layout: $(1)"
 	@start=$$(date +%s); \
-	if $(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1; then \
+	if $(LAYOUT_ENV) $(2) $(PNR) flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1; then \
 	  echo "$(1) $$(( $$(date +%s) - start )) s" > $(LAYOUT_LOGS)/$(1).time; \
 	else \
 	  tail -n 30 $(LAYOUT_LOGS)/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_LOGS)/$(1).log"; exit 1; \
@@ -73,7 +77,10 @@ $(eval $(call layout_sum,cts_repair,flow/cts_repair.tcl $(LAYOUT_CORNERS) $(DESI
 $(eval $(call layout_sum,cts_shift,flow/cts_shift.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/4_2_repair.odb))
 $(eval $(call layout_sum,global_route,flow/global_route.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/4_cts.odb))
 $(eval $(call layout_sum,detail_route,flow/detail_route.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/5_1_grt.odb))
-$(eval $(call layout_sum,final,flow/final.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/5_route.odb))
+# The hold ECO also hashes sign-off's extraction, where there is one, so that a new extraction repeats the ECO
+ECO_SPEF_FILES = $(wildcard $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
+$(eval $(call layout_sum,eco_hold,flow/eco_hold.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/5_route.odb $(ECO_SPEF_FILES)))
+$(eval $(call layout_sum,final,flow/final.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/5_2_eco.odb))
 $(eval $(call layout_sum,gds,flow/gds_merge.py,$(LAYOUT_DIR)/6_final.def))
 $(eval $(call layout_sum,final_picture,flow/picture.tcl,$(LAYOUT_DIR)/6_final.def))
 
@@ -112,6 +119,9 @@ $(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_SUMS)/global_route.sum
 
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_SUMS)/detail_route.sum
 	$(call layout_stage,detail_route)
+
+$(LAYOUT_DIR)/5_2_eco.odb: $(LAYOUT_SUMS)/eco_hold.sum
+	$(call layout_stage,eco_hold,ECO_PARASITICS=$(abspath $(ECO_PARASITICS)))
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_SUMS)/final.sum
 	$(call layout_stage,final)
