@@ -40,6 +40,14 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set core_height [expr {$rows * $row_height}]
   set sites [expr {round($core_area / $core_height / $site_width)}]
   set core_width [expr {$sites * $site_width}]
+
+  # Keep the outline that was fixed at RTL freeze
+  if {[info exists frozen_rows]} {
+    set rows $frozen_rows
+    set sites $frozen_sites
+    set core_height [expr {$rows * $row_height}]
+    set core_width [expr {$sites * $site_width}]
+  }
   puts [format "floorplan: pass %d, core %.3f x %.3f um (%d rows of %d sites)" $pass $core_width $core_height $rows $sites]
 
   # Make the die and the rows
@@ -68,7 +76,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set utilization [expr {($cell_area + $macro_area + $tap_count * $tap_area) / $core_area}]
   puts [format "floorplan: %d taps, utilization %.2f%% of %.1f um2" $tap_count [expr {100.0 * $utilization}] $core_area]
-  if {abs($utilization - $core_utilization) < 0.001 || $pass == 3} {
+  if {abs($utilization - $core_utilization) < 0.001 || $pass == 3 || [info exists frozen_rows]} {
     break
   }
 

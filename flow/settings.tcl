@@ -6,6 +6,10 @@ set design_name cocoara_dsi
 set core_utilization 0.53
 set core_aspect 0.5
 set core_margin 2.16
+
+# The outline fixed at RTL freeze: 492 rows of 4,924 sites, 265.896 x 132.840 um of core
+set frozen_rows 492
+set frozen_sites 4924
 set tap_distance 25.0
 set tap_master TAPCELL_ASAP7_75t_R
 
