@@ -105,3 +105,9 @@ reason = "Gray count of the rows whose bursts have left, from the PPI side to th
 [[rebuilt]]
 committed = "signoff/cocoara_dsi.bumps.toml"
 built = "build/layout/cocoara_dsi.bumps.toml"
+
+# Registers are 32-bit words at byte addresses, so the two low address bits are ignored
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "the register port takes byte addresses of 32-bit registers and ignores bits 1:0, as the interface specification says"
