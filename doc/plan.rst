@@ -129,8 +129,10 @@ Each slot costs about 1,200 synthesized and 1,650 placed cells, more than the
 estimate of the table above, because each slot keeps its own safety compare
 and hold multiplexers behind a single clock gate. At 16 slots the placed count
 would end far above 50,000 once the buffers are added, so ``SLOTS`` is 8. The
-runs are recorded in ``runs/trial_slots16.rst`` and ``runs/trial_slots8.rst``,
-and the first routed layout checks the choice. Every unit is built at its full
+runs are recorded in ``runs/trial_slots16.rst`` and ``runs/trial_slots8.rst``.
+The routed layout confirms the choice: sign-off counts 50,031 placed cells,
+within 0.1% of the planned 50,000, after the clock trees (739 buffers), the
+port buffers and about 5,500 hold buffers. Every unit is built at its full
 size.
 
 Memories
@@ -454,11 +456,17 @@ Outline
 ~~~~~~~
 
 The macros take 8 x 16.72 x 84.0 + 16.72 x 21.6 + 2 x 8.36 x 42.0 =
-11,236 + 361 + 702 = 12,299 um2. The standard cells are estimated at about
-7,000 um2. At 53% utilization the core needs (7,000 + 12,299) / 0.53 =
-36,400 um2, which at 2:1 is about 270 x 135 um (500 rows of 0.27 um). The
-first synthesis gives the real cell area, and the outline is fixed at RTL
-freeze.
+11,236 + 361 + 702 = 12,299 um2. Before the RTL the standard cells were
+estimated at about 7,000 um2, which gave a core of about 270 x 135 um.
+
+The frozen netlist at 8 slots has 40,476 cells of 6,268 um2. The floorplan
+adds 5,277 tap cells, and at 53% utilization of cells, taps and macros the
+core needs 35,322 um2. At 2:1 that is 492 rows of 0.270 um and 4,924 sites of
+0.054 um, so the core is 265.896 x 132.840 um. A margin of 2.16 um on each
+side makes the die 270.216 x 137.160 um, for which sign-off reports
+``die_area_um2`` = 37,063 and ``core_area_um2`` = 35,322. This outline was
+fixed at RTL freeze and is kept by the floorplan stage (``frozen_rows`` and
+``frozen_sites`` in ``flow/settings.tcl``).
 
 Ring capacity
 ~~~~~~~~~~~~~
