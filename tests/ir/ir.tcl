@@ -8,18 +8,8 @@ set supply $::env(IR_SUPPLY)
 set feed_step 2.0
 set macros {fakeram_256x128 fakeram7_128x64 fakeram7_256x32}
 
-# Read the typical libraries, whose units the layer resistances below are given in
-foreach vt {R L SL} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_2*.lib.gz]
-  }
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_220123.lib
-}
-foreach macro $macros {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
-}
-
-# Read the routed layout
+# Read the routed layout. No Liberty is read, because with the cell libraries linked the solver's
+# drop no longer follows the instance power set below (a hundredth of it still gave 77% on VDD).
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -31,10 +21,51 @@ read_def $layout_dir/6_final.def
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Give every layer its resistance. The platform leaves M8 and M9 without one, so they take sign-off's 0.01.
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
+# Take the platform's wire resistance in kohm/um and via resistance in kohm a cut
+set wire_kohm [dict create]
+set via_kohm [dict create]
+set channel [open $platform_dir/setRC.tcl]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer value]} {
+    dict set wire_kohm $layer $value
+  } elseif {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer value]} {
+    dict set via_kohm $layer $value
+  }
+}
+close $channel
+
+# Fill the layers that the platform leaves out (M8 and M9) from its extraction rules at minimum width, also in kohm/um
+set channel [open $platform_dir/rcx_patterns.rules]
+set wanted ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^Metal\s+(\d+)\s+RESOVER\s+0\s*$} $line -> level]} {
+    set wanted [expr {[dict exists $wire_kohm M$level] ? "" : "M$level"}]
+  } elseif {$wanted != "" && [regexp {^\s*[0-9.]+\s+[0-9.]+\s+[0-9.]+\s+([0-9.eE+-]+)\s*$} $line -> value]} {
+    dict set wire_kohm $wanted $value
+    set wanted ""
+  }
+}
+close $channel
+
+# Set the solver's resistance in ohm a square (over the minimum width) and ohm a cut
+set tech [ord::get_db_tech]
+for {set level 1} {$level <= 9} {incr level} {
+  if {![dict exists $wire_kohm M$level] || ($level < 9 && ![dict exists $via_kohm V$level])} {
+    error "ir: no resistance for M$level or V$level in the platform"
+  }
+  set layer [$tech findLayer M$level]
+  set width [expr {double([$layer getWidth]) / [$tech getDbUnitsPerMicron]}]
+  $layer setResistance [expr {[dict get $wire_kohm M$level] * 1000.0 * $width}]
+  if {$level < 9} {
+    [$tech findLayer V$level] setResistance [expr {[dict get $via_kohm V$level] * 1000.0}]
+  }
+}
+foreach layer [$tech getLayers] {
+  if {[$layer getResistance] > 0} {
+    set per [expr {[$layer getType] == "CUT" ? "a cut" : "a square"}]
+    puts [format "ir: %s at %.4f ohm %s" [$layer getName] [$layer getResistance] $per]
+  }
+}
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
