@@ -42,3 +42,11 @@ input port path), because the flow's repair sees port paths a few picoseconds
 better than sign-off does: with both corners loaded, the port delays are taken
 against a different reference register. The figures in ``runs/signoff.csv``
 were recorded by this run.
+
+The project's IR map at 1.25 times the virus power (``make ir-map``, run on
+this layout after commit 70da9a6) reads 1.70% on VDD and 1.97% on VSS (11.9
+and 13.8 mV) against the 3% of the requirements, with the SRAMs at their
+stated 6 and 2 mW times 1.25. Its picture is ``ir_map.png``. The hot spots lie
+at the mouths of the pin channels between the bank pairs. At sign-off's own
+instance powers the same script reads 2.07% and 1.91%, beside sign-off's 2.08%
+and 1.92%.
