@@ -102,3 +102,8 @@ fakeram7_256x32 = 2.0
 [[goal]]
 figure = "bench_min_ppi_word_rate_pct"
 min = 100.0
+
+# outline fixed at RTL freeze: core 265.896 x 132.840 um from 53% starting utilization, 2:1, long axis east-west
+[[goal]]
+figure = "die_area_um2"
+max = 37063.0
