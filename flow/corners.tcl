@@ -14,19 +14,17 @@ foreach macro [list $bank_master $rect_queue_master $dcs_queue_master] {
   lappend fast_libs $platform_dir/lib/NLDM/$macro.lib
 }
 
-proc read_corner_libraries {} {
-  define_corners slow fast
-  foreach lib $::slow_libs {
-    read_liberty -corner slow $lib
+# Open a stage at the named corners with the wire values, clock wires taken as M5. Port budgets follow the register
+# mean at each corner, and with several corners loaded one reference register serves them all, so stages that repair or
+# judge hold load one corner alone, as sign-off does.
+proc open_corner_stage {name {corners {slow fast}}} {
+  set ::loaded_corners $corners
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
-  foreach lib $::fast_libs {
-    read_liberty -corner fast $lib
-  }
-}
-
-# Open a stage with both corners and the wire values, clock wires taken as M5
-proc open_corner_stage {name} {
-  read_corner_libraries
   read_db $::layout_dir/$name.odb
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -62,12 +60,12 @@ proc clock_slack {clock side corner} {
 }
 
 # Report setup and hold of each clock at each corner
-proc report_clock_slacks {stage} {
+proc report_clock_slacks {stage {scene_prefix ""}} {
   foreach clock [get_clocks *] {
     set name [get_full_name $clock]
     foreach {side label} {max setup min hold} {
-      foreach corner {slow fast} {
-        lassign [clock_slack $name $side $corner] worst total count
+      foreach corner $::loaded_corners {
+        lassign [clock_slack $name $side $scene_prefix$corner] worst total count
         if {$worst == ""} {
           puts [format "timing: %-10s %-8s %-5s %-4s no path" $stage $name $label $corner]
           continue

@@ -89,29 +89,56 @@ clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_sl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Hang each SRAM clock pin on the register tree through a buffer of its own, a sibling of the nearest leaf buffer, so
-# that the banks and their registers are balanced
-set leaves [register_leaf_nets core_clk]
+# Find the register mean arrival at the fast corner, once the tree is there
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival core_clk fast]
+set sram_target [expr {$register_mean - $sram_clock_lead}]
+puts [format "cts: core_clk register mean %.1f ps at fast, SRAM clock target %.1f ps" $register_mean $sram_target]
+
+# Late arrival of a rising edge at a pin at the fast corner
+proc fast_arrival {pin_name} {
+  if {[catch {with_output_to_variable report {report_arrival -scene fast -digits 1 $pin_name}} message]} {
+    error "cts: no arrival at $pin_name: $message"
+  }
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $report -> late]} {
+    error "cts: no clock arrival at $pin_name"
+  }
+  return $late
+}
+
+# Clock the SRAMs from a branch of their own off the tree's root, a buffer at the middle of their clock pins that
+# drives one buffer beside each pin. An SRAM clocked ahead of its registers needs no hold buffers at its inputs, and
+# its write paths have the setup to spare. The branch is kept short of the register leaves on purpose.
+set root_net [[[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst] findITerm Y]
+set root_net [$root_net getNet]
+set sum_x 0
+set sum_y 0
+foreach pin $sram_pins {
+  lassign [center_of [$pin getBBox]] pin_x pin_y
+  incr sum_x $pin_x
+  incr sum_y $pin_y
+}
+set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_branch_master] clkbuf_sram_branch]
+set branch_net [odb::dbNet_create $block clknet_sram_branch]
+$branch_net setSigType CLOCK
+[$branch_buffer findITerm A] connect $root_net
+[$branch_buffer findITerm Y] connect $branch_net
+$branch_buffer setLocation [expr {$sum_x / [llength $sram_pins]}] [expr {$sum_y / [llength $sram_pins]}]
+$branch_buffer setPlacementStatus PLACED
+puts [format "cts: SRAM branch on %s at %.1f %.1f um" [$root_net getName] [microns [expr {$sum_x / [llength $sram_pins]}]] \
+  [microns [expr {$sum_y / [llength $sram_pins]}]]]
+
 set sram_count 0
-puts "cts: core_clk has [llength $leaves] register leaf nets"
 foreach pin $sram_pins {
   set sram [$pin getInst]
   lassign [center_of [$pin getBBox]] pin_x pin_y
-  set nearest ""
-  foreach net $leaves {
-    set leaf_buffer [[driver_of $net] getInst]
-    lassign [center_of [$leaf_buffer getBBox]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest == "" || $distance < $nearest_distance} {
-      set nearest $leaf_buffer
-      set nearest_distance $distance
-    }
-  }
   set name "clkbuf_sram_[incr sram_count]"
-  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer_master] $name]
   set net [odb::dbNet_create $block "clknet_sram_$sram_count"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $branch_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
@@ -125,8 +152,6 @@ foreach pin $sram_pins {
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %-44s by %-36s beside %s, %5.1f um away" [$sram getName] $name [$nearest getName] \
-    [microns $nearest_distance]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -141,7 +166,8 @@ report_clock_latency
 report_clock_skew
 foreach pin $sram_pins {
   set name "[[$pin getInst] getName]/clk"
-  puts "cts: arrival at $name[pin_arrival $name]"
+  puts [format "cts: arrival at %s%s, %+.1f ps from the target at fast" $name [pin_arrival $name] \
+    [expr {[fast_arrival $name] - $sram_target}]]
 }
 report_clock_slacks tree
 report_cells tree

@@ -2,19 +2,18 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/corners.tcl
-open_corner_stage 5_route
+open_corner_stage 5_route fast
 set ::clock_tree_built 1
 set eco_margin $hold_margin
 set eco_modes {func shift}
 set eco_buffer BUFx2_ASAP7_75t_R
 set eco_rounds 3
 
-# Read both modes' constraints. The first set_mode takes the place of the default mode and keeps its two corners,
-# while the shift mode gets scenes of its own from the libraries already read.
+# Read both modes' constraints at the fast corner alone, where hold binds. The first set_mode takes the place of the
+# default mode and keeps its corner, while the shift mode gets a scene of its own from the libraries already read.
 set_mode func
 read_constraints
 set_mode shift
-define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
 read_constraints $::env(SHIFT_SDC)
 set_mode func
@@ -56,28 +55,7 @@ proc hold_worst {mode corner} {
   return $worst
 }
 
-# Find the worst setup slack of a mode's clock groups at the slow corner, as the flow's own reports count it
-proc setup_worst {mode} {
-  set_mode $mode
-  set report $::report_dir/eco_setup_$mode.rpt
-  report_checks -path_delay max -corner [scene $mode slow] -group_path_count 1 -format end -digits 3 > $report
-  set clocks [lmap clock [get_clocks *] {get_full_name $clock}]
-  set channel [open $report]
-  set group ""
-  set worst ""
-  foreach line [split [read $channel] \n] {
-    regexp {^max_delay/setup group (\S+)} $line -> group
-    if {$group in $clocks && [regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
-      if {$worst == "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-  }
-  close $channel
-  return $worst
-}
-
-# Report hold at the fast corner and setup at the slow one, for each mode
+# Report hold at the fast corner for each mode
 proc report_modes {stage} {
   foreach mode $::eco_modes {
     set ends [hold_ends $mode fast $::eco_margin]
@@ -87,9 +65,8 @@ proc report_modes {stage} {
         incr failing
       }
     }
-    set setup [setup_worst $mode]
-    puts [format "eco: %-7s %-5s hold fast worst %8.1f ps, %3d ends under %.1f ps, %3d failing; setup slow worst %8.1f ps" \
-      $stage $mode [hold_worst $mode fast] [expr {[llength $ends] / 2}] $::eco_margin $failing $setup]
+    puts [format "eco: %-7s %-5s hold fast worst %8.1f ps, %3d ends under %.1f ps, %3d failing" \
+      $stage $mode [hold_worst $mode fast] [expr {[llength $ends] / 2}] $::eco_margin $failing]
   }
   set_mode func
 }
@@ -101,8 +78,8 @@ proc read_corner_parasitics {} {
   if {[info exists ::env(ECO_PARASITICS)]} {
     set folder $::env(ECO_PARASITICS)
   }
-  set files [dict create slow $folder/SS.spef fast $folder/FF.spef]
-  set found [expr {$folder != "" && [file exists $folder/SS.spef] && [file exists $folder/FF.spef]}]
+  set files [dict create fast $folder/FF.spef]
+  set found [expr {$folder != "" && [file exists $folder/FF.spef]}]
   if {$found} {
     set log $::report_dir/eco_spef_read.log
     log_begin $log
@@ -134,7 +111,7 @@ proc read_corner_parasitics {} {
 # Read one parasitics file for every scene
 proc read_mode_parasitics {file} {
   foreach mode $::eco_modes {
-    foreach corner {slow fast} {
+    foreach corner $::loaded_corners {
       read_spef -corner [scene $mode $corner] $file
     }
   }

@@ -20,14 +20,14 @@ foreach master [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $layout_dir/6_final.v
 
-# Extract the routed wires and time both corners on them
+# Extract the routed wires, and check slew, load and fanout on them at both corners. Slack is judged one corner at a time
+# by the timing stage that follows.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/6_final.spef
-read_spef $layout_dir/6_final.spef
+foreach corner $loaded_corners {
+  read_spef -corner $corner $layout_dir/6_final.spef
+}
 report_clock_latency
 report_clock_skew
-report_clock_slacks final
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/final_timing.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast >> $report_dir/final_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
 report_cells final

@@ -6,6 +6,7 @@ layout_default_goal := $(.DEFAULT_GOAL)
 LAYOUT_DIR ?= build/layout
 DESIGN_NETLIST ?= build/synth/cocoara_dsi.v
 DESIGN_SDC ?= constraints/flow.sdc
+FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 DESIGN_SDC_FILES ?= $(wildcard constraints/*.sdc)
 LIMITS_FILE ?= signoff/cocoara_dsi.limits.toml
@@ -20,7 +21,8 @@ GDS_TOOL ?= klayout -zz -r
 LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl
 LAYOUT_CORNERS = flow/corners.tcl $(LAYOUT_COMMON)
 LAYOUT_ENV = FLOW_DIR=$(abspath flow) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
-  DESIGN_NETLIST=$(abspath $(DESIGN_NETLIST)) DESIGN_SDC=$(abspath $(DESIGN_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC))
+  DESIGN_NETLIST=$(abspath $(DESIGN_NETLIST)) DESIGN_SDC=$(abspath $(DESIGN_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
+  FUNC_SDC=$(abspath $(FUNC_SDC))
 LAYOUT_SUMS = $(LAYOUT_DIR)/sums
 LAYOUT_LOGS = $(LAYOUT_DIR)/logs
 
@@ -39,7 +41,8 @@ layout-cts: $(LAYOUT_DIR)/4_cts.odb
 layout-grt: $(LAYOUT_DIR)/5_1_grt.odb
 layout-route: $(LAYOUT_DIR)/5_route.odb
 layout-eco: $(LAYOUT_DIR)/5_2_eco.odb
-layout-final: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.png
+layout-final: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.png \
+  $(LAYOUT_DIR)/timing_slow.txt $(LAYOUT_DIR)/timing_fast.txt
 layout-gds: $(LAYOUT_DIR)/6_final.gds
 
 # Hash the inputs of a stage: $(call layout_sum,NAME,SOURCES,BUILT)
@@ -74,13 +77,14 @@ $(eval $(call layout_sum,place_detail,flow/place_detail.tcl $(LAYOUT_COMMON) $(D
 $(eval $(call layout_sum,picture,flow/picture.tcl,$(LAYOUT_DIR)/3_place.odb))
 $(eval $(call layout_sum,cts,flow/cts.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/3_place.odb))
 $(eval $(call layout_sum,cts_repair,flow/cts_repair.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/4_1_tree.odb))
-$(eval $(call layout_sum,cts_shift,flow/cts_shift.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/4_2_repair.odb))
+$(eval $(call layout_sum,cts_hold,flow/cts_hold.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/4_2_repair.odb))
 $(eval $(call layout_sum,global_route,flow/global_route.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/4_cts.odb))
 $(eval $(call layout_sum,detail_route,flow/detail_route.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/5_1_grt.odb))
 # The hold ECO also hashes sign-off's extraction, where there is one, so that a new extraction repeats the ECO
 ECO_SPEF_FILES = $(wildcard $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
 $(eval $(call layout_sum,eco_hold,flow/eco_hold.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/5_route.odb $(ECO_SPEF_FILES)))
 $(eval $(call layout_sum,final,flow/final.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/5_2_eco.odb))
+$(eval $(call layout_sum,final_timing,flow/final_timing.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/6_final.odb))
 $(eval $(call layout_sum,gds,flow/gds_merge.py,$(LAYOUT_DIR)/6_final.def))
 $(eval $(call layout_sum,final_picture,flow/picture.tcl,$(LAYOUT_DIR)/6_final.def))
 
@@ -111,8 +115,8 @@ $(LAYOUT_DIR)/4_1_tree.odb: $(LAYOUT_SUMS)/cts.sum
 $(LAYOUT_DIR)/4_2_repair.odb: $(LAYOUT_SUMS)/cts_repair.sum
 	$(call layout_stage,cts_repair)
 
-$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_SUMS)/cts_shift.sum
-	$(call layout_stage,cts_shift)
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_SUMS)/cts_hold.sum
+	$(call layout_stage,cts_hold)
 
 $(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_SUMS)/global_route.sum
 	$(call layout_stage,global_route)
@@ -127,6 +131,13 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_SUMS)/final.sum
 	$(call layout_stage,final)
 
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb ;
+
+# Time the final database one corner at a time in both modes, as sign-off does
+$(LAYOUT_DIR)/timing_%.txt: $(LAYOUT_SUMS)/final_timing.sum
+	@echo "layout: final timing at $*"
+	@$(LAYOUT_ENV) TIMING_CORNER=$* $(PNR) flow/final_timing.tcl > $(LAYOUT_LOGS)/final_timing_$*.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_LOGS)/final_timing_$*.log; exit 1; }
+	@grep "^timing: final [a-z]* *$* " $(LAYOUT_LOGS)/final_timing_$*.log | tee $@
 
 # Merge the routed DEF with the cells' layout
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_SUMS)/gds.sum

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/corners.tcl
-open_corner_stage 4_cts
+open_corner_stage 4_cts slow
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use_cells
@@ -18,7 +18,7 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_slacks routes
 
-# Repair on the routes, then legalize and bring the touched routes up to date
+# Repair on the routes at the slow corner, then legalize and bring the touched routes up to date
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -39,7 +39,6 @@ if {$antennas > 0} {
 estimate_parasitics -global_routing
 report_clock_slacks grt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/grt_timing.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast >> $report_dir/grt_timing.rpt
 report_cells grt
 
 save_stage 5_1_grt
