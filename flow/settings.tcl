@@ -49,6 +49,19 @@ set scan_async_inputs {te0 te1}
 
 # Placement
 set place_density 0.62
+
+# Units by instance name. The fenced ones are held in their bands below the bank row during global placement: link 0
+# west, the scheduler, trackers, read ports and pass-through in the middle, link 1 east.
+set unit_patterns {
+  link0 {u_packetizer0*}
+  middle {u_write_scheduler* u_tracker* u_pass_through* u_line_banks*}
+  link1 {u_packetizer1*}
+  fill {u_line_fill*}
+  registers {u_csr_regs* u_csr_bridge* u_rect_queue*}
+}
+set fenced_units {link0 middle link1}
+set middle_band_width 90.0
+set unit_label_rounds 8
 set setup_margin 0.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
@@ -59,6 +72,12 @@ set clock_max_sink_slew 70.0
 set clock_cluster_size 24
 set clock_cluster_diameter 40.0
 set hold_margin 5.0
+
+# SRAM clocks lead the register mean at the fast corner by the macro hold (50 ps), the hold uncertainty (8 ps) and the
+# margin (5 ps), less the shortest launch (about 20 ps), plus half the register skew (15 ps). See the plan.
+set sram_clock_lead 60.0
+set sram_branch_master BUFx24_ASAP7_75t_SL
+set sram_buffer_master BUFx6f_ASAP7_75t_SL
 
 # Routing
 set clock_layer_bottom M4
