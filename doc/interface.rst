@@ -130,10 +130,13 @@ or ``Y + H > 1812`` is rejected. A descriptor pushed into a full queue is
 dropped. Both set the link's ``RECT_ERRn`` interrupt bit, and neither advances
 the push count. ``RECTn_LO`` keeps its value after a push.
 
-Rows are loaded from the head of each link's queue into one of ``SLOTS``
-rectangle slots (8 in this build, read from the ``SLOTS`` register). A link
-never holds more than ``SLOTS - 1`` slots, so the other link can always load
-one rectangle.
+Rectangles are loaded one at a time from the heads of the two queues into
+``SLOTS`` rectangle slots (8 in this build, read from the ``SLOTS`` register),
+numbered from 0. A rectangle takes the lowest-numbered free slot. When both
+links have a rectangle waiting, the link that did not load last goes first,
+and link 0 goes first after reset. A link never holds more than ``SLOTS - 1``
+slots, so the other link can always load one rectangle. A slot is freed when
+the line-bank space of its rectangle's last row has been returned.
 
 Row scheduling and the scan
 ---------------------------
@@ -180,11 +183,18 @@ been issued, no rectangle of the same link that was loaded before it still has
 a row to issue that lies in the new rectangle's rows and overlaps its columns
 (this is judged when the rectangle is loaded, and then holds the whole
 rectangle back), and the link's packetizer has room. Every pixel that two
-rectangles of a link both write therefore lands from the one loaded later. When several rectangles of a link have an
-issuable row in the same cycle, the pick among them is round-robin, so the
-order between them is free. Rows that are not safe stay buffered, and appear
-in a later frame. A link whose estimate is not valid while ``TE_SYNC_ENn`` is 1
-issues no rows.
+rectangles of a link both write therefore lands from the one loaded later.
+Rows that are not safe stay buffered, and appear in a later frame. A link
+whose estimate is not valid while ``TE_SYNC_ENn`` is 1 issues no rows.
+
+Each link issues at most one row a cycle, picked round-robin by slot among
+its rectangles that have an issuable row. The pick is the rectangle in the
+lowest-numbered slot above the slot of the link's last issued row, or the one
+in the lowest-numbered slot when there is none above it. The first pick after
+``core_rst_n`` takes the lowest-numbered slot. For example, when link 0 holds
+slots 0, 2, 3 and 5 and all their rows are issuable, its rows leave from slots
+0, 2, 3, 5, 0, 2 and so on, and a rectangle that has issued its last row drops
+out of the turn.
 
 The packetizer sends rows in the order issued on each link. A row counts as
 sent once its pixel packet has left on the PPI. Its space in the line banks
@@ -277,7 +287,8 @@ words in order, eight bytes a word. Byte ``b`` of the packet is in word
 stands in ``ppiN_data[16l + 8h + 7 : 16l + 8h]`` with ``l = b mod 4`` and
 ``h = (b mod 8) / 4``, and ``ppiN_byte_valid[2l + h]`` is 1. All bytes of a
 word but the last word's are valid. In the last word exactly the bytes of the
-packet are valid, and the bytes that are not valid are 0.
+packet are valid. In every cycle, inside a burst or not, a byte of
+``ppiN_data`` whose ``ppiN_byte_valid`` bit is 0 is 0.
 
 - ``ppiN_clk_req`` rises at least one cycle before ``ppiN_hs_req``, and falls
   after 16 ``ppi_clk`` cycles with no burst.
@@ -319,7 +330,9 @@ Reset             What it does alone
                   the core completes there, and its acknowledge is dropped. The
                   next access is taken only after that one has completed.
 ``pt_rst_n``      Empties the pass-through. ``isp_ready`` and ``fab_valid`` are 0
-                  from the assertion. No other reset touches the pass-through.
+                  from the assertion, and ``isp_ready`` rises at the second rising
+                  ``core_clk`` edge after the release. No other reset touches the
+                  pass-through.
 ================  ==================================================================
 
 Software can read ``RECTn_STATUS`` and ``DCSn_STATUS`` after ``reg_rst_n`` to
@@ -336,6 +349,16 @@ and holds them until ``csr_ack``, which is high for one ``reg_clk`` cycle. It
 may raise the next request in the cycle after ``csr_ack``. For a read,
 ``csr_rdata`` holds the data while ``csr_ack`` is high. Registers that are not
 in the map read 0 and ignore writes. Reserved bits read 0.
+
+``csr_rdata`` changes only at the ``reg_clk`` edge that raises ``csr_ack``, and
+then holds until the next acknowledge. After a read it therefore shows the
+read's data until the next access is acknowledged. After a write its value is
+not defined. ``reg_rst_n`` clears it to 0.
+
+Each phase of the handshake crosses between ``reg_clk`` and ``core_clk``
+through a synchronizer, so the register port works at any ratio of the two
+clock frequencies. You can read and write registers while ``core_clk`` runs
+below 900 MHz.
 
 Register map
 ------------
@@ -414,9 +437,9 @@ Register access during ``reg_rst_n``              Not taken until the reset ends
 Queued DCS packet and a row on one link           The DCS packet goes first if the row has
                                                   not started building; otherwise after
                                                   that row's pixel packet.
-Two rectangles of one link safe in one cycle      Free order, unless the one loaded first still
-                                                  has a row to issue in the other's rows and
-                                                  columns, in which case it goes first.
+Two rectangles of one link safe in one cycle      Round-robin by slot, unless the one loaded
+                                                  first still has a row to issue in the other's
+                                                  rows and columns, in which case it goes first.
 Rows of the two links                             Independent.
 Event and W1C write on one ``IRQ_STATUS`` bit     The bit stays set.
 Writes to ``RECT_HI`` of both links               Each is its own register access, so they are

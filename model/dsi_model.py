@@ -275,6 +275,38 @@ def ppi_unpack(words):
     return bytes(packet)
 
 
+# Slots and the round-robin pick
+
+def free_slot(busy):
+    for slot, taken in enumerate(busy):
+        if not taken:
+            return slot
+    return None
+
+
+def round_robin_pick(requests, last):
+    # last is the slot of the link's last issued row, None after reset.
+    if not requests:
+        return None
+    if last is not None:
+        above = [slot for slot in requests if slot > last]
+        if above:
+            return min(above)
+    return min(requests)
+
+
+def issue_order(rows, last=None):
+    # Slots in issue order for one link whose rows are all issuable together.
+    left = dict(rows)
+    order = []
+    while any(left.values()):
+        slot = round_robin_pick([s for s, count in left.items() if count > 0], last)
+        order.append(slot)
+        left[slot] -= 1
+        last = slot
+    return order
+
+
 # Guard and safe window
 
 def guard_lines(packed, latency, line_time):

@@ -15,6 +15,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "tests", "cases")
 
 DCS_OPCODES = 0x7F773C2C
+SLOTS = 8
 
 
 class Case:
@@ -23,6 +24,8 @@ class Case:
         self.random = random.Random(seed)
         self.opcodes = opcodes
         self.rects = []
+        self.order = []
+        self.slots = 0
 
     def add(self, group, link, x, w, y, h, fmt, style=m.RAMP):
         assert m.descriptor_valid(x, w, y, h), (self.name, x, w, y, h)
@@ -39,6 +42,25 @@ class Case:
         if fmt is None:
             fmt = self.random.randint(0, 1)
         return self.add(group, link, x, w, y, h, fmt, style)
+
+    def expect_order(self, rects, slots):
+        # Rows in issue order for rectangles loaded one at a time into empty
+        # slots, whose rows all become issuable in one cycle.
+        busy = [False] * slots
+        by_slot = {}
+        for rect in rects:
+            slot = m.free_slot(busy)
+            assert slot is not None, (self.name, "more rectangles than slots")
+            busy[slot] = True
+            by_slot[slot] = rect
+        self.slots = slots
+        for link in (0, 1):
+            rows = {slot: rect.h for slot, rect in by_slot.items() if rect.link == link}
+            assert len(rows) < slots, (self.name, "a link holds every slot")
+            next_row = {slot: by_slot[slot].y for slot in rows}
+            for slot in m.issue_order(rows):
+                self.order.append((by_slot[slot], next_row[slot]))
+                next_row[slot] += 1
 
 
 # Scenarios of the runs
@@ -178,6 +200,18 @@ def order():
     for index in range(15):
         case.add(6, 0, 8 + 4 * index, 2, 700 + 2 * index, 1, index % 2)
     case.add(7, 1, 30, 30, 800, 3, m.RGB888)
+    # every slot filled, the links alternating, rows issuable together at each link's TE
+    round_robin = [
+        case.add(8, 0, 0, 2, 20, 3, m.RGB101010),
+        case.add(8, 1, 0, 2, 300, 2, m.RGB888),
+        case.add(8, 0, 20, 2, 22, 2, m.RGB101010),
+        case.add(8, 0, 40, 2, 24, 3, m.RGB101010),
+        case.add(8, 1, 20, 2, 304, 3, m.RGB888),
+        case.add(8, 0, 60, 2, 26, 1, m.RGB101010),
+        case.add(8, 1, 40, 2, 308, 1, m.RGB888),
+        case.add(8, 1, 60, 2, 310, 2, m.RGB888),
+    ]
+    case.expect_order(round_robin, SLOTS)
     return case
 
 
@@ -220,8 +254,9 @@ def case_words(case):
             start_crc = m.crc16(bytes([fields["wms"]]) + pixels)
             continue_crc = m.crc16(bytes([fields["wmc"]]) + pixels)
             rows += [m.DCS_LONG_WRITE << 24 | ecc << 16 | count, continue_crc << 16 | start_crc]
-    header = [CASE_MAGIC, len(case.rects), len(rows) // 2, case.opcodes[0], case.opcodes[1], 0, 0, 0]
-    return header + rect_words + rows
+    order = [rect.ident << 16 | row for rect, row in case.order]
+    header = [CASE_MAGIC, len(case.rects), len(rows) // 2, case.opcodes[0], case.opcodes[1], len(order), case.slots, 0]
+    return header + rect_words + rows + order
 
 
 def packing_words():
@@ -251,7 +286,10 @@ def main():
         case = scenario()
         words = case_words(case)
         path = os.path.join(folder, case.name + ".hex")
-        write_words(path, f"rectangles and expected row packets of run {case.name}", words)
+        title = f"rectangles and expected row packets of run {case.name}"
+        if case.order:
+            title += ", then the rows' issue order"
+        write_words(path, title, words)
         print(f"wrote {os.path.relpath(path)}: {len(case.rects)} rectangles, {len(words)} words")
     path = os.path.join(folder, "packing.hex")
     write_words(path, "pixel packets for every start offset in both formats", packing_words())

@@ -243,6 +243,36 @@ class ScheduleTest(unittest.TestCase):
         self.assertTrue(m.row_safe(10, 10, 40, 3, 8, 7, 0, sync_enabled=False))
         self.assertFalse(m.row_safe(20, 10, 40, 3, 8, 7, 0, estimate_valid=False))
 
+    def test_round_robin(self):
+        self.assertEqual(m.round_robin_pick([1, 4, 6, 7], None), 1)
+        self.assertEqual(m.round_robin_pick([0, 2, 3, 5], 2), 3)
+        self.assertEqual(m.round_robin_pick([0, 2, 5], 5), 0)
+        self.assertEqual(m.round_robin_pick([0, 7], 6), 7)
+        self.assertEqual(m.round_robin_pick([0, 3], 7), 0)
+        self.assertIsNone(m.round_robin_pick([], 3))
+
+    def test_round_robin_masks(self):
+        # Same pick written as masks: the lowest request above the last
+        # pick, else the lowest request.
+        def lowest(bits):
+            return (bits & -bits).bit_length() - 1 if bits else None
+
+        for requests in range(256):
+            for last in [None] + list(range(8)):
+                above = requests & ~((2 << last) - 1) if last is not None else 0
+                expected = lowest(above) if above else lowest(requests)
+                slots = [slot for slot in range(8) if requests >> slot & 1]
+                self.assertEqual(m.round_robin_pick(slots, last), expected)
+
+    def test_issue_order(self):
+        self.assertEqual(m.issue_order({0: 3, 2: 2, 3: 3, 5: 1}), [0, 2, 3, 5, 0, 2, 3, 0, 3])
+        self.assertEqual(m.issue_order({1: 1, 6: 2}, last=1), [6, 1, 6])
+        self.assertEqual(m.issue_order({}), [])
+
+    def test_free_slot(self):
+        self.assertEqual(m.free_slot([True, False, True, False]), 1)
+        self.assertIsNone(m.free_slot([True] * 8))
+
     def test_te_window(self):
         self.assertTrue(m.te_accepted(38, 2, 4, 40, True))
         self.assertFalse(m.te_accepted(37, 2, 4, 40, True))

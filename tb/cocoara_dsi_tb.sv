@@ -42,6 +42,8 @@ module cocoara_dsi_tb;
 
   // run settings
   real core_period = 1.111;
+  real core_stretch = 1.0;
+  real core_rise_time = -1.0;
   real ppi_period = 3.5556;
   real reg_period = 10.0;
   string test_name = "workload";
@@ -223,6 +225,9 @@ module cocoara_dsi_tb;
   rect_t rects [MAX_RECTS];
   int rect_count = 0;
   int row_record_base = 0;
+  int order_count = 0;
+  int order_base = 0;
+  int order_slots = 0;
   bit [31:0] model_opcodes [2];
 
   // expected packed bytes of one row
@@ -256,6 +261,8 @@ module cocoara_dsi_tb;
 
   // acknowledge and interrupt rules
   bit csr_ack_previous = 1'b0;
+  bit [31:0] csr_rdata_previous = '0;
+  bit reg_reset_seen = 1'b0;
 
   // register shadow and the tracker's expected state
   int slots = 16;
@@ -336,6 +343,7 @@ module cocoara_dsi_tb;
   bit pt_seen = 1'b0;
   bit pt_ready_seen = 1'b0;
   bit pt_valid_seen = 1'b0;
+  int pt_release_edges = -1;
 
   // PHY models and burst decoder
   bit phy_in_burst [2] = '{1'b0, 1'b0};
@@ -401,6 +409,7 @@ module cocoara_dsi_tb;
   real sb_first_pixel [2] = '{-1.0, -1.0};
   real sb_last_pixel [2] = '{-1.0, -1.0};
   int link_order [2][$];
+  int order_expect [2][$];
   int load_count [2] = '{0, 0};
   int pushes [2] = '{0, 0};
   int dcs_pushes [2] = '{0, 0};
@@ -473,6 +482,9 @@ module cocoara_dsi_tb;
       model_opcodes[0] = case_words[3];
       model_opcodes[1] = case_words[4];
       row_record_base = 8 + 4 * rect_count;
+      order_count = int'(case_words[5]);
+      order_slots = int'(case_words[6]);
+      order_base = row_record_base + 2 * int'(case_words[2]);
       for (int r = 0; r < rect_count; r++) begin
         bit [31:0] w0;
         bit [31:0] w1;
@@ -500,7 +512,8 @@ module cocoara_dsi_tb;
         rects[r].done = 1'b0;
         rects[r].pushed = 1'b0;
       end
-      note($sformatf("case file %s: %0d rectangles", path, rect_count));
+      note($sformatf("case file %s: %0d rectangles%s", path, rect_count,
+                     order_count > 0 ? $sformatf(", %0d rows in issue order", order_count) : ""));
     endfunction
 
     // rows of a that are not yet received and lie in b's rows and columns
@@ -1104,6 +1117,24 @@ module cocoara_dsi_tb;
       end
     endtask
 
+    // The release takes two core_clk edges, from bring-up on. An edge at the
+    // release itself may count or not, so that release goes unchecked.
+    function automatic void pass_through_release_edge();
+      if (pt_release_edges < 0) return;
+      if ($realtime - pt_reset_time < 0.05 || pt_rst_n !== 1'b1) begin
+        pt_release_edges = -1;
+        return;
+      end
+      pt_release_edges++;
+      if (pt_release_edges <= 2 && isp_ready !== 1'b0) begin
+        fail($sformatf("isp_ready rose %0d core_clk edges after pt_rst_n rose", pt_release_edges - 1));
+      end
+      if (pt_release_edges == 3) begin
+        if (isp_ready !== 1'b1) fail("isp_ready not 1 after the second core_clk edge after pt_rst_n rose");
+        pt_release_edges = -1;
+      end
+    endfunction
+
     function automatic bit link_in_reset();
       return core_rst_n !== 1'b1 || ppi_rst_n !== 1'b1;
     endfunction
@@ -1137,6 +1168,18 @@ module cocoara_dsi_tb;
       phy_reset_edges[link] = 0;
       if ($isunknown(link_hs_req[link]) || $isunknown(link_clk_req[link])) begin
         fail($sformatf("link %0d hs_req or clk_req unknown", link));
+      end
+
+      // bytes that are not valid are 0 in every cycle, inside a burst or not
+      if ($isunknown(link_data[link]) || $isunknown(link_valid[link])) begin
+        fail($sformatf("link %0d data or byte valid unknown", link));
+      end
+      for (int position = 0; position < 8; position++) begin
+        if (!valid[position] && data[8 * position +: 8] != 8'h00) begin
+          fail($sformatf("link %0d byte 0x%02h in lane %0d half %0d is not valid but not 0 (hs_req %0b)", link,
+                         data[8 * position +: 8], position / 2, position % 2, hs_req));
+          break;
+        end
       end
 
       // clock lane request
@@ -1565,6 +1608,16 @@ module cocoara_dsi_tb;
         end
       end
 
+      // rows of the round-robin case leave in the model's order
+      if (!duplicate && order_expect[link].size() > 0) begin
+        int expected;
+        expected = order_expect[link].pop_front();
+        if (expected != r * 4096 + y) begin
+          fail($sformatf("link %0d rectangle %0d row %0d issued where the round-robin order has rectangle %0d row %0d",
+                         link, rects[r].ident, y, rects[expected / 4096].ident, expected % 4096));
+        end
+      end
+
       // count the row
       if (trace) $display("%0.1f ns trace link %0d rectangle %0d row %0d%s", $realtime, link, rects[r].ident, y,
                           continued ? " continued" : "");
@@ -1722,6 +1775,7 @@ module cocoara_dsi_tb;
       end
       if (pin == PIN_PT && value) begin
         pt_reset_time = $realtime;
+        pt_release_edges = $realtime - core_rise_time < 0.05 ? -1 : 0;
         pt_full_wait = 8;
         if (monitors_on) note("pass-through reset released");
       end
@@ -2607,6 +2661,62 @@ module cocoara_dsi_tb;
       check_irq("after DCS");
     endtask
 
+    // Every slot loaded, the links alternating, while no estimate is valid.
+    // Each link's first TE then makes all its rows safe in one cycle, and
+    // they must leave in the model's round-robin order by slot. The panels
+    // start here, each at its TE line.
+    task automatic round_robin_from_reset(int group);
+      int held [2];
+      real start;
+      bit buffered;
+      if (order_count == 0 || order_slots != slots) begin
+        fail($sformatf("round-robin order written for %0d slots, the block has %0d", order_slots, slots));
+        return;
+      end
+      set_ctrl(2'b11);
+      scan_check = 2'b11;
+      push_group(group);
+
+      // wait until the composer has delivered every row
+      start = $realtime;
+      do begin
+        #(200.0);
+        buffered = 1'b1;
+        for (int r = 0; r < rect_count; r++) begin
+          if (rects[r].group == group && rects[r].delivered < rects[r].h) buffered = 1'b0;
+        end
+      end while (!buffered && $realtime - start < 20000.0);
+      if (!buffered) fail("round-robin rows not all delivered by the composer");
+      held = '{0, 0};
+      for (int r = 0; r < rect_count; r++) begin
+        if (rects[r].group == group) held[rects[r].link]++;
+      end
+      csr_expect(REG_STATUS, 32'(held[1]) << 16 | 32'(held[0]) << 8, 32'h001F1F03,
+                 "STATUS with every slot loaded and no estimate valid");
+      if (sb_rows_started[0] + sb_rows_started[1] != 0) fail("rows sent before any TE with TE sync on");
+
+      // expected issue order from the model
+      for (int k = 0; k < order_count; k++) begin
+        bit [31:0] entry;
+        entry = case_words[order_base + k];
+        for (int r = 0; r < rect_count; r++) begin
+          if (rects[r].ident == int'(entry[31:16])) order_expect[rects[r].link].push_back(r * 4096 + int'(entry[15:0]));
+        end
+      end
+      note($sformatf("round-robin order of %0d and %0d rows from %0d slots", order_expect[0].size(), order_expect[1].size(),
+                     held[0] + held[1]));
+      panel_start(0, reg_line_time[0], reg_lines[0], reg_te_line[0], reg_te_line[0]);
+      panel_start(1, reg_line_time[1], reg_lines[1], reg_te_line[1], reg_te_line[1]);
+      wait_traffic(40000.0, "round-robin order");
+      for (int l = 0; l < 2; l++) begin
+        if (order_expect[l].size() > 0) fail($sformatf("link %0d: %0d rows of the round-robin order never sent", l,
+                                                      order_expect[l].size()));
+        order_expect[l].delete();
+      end
+      set_ctrl(2'b00);
+      scan_check = 2'b00;
+    endtask
+
     task automatic run_order();
       bit [31:0] value;
       int a;
@@ -2614,8 +2724,8 @@ module cocoara_dsi_tb;
       pt_mode = 1;
       program_link(0, 40, 1000, 0, 16, 4, 7, 256, OPCODES_RESET);
       program_link(1, 1812, 4000, 0, 16, 8, 7, 256, OPCODES_RESET);
-      panel_start(0, 1000, 40, 0, 20);
       csr_wr(REG_IRQ_ENABLE, 32'h3FF);
+      round_robin_from_reset(8);
 
       // fifteen link 0 rectangles loaded, link 1's rows first
       cmp_mode = 1;
@@ -2831,6 +2941,27 @@ module cocoara_dsi_tb;
       wait_traffic(100000.0, "descriptors at the limits");
       check_counts();
       check_irq("at the end");
+
+      // The handshake works at any clock ratio. With core_clk forty times
+      // slower, reg_clk takes the read data within one core cycle of the
+      // acknowledge, so data captured a cycle late shows as the last read's.
+      core_stretch = 40.0;
+      #(200.0);
+      note("register reads with core_clk forty times slower");
+      csr_expect(REG_ID, 32'h44534901, 32'hFFFFFFFF, "ID at the slow core clock");
+      csr_expect(REG_SLOTS, 32'd8, 32'hFFFFFFFF, "SLOTS at the slow core clock");
+      for (int l = 0; l < 2; l++) begin
+        csr_expect(link_reg(l, LINES), 32'd1812, 32'hFFFFFFFF, "LINES at the slow core clock");
+        csr_expect(link_reg(l, LINE_TIME), 32'd4000, 32'hFFFFFFFF, "LINE_TIME at the slow core clock");
+        csr_expect(link_reg(l, OPCODES), OPCODES_RESET, 32'hFFFFFFFF, "OPCODES at the slow core clock");
+        csr_expect(link_reg(l, MARGIN), 32'h00070008, 32'hFFFFFFFF, "MARGIN at the slow core clock");
+      end
+      csr_wr(link_reg(1, TE_WINDOW), 32'd23);
+      reg_te_window[1] = 23;
+      csr_expect(link_reg(1, TE_WINDOW), 32'd23, 32'hFFFFFFFF, "TE_WINDOW written at the slow core clock");
+      csr_expect(link_reg(1, LATENCY), 32'd256, 32'hFFFFFFFF, "LATENCY at the slow core clock");
+      core_stretch = 1.0;
+      #(200.0);
     endtask
 
   endclass
@@ -2858,10 +2989,11 @@ module cocoara_dsi_tb;
     high = $floor(core_period * 500.0 + 0.5) / 1000.0;
     #(0.31);
     forever begin
+      core_rise_time = $realtime;
       core_clk = 1'b1;
-      #(high);
+      #(high * core_stretch);
       core_clk = 1'b0;
-      #(core_period - high);
+      #((core_period - high) * core_stretch);
     end
   end
 
@@ -2910,13 +3042,23 @@ module cocoara_dsi_tb;
       if (reg_rst_n !== 1'b1) begin
         if (csr_ack !== 1'b0) bench.fail("csr_ack not 0 during reg_rst_n");
         if (csr_irq !== 1'b0) bench.fail("csr_irq not 0 during reg_rst_n");
+        if (reg_reset_seen && csr_rdata !== 32'h0) bench.fail("csr_rdata not cleared by reg_rst_n");
+        reg_reset_seen = 1'b1;
       end
       else begin
         if ($isunknown(csr_ack) || $isunknown(csr_irq)) bench.fail("csr_ack or csr_irq unknown");
         if (csr_ack === 1'b1 && csr_req !== 1'b1) bench.fail("csr_ack without a request");
         if (csr_ack === 1'b1 && csr_ack_previous) bench.fail("csr_ack longer than one cycle");
+
+        // read data changes only with the acknowledge and holds until the next one
+        if ($isunknown(csr_rdata)) bench.fail("csr_rdata unknown");
+        if (csr_ack !== 1'b1 && csr_rdata !== csr_rdata_previous) begin
+          bench.fail($sformatf("csr_rdata changed from 0x%08h to 0x%08h without csr_ack", csr_rdata_previous, csr_rdata));
+        end
+        reg_reset_seen = 1'b0;
       end
       csr_ack_previous = csr_ack === 1'b1;
+      csr_rdata_previous = csr_rdata;
     end
   end
 
@@ -3015,6 +3157,7 @@ module cocoara_dsi_tb;
 
   always @(posedge core_clk) begin
     if (monitors_on) bench.pass_through_edge();
+    bench.pass_through_release_edge();
   end
 
   // Inputs change at the falling edge, so a path from fab_ready to
