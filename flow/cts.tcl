@@ -113,6 +113,7 @@ proc fast_arrival {pin_name} {
 # its write paths have the setup to spare. The branch is kept short of the register leaves on purpose.
 set root_net [[[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst] findITerm Y]
 set root_net [$root_net getNet]
+set root_location [center_of [[[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst] getBBox]]
 set sum_x 0
 set sum_y 0
 foreach pin $sram_pins {
@@ -120,15 +121,16 @@ foreach pin $sram_pins {
   incr sum_x $pin_x
   incr sum_y $pin_y
 }
+set branch_x [expr {round([lindex $root_location 0] + $sram_branch_reach * ($sum_x / [llength $sram_pins] - [lindex $root_location 0]))}]
+set branch_y [expr {round([lindex $root_location 1] + $sram_branch_reach * ($sum_y / [llength $sram_pins] - [lindex $root_location 1]))}]
 set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_branch_master] clkbuf_sram_branch]
 set branch_net [odb::dbNet_create $block clknet_sram_branch]
 $branch_net setSigType CLOCK
 [$branch_buffer findITerm A] connect $root_net
 [$branch_buffer findITerm Y] connect $branch_net
-$branch_buffer setLocation [expr {$sum_x / [llength $sram_pins]}] [expr {$sum_y / [llength $sram_pins]}]
+$branch_buffer setLocation $branch_x $branch_y
 $branch_buffer setPlacementStatus PLACED
-puts [format "cts: SRAM branch on %s at %.1f %.1f um" [$root_net getName] [microns [expr {$sum_x / [llength $sram_pins]}]] \
-  [microns [expr {$sum_y / [llength $sram_pins]}]]]
+puts [format "cts: SRAM branch on %s at %.1f %.1f um" [$root_net getName] [microns $branch_x] [microns $branch_y]]
 
 set sram_count 0
 foreach pin $sram_pins {

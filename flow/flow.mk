@@ -26,7 +26,7 @@ LAYOUT_ENV = FLOW_DIR=$(abspath flow) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
 LAYOUT_SUMS = $(LAYOUT_DIR)/sums
 LAYOUT_LOGS = $(LAYOUT_DIR)/logs
 
-.PHONY: layout-floorplan layout-scan layout-place-global layout-stitch layout-place layout-picture \
+.PHONY: layout-sram-clock layout-floorplan layout-scan layout-place-global layout-stitch layout-place layout-picture \
   layout-tree layout-cts layout-grt layout-route layout-eco layout-final layout-gds \
   layout-check layout-check-placed layout-check-fault layout-ci layout-times layout-clean
 
@@ -138,6 +138,14 @@ $(LAYOUT_DIR)/timing_%.txt: $(LAYOUT_SUMS)/final_timing.sum
 	@$(LAYOUT_ENV) TIMING_CORNER=$* $(PNR) flow/final_timing.tcl > $(LAYOUT_LOGS)/final_timing_$*.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_LOGS)/final_timing_$*.log; exit 1; }
 	@grep "^timing: final [a-z]* *$* " $(LAYOUT_LOGS)/final_timing_$*.log | tee $@
+
+# Report the SRAM clocks against the registers at each corner
+layout-sram-clock: $(LAYOUT_DIR)/6_final.odb
+	@for corner in slow fast; do \
+	  $(LAYOUT_ENV) TIMING_CORNER=$$corner $(PNR) flow/sram_clock.tcl > $(LAYOUT_LOGS)/sram_clock_$$corner.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_LOGS)/sram_clock_$$corner.log; exit 1; }; \
+	  grep "^sram clock:" $(LAYOUT_LOGS)/sram_clock_$$corner.log; \
+	done | tee $(LAYOUT_DIR)/sram_clock.txt
 
 # Merge the routed DEF with the cells' layout
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_SUMS)/gds.sum

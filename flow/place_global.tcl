@@ -72,12 +72,13 @@ foreach inst [$block getInsts] {
   }
 }
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set middle_west [expr {$middle_x - [dbu [expr {$middle_band_width / 2.0}]]}]
-set middle_east [expr {$middle_x + [dbu [expr {$middle_band_width / 2.0}]]}]
+set pass_west [expr {$middle_x - [dbu [expr {$pass_box_width / 2.0}]]}]
+set pass_east [expr {$middle_x + [dbu [expr {$pass_box_width / 2.0}]]}]
+set south_top [expr {[$core yMin] + [dbu $south_band_height]}]
 set unit_boxes [dict create \
-  link0 [list [$core xMin] [$core yMin] $middle_west $band_top] \
-  middle [list $middle_west [$core yMin] $middle_east $band_top] \
-  link1 [list $middle_east [$core yMin] [$core xMax] $band_top]]
+  link0 [list [$core xMin] [$core yMin] $middle_x $south_top] \
+  link1 [list $middle_x [$core yMin] [$core xMax] $south_top] \
+  pass [list $pass_west $south_top $pass_east $band_top]]
 
 # Fence the units in their bands, and report each one's share of its box
 set labels [label_units $unit_patterns $unit_label_rounds]

@@ -51,16 +51,19 @@ set scan_async_inputs {te0 te1}
 set place_density 0.62
 
 # Units by instance name. The fenced ones are held in their bands below the bank row during global placement: link 0
-# west, the scheduler, trackers, read ports and pass-through in the middle, link 1 east.
+# in the south-west, link 1 in the south-east and the pass-through registers at the middle of the band above them,
+# so that each half of the bus is about half the width.
 set unit_patterns {
   link0 {u_packetizer0*}
-  middle {u_write_scheduler* u_tracker* u_pass_through* u_line_banks*}
   link1 {u_packetizer1*}
+  pass {u_pass_through*}
+  middle {u_write_scheduler* u_tracker* u_line_banks*}
   fill {u_line_fill*}
   registers {u_csr_regs* u_csr_bridge* u_rect_queue*}
 }
-set fenced_units {link0 middle link1}
-set middle_band_width 90.0
+set fenced_units {link0 link1 pass}
+set south_band_height 28.0
+set pass_box_width 80.0
 set unit_label_rounds 8
 set setup_margin 0.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
@@ -77,6 +80,7 @@ set hold_margin 5.0
 # margin (5 ps), less the shortest launch (about 20 ps), plus half the register skew (15 ps). See the plan.
 set sram_clock_lead 60.0
 set sram_branch_master BUFx24_ASAP7_75t_SL
+set sram_branch_reach 1.0
 set sram_buffer_master BUFx6f_ASAP7_75t_SL
 
 # Routing
