@@ -131,7 +131,7 @@ dropped. Both set the link's ``RECT_ERRn`` interrupt bit, and neither advances
 the push count. ``RECTn_LO`` keeps its value after a push.
 
 Rectangles are loaded one at a time from the heads of the two queues into
-``SLOTS`` rectangle slots (8 in this build, read from the ``SLOTS`` register),
+``SLOTS`` rectangle slots (9 in this build, read from the ``SLOTS`` register),
 numbered from 0. A rectangle takes the lowest-numbered free slot. When both
 links have a rectangle waiting, the link that did not load last goes first,
 and link 0 goes first after reset. A link never holds more than ``SLOTS - 1``
@@ -376,7 +376,7 @@ Address    Name                Access  Reset       Fields
                                                    16 slots in use for link 1 (bits 20:16)
 0x00C      ``IRQ_STATUS``      W1C     0           see below
 0x010      ``IRQ_ENABLE``      RW      0           one enable for each ``IRQ_STATUS`` bit
-0x014      ``SLOTS``           RO      8           number of rectangle slots
+0x014      ``SLOTS``           RO      9           number of rectangle slots
 0x100+     ``LINES``           RW      1812        11:0 lines in a frame, at least 2
 0x104+     ``LINE_TIME``       RW      4000        15:0 core cycles a line, at least 1
 0x108+     ``TE_LINE``         RW      0           11:0 line loaded at an accepted TE

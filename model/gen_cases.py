@@ -15,7 +15,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "tests", "cases")
 
 DCS_OPCODES = 0x7F773C2C
-SLOTS = 8
+SLOTS = 9
 
 
 class Case:
@@ -210,6 +210,7 @@ def order():
         case.add(8, 0, 60, 2, 26, 1, m.RGB101010),
         case.add(8, 1, 40, 2, 308, 1, m.RGB888),
         case.add(8, 1, 60, 2, 310, 2, m.RGB888),
+        case.add(8, 0, 80, 2, 28, 2, m.RGB101010),
     ]
     case.expect_order(round_robin, SLOTS)
     return case

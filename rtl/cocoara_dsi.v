@@ -1,6 +1,6 @@
 // Cocoara-DSI top level
 module cocoara_dsi #(
-  parameter SLOTS = 8
+  parameter SLOTS = 9
 ) (
   input core_clk,
   input core_rst_n,

@@ -2833,7 +2833,7 @@ module cocoara_dsi_tb;
       csr_expect(REG_STATUS, 32'h0, 32'hFFFFFFFF, "STATUS");
       csr_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFFFFFF, "IRQ_STATUS");
       csr_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFFFFFF, "IRQ_ENABLE");
-      csr_expect(REG_SLOTS, 32'd8, 32'hFFFFFFFF, "SLOTS");
+      csr_expect(REG_SLOTS, 32'd9, 32'hFFFFFFFF, "SLOTS");
       for (int l = 0; l < 2; l++) begin
         csr_expect(link_reg(l, LINES), 32'd1812, 32'hFFFFFFFF, "LINES");
         csr_expect(link_reg(l, LINE_TIME), 32'd4000, 32'hFFFFFFFF, "LINE_TIME");
@@ -2886,7 +2886,7 @@ module cocoara_dsi_tb;
       csr_wr(REG_SLOTS, 32'h0);
       csr_wr(REG_STATUS, 32'hFFFFFFFF);
       csr_expect(REG_ID, 32'h44534901, 32'hFFFFFFFF, "ID after a write");
-      csr_expect(REG_SLOTS, 32'd8, 32'hFFFFFFFF, "SLOTS after a write");
+      csr_expect(REG_SLOTS, 32'd9, 32'hFFFFFFFF, "SLOTS after a write");
       csr_wr(REG_CTRL, 32'hFFFFFFFF);
       csr_expect(REG_CTRL, 32'h3, 32'hFFFFFFFF, "CTRL mask");
       csr_wr(REG_CTRL, 32'h0);
@@ -2949,7 +2949,7 @@ module cocoara_dsi_tb;
       #(200.0);
       note("register reads with core_clk forty times slower");
       csr_expect(REG_ID, 32'h44534901, 32'hFFFFFFFF, "ID at the slow core clock");
-      csr_expect(REG_SLOTS, 32'd8, 32'hFFFFFFFF, "SLOTS at the slow core clock");
+      csr_expect(REG_SLOTS, 32'd9, 32'hFFFFFFFF, "SLOTS at the slow core clock");
       for (int l = 0; l < 2; l++) begin
         csr_expect(link_reg(l, LINES), 32'd1812, 32'hFFFFFFFF, "LINES at the slow core clock");
         csr_expect(link_reg(l, LINE_TIME), 32'd4000, 32'hFFFFFFFF, "LINE_TIME at the slow core clock");
