@@ -75,6 +75,8 @@ set clock_max_sink_slew 70.0
 set clock_cluster_size 24
 set clock_cluster_diameter 40.0
 set hold_margin 5.0
+set pass_band_pattern u_pass_through*
+set band_clearance_rows 2
 
 # SRAM clocks lead the register mean at the fast corner by the macro hold (50 ps), the hold uncertainty (8 ps) and the
 # margin (5 ps), less the shortest launch (about 20 ps), plus half the register skew (15 ps). See the plan.
