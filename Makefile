@@ -11,11 +11,13 @@ SYNTH_SDC = constraints/func.sdc
 DESIGN_NETLIST = $(SYNTH_DIR)/$(TOP).v
 
 include flow/flow.mk
+include flow/views.mk
+include flow/reports.mk
 include tests/checks.mk
 include tests/power.mk
 
 .PHONY: all ci lint bumps te-latency layout equivalence-final bench unit model-test synth place-global place check-floorplan equivalence \
-  signoff-function signoff-early signoff clean always
+  signoff-function signoff-early signoff signoff-run own-checks clean always
 
 all: layout
 
@@ -90,8 +92,19 @@ signoff-function:
 signoff-early: $(LAYOUT_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out build/signoff_early
 
-signoff: layout
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full
+# The whole sign-off run and the project's own checks on the final layout, which make -j2 runs side by side
+SIGNOFF_FLAGS ?=
+
+signoff: signoff-run own-checks
+
+signoff-run: layout views
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full $(SIGNOFF_FLAGS)
+
+own-checks: layout
+	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/6_final.v
+	$(MAKE) slvt-share SLVT_INPUT=$(LAYOUT_DIR)/6_final.def
+	$(MAKE) reset-x te-latency check-floorplan layout-check-placed equivalence-final power-ratio ir-map
+	@echo "own checks: every check passed"
 
 clean:
 	rm -rf build/*

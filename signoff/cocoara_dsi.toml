@@ -106,6 +106,21 @@ reason = "Gray count of the rows whose bursts have left, from the PPI side to th
 committed = "signoff/cocoara_dsi.bumps.toml"
 built = "build/layout/cocoara_dsi.bumps.toml"
 
+# Abstract LEF that make views writes from the final layout
+[[rebuilt]]
+committed = "views/cocoara_dsi.lef"
+built = "build/views/cocoara_dsi.lef"
+
+# Functional timing model at SS that make views writes from the final layout
+[[rebuilt]]
+committed = "views/cocoara_dsi_ss.lib"
+built = "build/views/cocoara_dsi_ss.lib"
+
+# Functional timing model at FF that make views writes from the final layout
+[[rebuilt]]
+committed = "views/cocoara_dsi_ff.lib"
+built = "build/views/cocoara_dsi_ff.lib"
+
 # Registers are 32-bit words at byte addresses, so the two low address bits are ignored
 [[allow]]
 what = "unread_input"
