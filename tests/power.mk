@@ -1,6 +1,6 @@
 # Power ratio and IR map checks
 
-.PHONY: power-ratio ir-map
+.PHONY: power-ratio ir-map virus-activity
 
 # Hold the virus to 1.3 times the workload's standard-cell power, then see the workload against itself fail
 power-ratio:
@@ -11,3 +11,7 @@ power-ratio:
 ir-map:
 	tests/ir/run.sh
 	@if tests/ir/run.sh --fault; then echo "ir-map: the planted fault was not caught"; exit 1; fi
+
+# Write the virus run's activity for the chip's power and IR analysis
+virus-activity:
+	tests/power/run.sh --virus

@@ -4,14 +4,14 @@
 module power_top;
   cocoara_dsi_tb bench ();
 
-  string saif_file;
+  string dump_file;
 
-  // Dump the design's activity for the whole run
+  // Dump the design's activity for the whole run, in the format the build chose
   initial begin
-    if (!$value$plusargs("saif=%s", saif_file)) begin
-      saif_file = "activity.saif";
+    if (!$value$plusargs("dump=%s", dump_file)) begin
+      dump_file = "activity.saif";
     end
-    $dumpfile(saif_file);
+    $dumpfile(dump_file);
     $dumpvars(0, bench.dut);
   end
 endmodule

@@ -3,6 +3,7 @@
 #
 # tests/power/run.sh           simulate the workload and the virus, and hold their standard-cell power ratio to 1.3
 # tests/power/run.sh --fault   take the workload in place of the virus, which must fail
+# tests/power/run.sh --virus   simulate the virus alone and write its SAIF and a VCD of the ports to build/virus
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -14,10 +15,14 @@ MIN_RATIO=1.3
 SCOPE=power_top/bench/dut
 TB_FILES=(tests/power/power_top.sv tb/bench_pkg.sv tb/cocoara_dsi_tb.sv)
 TOOL=${POWER_TOOL:-openroad -no_init -no_splash -exit -threads 2}
+VIRUS_DIR=build/virus
 MODE=normal
-if [ "${1:-}" = "--fault" ]; then
-  MODE=fault
-fi
+case "${1:-}" in
+  --fault) MODE=fault ;;
+  --virus) MODE=virus ;;
+  "") ;;
+  *) echo "usage: tests/power/run.sh [--fault | --virus]"; exit 2 ;;
+esac
 
 # report a failed check
 give_up() {
@@ -28,32 +33,42 @@ give_up() {
 
 mkdir -p "$BUILD" || give_up "cannot create $BUILD"
 command -v verilator > /dev/null || give_up "verilator not found"
-command -v "${TOOL%% *}" > /dev/null || give_up "${TOOL%% *} not found"
-[ -n "${FLOW_HOME:-}" ] || give_up "FLOW_HOME is not set"
 DUT_FILES=(rtl/*.v)
 SIM_FILES=(sim/*.v)
 [ -e "${DUT_FILES[0]}" ] || give_up "no design files found (rtl/*.v)"
-for FILE in 6_final.def 6_final.spef; do
-  [ -s "$LAYOUT_DIR/$FILE" ] || give_up "missing $LAYOUT_DIR/$FILE"
-done
 
-# Build unless the binary is newer than every source
-BINARY="$BUILD/obj/power_top"
-STALE=1
-if [ -x "$BINARY" ] && [ -z "$(find "${TB_FILES[@]}" "${DUT_FILES[@]}" "${SIM_FILES[@]}" "$0" -newer "$BINARY" 2> /dev/null)" ]; then
-  STALE=0
-  echo "testbench in $BUILD is up to date"
+# The power analysis needs the tool, the kit and the final layout
+if [ $MODE != virus ]; then
+  command -v "${TOOL%% *}" > /dev/null || give_up "${TOOL%% *} not found"
+  [ -n "${FLOW_HOME:-}" ] || give_up "FLOW_HOME is not set"
+  for FILE in 6_final.def 6_final.spef; do
+    [ -s "$LAYOUT_DIR/$FILE" ] || give_up "missing $LAYOUT_DIR/$FILE"
+  done
 fi
-if [ $STALE = 1 ]; then
-  echo "building the testbench with activity dumps in $BUILD"
-  START=$SECONDS
-  rm -f "$BINARY"
+
+# Build a testbench unless its binary is newer than every source
+build_bench() {
+  local dir=$1
+  local trace=$2
+  local config=("${@:3}")
+  local binary="$dir/obj/power_top"
+  if [ -x "$binary" ] && [ -z "$(find "${TB_FILES[@]}" "${DUT_FILES[@]}" "${SIM_FILES[@]}" "${config[@]}" "$0" \
+      -newer "$binary" 2> /dev/null)" ]; then
+    echo "testbench in $dir is up to date"
+    return 0
+  fi
+  echo "building the testbench with $trace in $dir"
+  local start=$SECONDS
+  rm -f "$binary"
   verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --trace-saif --trace-underscore --top-module power_top -Mdir "$BUILD/obj" -o power_top \
-    "${TB_FILES[@]}" "${DUT_FILES[@]}" "${SIM_FILES[@]}" > "$BUILD/build.log" 2>&1 \
-    || { grep -m 20 "%Error" "$BUILD/build.log"; give_up "build failed, see $BUILD/build.log"; }
-  echo "built in $((SECONDS - START)) s"
-fi
+    "$trace" --trace-underscore --top-module power_top -Mdir "$dir/obj" -o power_top \
+    "${config[@]}" "${TB_FILES[@]}" "${DUT_FILES[@]}" "${SIM_FILES[@]}" > "$dir/build.log" 2>&1 \
+    || { grep -m 20 "%Error" "$dir/build.log"; return 1; }
+  echo "built in $((SECONDS - start)) s"
+}
+
+BINARY="$BUILD/obj/power_top"
+build_bench "$BUILD" --trace-saif || give_up "build failed, see $BUILD/build.log"
 
 # Simulate each run unless its activity is newer than the binary
 simulate() {
@@ -65,7 +80,7 @@ simulate() {
   fi
   local start=$SECONDS
   rm -f "$BUILD/$name.saif"
-  timeout 600 "$BINARY" "+test=$name" "+period_ns=$PERIOD" "+saif=$BUILD/$name.saif" > "$log" 2>&1
+  timeout 600 "$BINARY" "+test=$name" "+period_ns=$PERIOD" "+dump=$BUILD/$name.saif" > "$log" 2>&1
   if ! grep -v '^- ' "$log" | tail -n 1 | grep -q "^BENCH PASS" || [ ! -s "$BUILD/$name.saif" ]; then
     echo "$name: the run failed, see $log"
     return 1
@@ -100,6 +115,31 @@ measure() {
   ln -sf "$(basename "$result").instances.tsv" "$BUILD/$name.instances.tsv"
   ln -sf "$(basename "$result").power.rpt" "$BUILD/$name.power.rpt"
 }
+
+# Hand over the virus activity once the run has passed, with a VCD of the design's ports from a second build
+if [ $MODE = virus ]; then
+  mkdir -p "$VIRUS_DIR" || give_up "cannot create $VIRUS_DIR"
+  simulate virus || give_up "the virus run failed"
+  grep -q "(INSTANCE dut" "$BUILD/virus.saif" || give_up "no instance dut in $BUILD/virus.saif"
+  cp "$BUILD/virus.saif" "$VIRUS_DIR/cocoara_dsi_virus.saif"
+  cp "$BUILD/virus.log" "$VIRUS_DIR/virus.log"
+  echo "virus: activity in $VIRUS_DIR/cocoara_dsi_virus.saif ($(du -h "$VIRUS_DIR/cocoara_dsi_virus.saif" | cut -f 1))"
+
+  build_bench "$VIRUS_DIR" --trace tests/power/ports.vlt || give_up "build failed, see $VIRUS_DIR/build.log"
+  PORTS_VCD="$VIRUS_DIR/cocoara_dsi_virus_ports.vcd"
+  rm -f "$PORTS_VCD"
+  timeout 600 "$VIRUS_DIR/obj/power_top" +test=virus "+period_ns=$PERIOD" "+dump=$PORTS_VCD" > "$VIRUS_DIR/ports.log" 2>&1
+  grep -v '^- ' "$VIRUS_DIR/ports.log" | tail -n 1 | grep -q "^BENCH PASS" \
+    || give_up "the virus run with the port dump failed, see $VIRUS_DIR/ports.log"
+
+  # The port dump must hold every port and nothing below the design
+  VARIABLES=$(grep -c '\$var ' "$PORTS_VCD")
+  PORTS=$(sed -n '/^module cocoara_dsi/,/);/p' rtl/cocoara_dsi.v | grep -cE '^\s*(input|output)\b')
+  [ "$VARIABLES" = "$PORTS" ] || give_up "$PORTS_VCD holds $VARIABLES signals for $PORTS ports"
+  echo "virus: $PORTS ports in $PORTS_VCD ($(du -h "$PORTS_VCD" | cut -f 1))"
+  echo "1 passed, 0 failed"
+  exit 0
+fi
 
 simulate workload & WORKLOAD_JOB=$!
 simulate virus & VIRUS_JOB=$!
