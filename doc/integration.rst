@@ -1,0 +1,360 @@
+Cocoara-DSI integration
+=======================
+
+Cocoara-DSI (``cocoara_dsi``) is a flat hard block of 270.216 x 137.160 um in
+ASAP7. It holds about 50,000 placed cells and 11 SRAM macros, runs its core
+at 900 MHz, and drives two MIPI DSI links through the PPI of a PHY. A 256-bit
+pass-through bus from the ISP to the fabric crosses it from west to east.
+The ports and registers are specified in the `interface specification
+<interface.rst>`_ and the design in the `plan <plan.rst>`_. Figures that
+come from a run are collected in `Results`_, each with the run that produced
+it.
+
+Pins
+----
+
+Every signal pin stands on the die edge. Pins on the north and south edges
+are on M5, and pins on the east and west edges are on M4. Positions are
+along the edge, from the south-west corner of the die. The table was read
+from the PINS section of the DEF of the layout of commit 184081a.
+
+========================  ====  =====  =====  ==============  ============================================
+Port                      Bits  Side   Layer  Position (um)   Purpose
+========================  ====  =====  =====  ==============  ============================================
+``core_clk``              1     north  M5     136.1           core clock, 900 MHz
+``core_rst_n``            1     north  M5     136.2           core reset
+``cmp_data``              128   north  M5     104.3-165.7     composer word
+``cmp_link``              1     north  M5     118.1           link of the composer word
+``cmp_valid``             1     north  M5     118.0           composer word valid
+``cmp_last``              1     north  M5     165.8           last word of a row
+``cmp_ready``             2     north  M5     165.5-165.6     composer ready, one bit for each link
+``ppi_clk``               1     south  M5     134.2           PPI byte clock from the PHY
+``ppi_rst_n``             1     south  M5     136.2           link reset
+``te0``                   1     south  M5     131.1           tearing effect, link 0 panel half
+``te1``                   1     south  M5     143.1           tearing effect, link 1 panel half
+``ppi0_data``             64    south  M5     47.6-54.4       link 0 high-speed data, four lanes
+``ppi0_byte_valid``       8     south  M5     48.7-52.0       link 0 byte valid
+``ppi0_hs_req``           1     south  M5     63.7            link 0 high-speed request
+``ppi0_hs_ready``         1     south  M5     61.1            link 0 PHY takes the word
+``ppi0_clk_req``          1     south  M5     64.0            link 0 clock lane request
+``ppi1_data``             64    south  M5     215.8-222.6     link 1 high-speed data, four lanes
+``ppi1_byte_valid``       8     south  M5     218.2-221.5     link 1 byte valid
+``ppi1_hs_req``           1     south  M5     206.5           link 1 high-speed request
+``ppi1_hs_ready``         1     south  M5     209.1           link 1 PHY takes the word
+``ppi1_clk_req``          1     south  M5     206.2           link 1 clock lane request
+``isp_data``              256   west   M4     46.2-81.7       pass-through data in
+``isp_be``                32    west   M4     47.2-72.2       pass-through byte enables in
+``isp_valid``             1     west   M4     71.3            pass-through valid in
+``isp_ready``             1     west   M4     71.2            pass-through ready out
+``pt_rst_n``              1     west   M4     90.0            pass-through reset
+``scan_en``               1     west   M4     90.1            scan shift enable
+``test_mode``             1     west   M4     90.2            test mode
+``scan_in``               8     west   M4     91.1-133.1      scan chain inputs
+``scan_out``              8     west   M4     90.3-91.0       scan chain outputs
+``fab_data``              256   east   M4     49.3-87.9       pass-through data out
+``fab_be``                32    east   M4     46.2-49.2       pass-through byte enables out
+``fab_valid``             1     east   M4     73.4            pass-through valid out
+``fab_ready``             1     east   M4     73.5            pass-through ready in
+``csr_req``               1     east   M4     94.2            register request
+``csr_write``             1     east   M4     97.4            register write
+``csr_addr``              12    east   M4     90.1-109.7      register byte address
+``csr_wdata``             32    east   M4     94.3-97.3       register write data
+``csr_ack``               1     east   M4     90.0            register acknowledge
+``csr_rdata``             32    east   M4     90.9-94.1       register read data
+``csr_irq``               1     east   M4     90.8            interrupt
+``reg_clk``               1     east   M4     97.5            register port clock, 100 MHz
+``reg_rst_n``             1     east   M4     97.6            register port reset
+========================  ====  =====  =====  ==============  ============================================
+
+The supplies ``VDD`` and ``VSS`` have no edge pins. They enter through the
+bumps on M9 (see `Power grid and bumps`_).
+
+Clocks
+------
+
+============  ===================  ======  ======================================  ===================
+Clock         Frequency (period)   Pin     Source                                  Resets
+============  ===================  ======  ======================================  ===================
+``core_clk``  900 MHz (1.111 ns)   north   chip clock                              ``core_rst_n``,
+                                                                                   ``pt_rst_n``
+``ppi_clk``   281.25 MHz           south   PHY byte clock, shared by both links    ``ppi_rst_n``
+              (3.555 ns)
+``reg_clk``   100 MHz (10 ns)      east    clock of the register master            ``reg_rst_n``
+============  ===================  ======  ======================================  ===================
+
+The three clocks are asynchronous to each other. Every crossing inside the
+block goes through a synchronizer, a Gray-coded FIFO pointer or a four-phase
+handshake, so you should declare them asynchronous in your constraints (for
+example with ``set_clock_groups -asynchronous``) and time no path between
+them. The register port works at any ratio of ``reg_clk`` to ``core_clk``.
+The ``te0`` and ``te1`` pins are asynchronous too, and each TE level must last
+at least 4 core cycles.
+
+``ppi_clk`` is the PHY's byte clock, brought to the block's south edge
+between the two links. The PHY samples ``ppiN_*`` with its own copy of that
+clock, so the PPI budgets count from the edge at the ``ppi_clk`` pin and not
+from the block's registers. The ``ppi_clk`` delay from the PHY to the pin, the
+wire from the block's PPI pins to the PHY and the PHY's setup must together
+fit in 1,600 ps, and ``ppiN_hs_ready`` must arrive within 1,600 ps of the
+edge at the pin. The other budgets count from the mean arrival of the clock
+at the block's registers, so your source registers must be clocked by a tree
+that is balanced against the block's insertion delay (see `Results`_). The
+Liberty views express every budget at the pins.
+
+======================  =========  ====================  =========  ===========
+Ports                   Outside    Counted from          Period     Left inside
+======================  =========  ====================  =========  ===========
+``cmp_*``               444 ps     mean clock arrival    1,111 ps   634 ps
+``isp_*``, ``fab_*``    556 ps     mean clock arrival    1,111 ps   522 ps
+``ppi0_*``, ``ppi1_*``  1,600 ps   ``ppi_clk`` pin       3,555 ps   1,848 ps
+``csr_*``               3,500 ps   mean clock arrival    10,000 ps  6,200 ps
+======================  =========  ====================  =========  ===========
+
+The minimum external delays are 0 ps, so your inputs must not change before
+the edge that their budget counts from, and the block's outputs never change
+before it. Inside the block the paths from the reset and TE pins are bounded
+to one core period.
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released through a
+synchronizer in each domain that it acts on. A pulse must last at least 8
+cycles of every clock that the reset acts on, and those clocks must run for
+the release to take effect.
+
+================  ====================  ==========  ==================================================
+Reset             Acts on               Min. pulse  What it does alone
+================  ====================  ==========  ==================================================
+``core_rst_n``    core_clk, ppi_clk     28.4 ns     Clears the core, both queues, both trackers and
+                                                    every register, and ends any burst at once.
+                                                    ``cmp_ready`` is 0 from the assertion.
+``ppi_rst_n``     core_clk, ppi_clk     28.4 ns     Resets both links. Issued rows are kept and sent
+                                                    again in full. Registers, queues and buffered rows
+                                                    are kept.
+``reg_rst_n``     reg_clk               80 ns       Clears the ``reg_clk`` side of the register port.
+                                                    An access that has reached the core completes
+                                                    there, without an acknowledge.
+``pt_rst_n``      core_clk              8.9 ns      Empties the pass-through. ``isp_ready`` and
+                                                    ``fab_valid`` are 0 from the assertion, and
+                                                    ``isp_ready`` rises at the second ``core_clk``
+                                                    edge after the release.
+================  ====================  ==========  ==================================================
+
+The specification sets no order between the resets, since each one acts
+alone. At power-up you hold all four low while the clocks start, and release
+them once each has seen its 8 cycles. The testbench releases ``reg_rst_n``,
+``ppi_rst_n``, ``core_rst_n`` and ``pt_rst_n`` in that order within 8 ns. A
+register access raised before ``core_rst_n`` is released is carried out
+after it. Assert ``pt_rst_n`` together with the resets of the ISP and the
+fabric, not with ``core_rst_n``, so that a reset of the display pipe never
+cuts the ISP's traffic.
+
+Power grid and bumps
+--------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.70 V typical. It
+expects 18 bumps on a 50 um pitch, 6 columns by 3 rows, with VDD and VSS
+alternating so that the four neighbours of every bump are of the other rail.
+Each bump lands on a 16 um pad on M9. The bump centres, from the south-west
+corner of the die, are at x = 10.108 + 50 i (i = 0 to 5) and y = 18.580 +
+50 j (j = 0 to 2), and the bump is VDD when i + j is even. You must place
+the block so that your bumps fall on these 18 sites with the same rails.
+The feed points under the pads are listed in
+``signoff/cocoara_dsi.bumps.toml``, which the grid step writes.
+
+=========  ===========================================================================
+Layer      Use in the block
+=========  ===========================================================================
+M1, M2     cell rails, and signal routing on M2
+M3         signal routing
+M4         signal routing, edge pins (east and west) and the SRAM supply pins
+M5         signal routing, edge pins (north and south), supply straps 0.12 um wide
+           every 5.4 um for each rail (2.16 um over the line banks)
+M6         signal routing, supply straps 0.288 um wide every 5.4 um (2.7 um over the banks)
+M7         signal routing, supply straps 0.544 um wide every 10.8 um (5.4 um over the banks)
+M8         horizontal supply straps 1.6 um wide every 8 um for each rail, no signals
+M9         vertical supply straps 1.6 um wide every 8 um for each rail, the bump pads,
+           no signals
+=========  ===========================================================================
+
+Signals route on M2 to M7, and M8 and M9 carry power alone. The abstract
+LEF obstructs M1 to M7 and gives the M8 and M9 straps as ``VDD`` and ``VSS``
+pins, so your grid can join them there and your bumps land on the M9 pads.
+Keep chip signals off M8 and M9 over the block. The LEF does not block those
+layers, but the straps and pads take them, and the block's IR figures assume
+them.
+
+IR drop
+-------
+
+The limit is 3% static drop on each rail at 1.25 times the virus power,
+counted from the bump to the cell. Drops add along the path, so the chip's
+grid, the bumps and the package share what the block's own grid leaves. The
+block's drop was solved with ideal sources at the feed points under each
+pad, the SRAMs at their stated 6 and 2 mW and everything scaled by 1.25.
+`Results`_ gives that drop and the remainder for your part of the path, in
+percent and in millivolts at 0.70 V. These figures are estimates, because
+they rest on the SRAM power estimates and on typical-only SRAM views.
+
+Scan
+----
+
+Every functional flop is a scan flop, stitched by the layout flow into 8
+chains that never cross a clock domain. Chain N runs from ``scan_in[N]`` to
+``scan_out[N]``. The chains invert, because the kit's scan flop has only an
+inverted output.
+
+To shift, you hold ``test_mode`` and ``scan_en`` at 1 and run all three clock
+pins at 100 MHz. ``test_mode`` also takes each reset straight from its pin,
+so the tester holds the resets high while it shifts. The scan ports have a
+budget of 2 ns of the 10 ns period outside the block, counted from the mean
+arrival of the chain's clock. In functional operation ``scan_en`` and
+``test_mode`` must be 0. The chain lengths are in `Results`_, and a load takes
+as many 10 ns shift cycles as the longest chain has flops.
+
+Timing model
+------------
+
+The block's timing model is a Liberty view for each sign-off corner.
+``make views`` writes both into ``build/views/``, and ``make views-commit``
+copies them with the LEF into ``views/``.
+
+=============================  ===========================  ====================================
+View                           Corner                       Use
+=============================  ===========================  ====================================
+``cocoara_dsi_ss.lib``         SS, 0.63 V, 100 C            setup
+``cocoara_dsi_ff.lib``         FF, 0.77 V, 0 C              hold
+=============================  ===========================  ====================================
+
+Each view is written in its own session, which loads only that corner's
+libraries and SPEF, because the reference register of each port budget is
+chosen at the corners that are loaded. The views are written without
+``set_driving_cell``, so the input pins take the transition that your own
+driver gives them. The views cover the functional mode only. They leave the
+clock uncertainty to your constraints, and their clock-to-output arcs carry
+no OCV derate while their checks do, so apply the block's 5% cell derate to
+them in your own constraints. Exceptions with ``-through`` or ``-to`` (the
+``set_max_delay`` to the scan outputs) are left out, which can make the model
+tighter than the block.
+
+The SRAM macros come with typical Liberty views only (0.70 V, 25 C). The
+block's paths through them carry a 10% derate at both corners instead of a
+real SS or FF characterization, so every arc of the views that passes
+through an SRAM is an estimate. The SRAM power figures are the
+specification's estimates as well, since the macro models carry no power.
+
+Hand-off views
+--------------
+
+``make views`` writes its files into ``build/views/``, ``make virus-activity``
+into ``build/virus/`` and ``make ir-map`` into ``build/ir/normal/``.
+
+=======================  ===================================  =============================================
+Command                  File                                 Contents
+=======================  ===================================  =============================================
+``make views``           ``cocoara_dsi.gds``                  final GDS
+``make views``           ``cocoara_dsi.lef``                  abstract with outline, pins and obstructions
+``make views``           ``cocoara_dsi_ss.lib``,              timing model at SS and FF
+                         ``cocoara_dsi_ff.lib``
+``make views``           ``cocoara_dsi.v``                    final netlist with the scan chains
+``make views``           ``cocoara_dsi_ss.spef``,             parasitics of each corner
+                         ``cocoara_dsi_ff.spef``
+``make views``           ``cocoara_dsi_MODE_CORNER.sdc``      resolved constraints, MODE ``func`` or
+                                                              ``shift``, CORNER ``ss`` or ``ff``
+``make virus-activity``  ``cocoara_dsi_virus.saif``           activity of the virus run
+``make virus-activity``  ``cocoara_dsi_virus_ports.vcd``      the block's ports in the virus run
+``make ir-map``          ``ir_map.png``                       drop map of both rails at 1.25 times the
+                                                              virus power
+=======================  ===================================  =============================================
+
+The SRAM macros have no layout in the kit, so they stay black boxes in the
+GDS, with their pin shapes. You must merge the real SRAM layouts.
+
+Virus vectors
+-------------
+
+The virus run (bench run ``test=virus``, rectangles in
+``tests/cases/virus.hex`` from ``model/gen_cases.py``) keeps every part of
+the block busy at once. Its length and link use are in `Results`_.
+
+- Both links stream. Each link gets 20 rectangles of 68 to 272 pixel groups
+  by 2 to 4 rows at random rows of the panel. TE synchronization is left off,
+  so every row is safe at once, and inside each packet one word leaves on
+  every byte clock.
+- The pixel data are a hash, so about half of the data bits change from word
+  to word through the composer input, the line banks, the realigners, the
+  packers, the CRC and the PPI outputs. The format alternates between
+  RGB888 and RGB101010 from one rectangle to the next.
+- The composer interleaves the two links' words at random, and its data pins
+  keep changing while it offers no word.
+- The pass-through takes a beat every cycle at full width, with random data
+  and byte enables, and ``fab_ready`` held at 1.
+- The register port queues random DCS packets on both links and reads the
+  status registers throughout.
+
+The SAIF holds the block under ``power_top/bench/dut``. Its names are RTL
+names, which the final netlist keeps in its register, clock gate and SRAM
+instance names, and ``tests/power/power.tcl`` shows how the project maps
+them. The VCD holds only the 43 ports of the block, with a timescale of
+1 ps.
+
+The virus vectors must draw at least 1.3 times the standard-cell power of the
+sustained run (bench run ``test=workload``), in which both links send
+full-width RGB101010 rows with TE synchronization on, at their full word rate
+inside packets, and the pass-through is idle. `Results`_ gives both figures
+and their ratio.
+
+Results
+-------
+
+=====================================  ===========================  ================================================
+Figure                                 Value                        Run
+=====================================  ===========================  ================================================
+Standard-cell power, virus             13.411 mW                    ``make power-ratio``, layout and bench of
+                                                                    commit 184081a
+Standard-cell power, sustained         8.570 mW                     the same
+Virus against sustained                1.565 x (at least 1.3)       the same
+Block drop at 1.25 x virus (estimate)  1.70% VDD, 1.97% VSS         ``make ir-map`` on the layout of the second
+                                       (11.9 and 13.8 mV)           sign-off run (``runs/second_signoff.rst``)
+Left for the chip's grid and bumps     1.30% VDD, 1.03% VSS         3% less the line above
+                                       (9.1 and 7.2 mV)
+Block drop at virus power              2.08% worst rail             sign-off ``ir``, second sign-off run
+core_clk insertion delay, SS           235.5 ps                     second sign-off run
+Virus run length                       87.3 us, 78,574 core cycles  ``make virus-activity``, ``virus.log``
+Link use, virus run                    92.7% and 93.4% of byte      ``make virus-activity``, ``virus.log``
+                                       clocks, first to last row
+Scan chain 0 (reg_clk)                 81 flops                     scan stitching, layout of commit 184081a
+                                                                    (``build/layout/scan_chains.txt``)
+Scan chains 1, 2, 3, 5, 7 (core_clk)   1,736 flops each             the same
+Scan chain 4 (core_clk)                1,737 flops                  the same
+Scan chain 6 (ppi_clk)                 276 flops                    the same
+=====================================  ===========================  ================================================
+
+Known limitations
+-----------------
+
+- The last whole sign-off run (the second) ended SIGNOFF OPEN on the mutant
+  score alone. ``signoff/pending`` lists no open item now, but the whole
+  sign-off has not been repeated since.
+- The IR figures rest on the SRAM power estimates (6 mW for each line bank,
+  2 mW for each queue) and on typical-only SRAM views. The sign-off power
+  check gives the SRAMs 82.3 mW from their Liberty, more than the stated
+  54 mW, and at that power the block's own drop of 2.08% at virus power
+  scales to 2.6% at 1.25 times, which leaves only 0.4% for your grid.
+- In ``make power-ratio`` only 6.7% of the pins take their activity from
+  the simulation, and the power tool propagates the rest, so the power
+  figures are estimates.
+- The hold margin at the fast corner is thin (+0.9 ps in the shift mode in
+  the second sign-off run, from an input port path).
+- With ideal input transitions and no driver, the hold check of
+  ``isp_data[29]``, which reaches the pass-through register through one
+  buffer, misses by 11.5 ps at SS and 5.3 ps at FF in the model's session
+  (``make views``). With the BUFx2 driver of the block's constraints it
+  passes, so your driver and wire must add at least that delay.
+- No top level has read the views yet, so the LEF's pin access and the
+  models have not been tried in placement, routing or timing.
+- Sign-off times the functional and shift modes only. Scan capture with
+  ``test_mode`` at 1 and ``scan_en`` at 0 has no constraints of its own.
+- The GDS holds the SRAMs as black boxes, and ``fakeram7_128x64`` has no
+  simulation model from the kit (the project keeps its own in ``sim/``).
