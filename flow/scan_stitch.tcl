@@ -250,9 +250,31 @@ foreach domain $domains {
           lappend lane_units $unit
         }
       }
+      # Keep the flops behind one clock gate together in the lane, ordered by where the group stands, because a
+      # shift path from one gated branch of the tree to another meets the skew between them and needs hold buffers
+      array unset group_x
+      array unset group_size
+      foreach unit $lane_units {
+        set group [[[[lindex $unit 2 end] findITerm CLK] getNet] getName]
+        if {![info exists group_x($group)]} {
+          set group_x($group) 0.0
+          set group_size($group) 0
+        }
+        set group_x($group) [expr {$group_x($group) + [lindex $unit 0]}]
+        incr group_size($group)
+      }
+      set keyed {}
+      foreach unit $lane_units {
+        set group [[[[lindex $unit 2 end] findITerm CLK] getNet] getName]
+        lappend keyed [list [expr {$group_x($group) / $group_size($group)}] $group [lindex $unit 0] $unit]
+      }
       set direction [expr {$lane % 2 ? "-decreasing" : "-increasing"}]
-      foreach unit [lsort -real $direction -index 0 $lane_units] {
-        lappend ordered $unit
+      # Sort by place, then by group, then by the group's place, since lsort keeps the order of equal keys
+      set keyed [lsort -real $direction -index 2 $keyed]
+      set keyed [lsort -index 1 $keyed]
+      set keyed [lsort -real $direction -index 0 $keyed]
+      foreach item $keyed {
+        lappend ordered [lindex $item 3]
       }
     }
     # Keep a crossing end from being last, moving its unit to the front
