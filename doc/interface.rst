@@ -275,8 +275,11 @@ all its words are in the queue. Queued packets go out in order as soon as the
 link is sending no row. Otherwise every packet that is complete in the queue
 when the packetizer starts building the next row goes out before that row.
 The packetizer builds up to one FIFO (16 words) ahead of the link, so a packet
-completed near the end of a row can still follow the next row. A word written
-to a full queue is dropped and sets ``DCS_ERRn``.
+completed near the end of a row can still follow the next row. A row starts on
+the link when the first word of its first packet is taken, and a register
+write has taken effect by its acknowledge. At most one row that starts after
+the acknowledge of a packet's last word therefore goes out ahead of that
+packet. A word written to a full queue is dropped and sets ``DCS_ERRn``.
 
 PPI transmitter
 ---------------

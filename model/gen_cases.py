@@ -213,6 +213,12 @@ def order():
         case.add(8, 0, 80, 2, 28, 2, m.RGB101010),
     ]
     case.expect_order(round_robin, SLOTS)
+    # link 1 rectangles that hold slots 0 to 5 while its estimate is not valid
+    for index in range(6):
+        case.add(9, 1, 100 + 4 * index, 2, 900 + 2 * index, 1, m.RGB888)
+    # one line past the guard and at the guard, each loaded into slot 6
+    case.add(10, 0, 20, 2, 3, 1, m.RGB101010)
+    case.add(10, 0, 30, 2, 2, 1, m.RGB101010)
     return case
 
 

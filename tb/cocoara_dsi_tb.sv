@@ -415,7 +415,9 @@ module cocoara_dsi_tb;
   int dcs_pushes [2] = '{0, 0};
   bit [7:0] dcs_expect_bytes [2][$];
   int dcs_expect_length [2][$];
-  int dcs_expect_snapshot [2][$];
+  real dcs_expect_after [2][$];
+  int dcs_expect_id [2][$];
+  real sb_row_starts [2][$];
 
   // reset times
   real core_release_time = 0.0;
@@ -696,7 +698,8 @@ module cocoara_dsi_tb;
       end
       csr_current = csr_queue.pop_front();
       if (csr_current.snapshot_link >= 0) begin
-        dcs_expect_snapshot[csr_current.snapshot_link].push_back(sb_rows_started[csr_current.snapshot_link]);
+        dcs_expect_after[csr_current.snapshot_link].push_back($realtime);
+        dcs_expect_id[csr_current.snapshot_link].push_back(csr_current.id);
       end
       csr_req_next = 1'b1;
       csr_write_next = csr_current.write;
@@ -1407,6 +1410,7 @@ module cocoara_dsi_tb;
       real valid_end;
       sb_rows_started[link]++;
       sb_row_first_time[link] = burst_first_time[link];
+      sb_row_starts[link].push_back(burst_first_time[link]);
       sb_start_cont[link] = sb_cont[link];
       sb_start_cont_rect[link] = sb_cont_rect[link];
       sb_start_cont_row[link] = sb_cont_row[link];
@@ -1643,9 +1647,31 @@ module cocoara_dsi_tb;
       sb_last_end[link] = burst_last_time[link];
     endfunction
 
+    // A packet is complete in the queue by the acknowledge of its last
+    // word, or by the time the bench noted for a write of its own. A packet
+    // that leaves before that acknowledge is judged against no row.
+    function automatic real dcs_written_by(int link);
+      int id;
+      id = dcs_expect_id[link][0];
+      if (id < 0) return dcs_expect_after[link][0];
+      return csr_ack_times.exists(id) ? csr_ack_times[id] : $realtime;
+    endfunction
+
+    // rows whose first packet started on the link at or after a time
+    function automatic int rows_started_since(int link, real since);
+      int count;
+      count = 0;
+      foreach (sb_row_starts[link][i]) begin
+        if (sb_row_starts[link][i] >= since) count++;
+      end
+      while (sb_row_starts[link].size() > 64) void'(sb_row_starts[link].pop_front());
+      return count;
+    endfunction
+
     function automatic void on_other(int link);
       int length;
       int expected;
+      int behind;
       if (sb_seq[link] != 0) fail($sformatf("link %0d packet between a row's address commands and its pixels", link));
       sb_seq[link] = 0;
       sb_cont[link] = 1'b0;
@@ -1656,11 +1682,13 @@ module cocoara_dsi_tb;
         return;
       end
       expected = dcs_expect_length[link].pop_front();
-      if (sb_rows_started[link] - dcs_expect_snapshot[link][0] > 1) begin
-        fail($sformatf("link %0d queued DCS packet waited behind %0d rows", link,
-                       sb_rows_started[link] - dcs_expect_snapshot[link][0]));
+      behind = rows_started_since(link, dcs_written_by(link));
+      if (behind > 1) begin
+        fail($sformatf("link %0d queued DCS packet waited behind %0d rows that started after it was written", link,
+                       behind));
       end
-      void'(dcs_expect_snapshot[link].pop_front());
+      void'(dcs_expect_after[link].pop_front());
+      void'(dcs_expect_id[link].pop_front());
       if (expected != length) begin
         fail($sformatf("link %0d queued DCS packet of %0d bytes, expected %0d", link, length, expected));
       end
@@ -1704,7 +1732,8 @@ module cocoara_dsi_tb;
         cmp_lasts[l].delete();
         dcs_expect_bytes[l].delete();
         dcs_expect_length[l].delete();
-        dcs_expect_snapshot[l].delete();
+        dcs_expect_after[l].delete();
+        dcs_expect_id[l].delete();
         sb_link_reset(l);
         sb_dup[l] = 1'b0;
         sb_last_rect[l] = -1;
@@ -2079,6 +2108,23 @@ module cocoara_dsi_tb;
       end
     endtask
 
+    // wait for the slots in use that STATUS reports
+    task automatic wait_slots(int used0, int used1, real timeout);
+      bit [31:0] value;
+      real start;
+      start = $realtime;
+      forever begin
+        csr_rd(REG_STATUS, value);
+        if (value[12:8] == 5'(used0) && value[20:16] == 5'(used1)) break;
+        if ($realtime - start > timeout) begin
+          fail($sformatf("STATUS shows %0d and %0d slots in use after %0.0f ns, expected %0d and %0d", value[12:8],
+                         value[20:16], timeout, used0, used1));
+          break;
+        end
+        #(200.0);
+      end
+    endtask
+
     function automatic void note_link_use();
       for (int l = 0; l < 2; l++) begin
         real span;
@@ -2303,7 +2349,8 @@ module cocoara_dsi_tb;
         dcs_expect_bytes[link].push_back(8'(r));
         dcs_expect_bytes[link].push_back(header_ecc(8'h15, 8'h51, 8'(r)));
         dcs_expect_length[link].push_back(4);
-        dcs_expect_snapshot[link].push_back(sb_rows_started[link]);
+        dcs_expect_after[link].push_back($realtime);
+        dcs_expect_id[link].push_back(-1);
       end
       else begin
         link = rects[r].link;
@@ -2337,7 +2384,7 @@ module cocoara_dsi_tb;
       end
       else if (count_after[31:16] == count_before[31:16] && hit && phase < 2) begin
         note("push in flight at reg_rst_n was lost, software repeats it");
-        if (dcs) dcs_expect_snapshot[link][dcs_expect_snapshot[link].size() - 1] = sb_rows_started[link];
+        if (dcs) dcs_expect_after[link][dcs_expect_after[link].size() - 1] = $realtime;
         csr_wr(addr, data);
         csr_expect(status, (count_before + 32'h10000) & 32'hFFFF0000, 32'hFFFF0000, "push count after the repeat");
       end
@@ -2639,7 +2686,8 @@ module cocoara_dsi_tb;
         dcs_expect_bytes[0].push_back(8'(i >> 8));
         dcs_expect_bytes[0].push_back(ecc);
         dcs_expect_length[0].push_back(4);
-        dcs_expect_snapshot[0].push_back(sb_rows_started[0]);
+        dcs_expect_after[0].push_back($realtime);
+        dcs_expect_id[0].push_back(-1);
       end
       dcs_pushes[0] += accepted;
       check_irq("with the DCS queue full");
@@ -2789,6 +2837,39 @@ module cocoara_dsi_tb;
       end
       wait_valid(0, 5000.0);
       csr_expect(link_reg(0, TRACK), 32'h0, 32'h0FFF0FFF, "TRACK of link 0 after TE");
+
+      // A row one line past the guard and then one at the guard, each in
+      // slot 6. Turning TE sync on for link 1 makes its estimate not valid,
+      // so its rectangles keep slots 0 to 5 until it is turned off again.
+      begin
+        int b;
+        int held;
+        set_ctrl(2'b11);
+        b = 0;
+        while (rects[b].group != 9) b++;
+        push_group(9);
+        held = 0;
+        for (int r = 0; r < rect_count; r++) begin
+          if (rects[r].group == 9) held++;
+        end
+        wait_slots(0, held, 5000.0);
+        while (rects[b].group != 10) b++;
+        push_rect(b);
+        if (rects[b].guard != 2) fail($sformatf("bench guard %0d for 30 packed bytes, expected 2", rects[b].guard));
+        wait_rect_done(b, 20000.0);
+        wait_slots(0, held, 5000.0);
+        push_rect(b + 1);
+        #(3000.0);
+        if (rects[b + 1].received != 0) fail("row at d = guard sent from slot 6 while the estimate stood still");
+        note($sformatf("rows one line past the guard and at it judged in slot %0d", held));
+        set_ctrl(2'b01);
+        for (int r = 0; r < rect_count; r++) begin
+          if (rects[r].group == 9) wait_rect_done(r, 20000.0);
+        end
+        wait_slots(1, 0, 5000.0);
+      end
+
+      // the same two rows in slots 0 and 1
       a = 0;
       while (rects[a].group != 5) a++;
       push_rect(a);
