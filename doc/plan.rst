@@ -128,12 +128,22 @@ Placed cells           56,474       43,352
 Each slot costs about 1,200 synthesized and 1,650 placed cells, more than the
 estimate of the table above, because each slot keeps its own safety compare
 and hold multiplexers behind a single clock gate. At 16 slots the placed count
-would end far above 50,000 once the buffers are added, so ``SLOTS`` is 8. The
-runs are recorded in ``runs/trial_slots16.rst`` and ``runs/trial_slots8.rst``.
-The routed layout confirms the choice: sign-off counts 50,031 placed cells,
-within 0.1% of the planned 50,000, after the clock trees (739 buffers), the
-port buffers and about 5,500 hold buffers. Every unit is built at its full
-size.
+would end far above 50,000 once the buffers are added, so ``SLOTS`` was first
+set to 8. The runs are recorded in ``runs/trial_slots16.rst`` and
+``runs/trial_slots8.rst``.
+
+The first routed layout at 8 slots counted 50,031 placed cells, of which
+4,944 were hold buffers. Once the SRAMs were clocked ahead of their write
+registers and hold was judged one corner at a time (see `Clock structure`_),
+the routed layout at 8 slots held 47,596 cells and the one at 9 slots 51,118.
+Nine slots came nearer the planned 50,000, so ``SLOTS`` is 9, set after the
+RTL freeze with the outline kept as frozen. Ordering the scan chains by clock
+gate then took another 3,000 hold buffers out, and the routed layout at 9
+slots holds 48,568 cells. Ten slots would come nearer 50,000 still, but they
+fill the frozen core to 54.0% at the floorplan, a point over the specified
+53%, against 53.45% at 9 slots. ``SLOTS`` therefore stays 9, and the planned
+size is corrected to about 48,600 placed cells. The runs are recorded in
+``runs/closure.rst``. Every unit is built at its full size.
 
 Memories
 --------
@@ -343,8 +353,8 @@ the registered "rows to issue" bits, and the successors of the next row and
 ring address are kept ready, so the update is a load enable. The path is
 about 25 gate levels at 24 slots. Synthesis of the scheduler alone at the slow
 corner left 14 ps at 16 slots and 4 ps at 24, so the loop also bounds the
-choice of ``SLOTS``. At 8 slots the placed design has 75 ps to spare on
-core_clk, and the loop is not its worst path.
+choice of ``SLOTS``. At 9 slots the routed design has over 70 ps to spare on
+core_clk at the slow corner, and the loop is not its worst path.
 
 A slot whose mask names an older slot that still has rows to issue does not
 issue. Rows of overlapping rectangles of one link therefore reach the panel
@@ -449,6 +459,13 @@ first stage. Clock gates are the kit's ICG behind ``clock_gate``, with the
 test enable driven by ``scan_en``. They gate the slot registers, the
 pass-through entries, packetizer stages, FIFO entries and the register file.
 
+The chains are stitched after global placement, each in lanes of 4 um that
+run west to east and back. Within a lane the flops behind one clock gate are
+kept together, because the tree balances gated branches only coarsely and a
+shift path from one branch to another meets 20 to 35 ps of skew against a
+hold slack of about 15 ps at zero skew. Ordered by place alone, the chains
+needed 3,117 hold buffers, and ordered by gate within each lane 214.
+
 Sizes and margins
 -----------------
 
@@ -459,14 +476,15 @@ The macros take 8 x 16.72 x 84.0 + 16.72 x 21.6 + 2 x 8.36 x 42.0 =
 11,236 + 361 + 702 = 12,299 um2. Before the RTL the standard cells were
 estimated at about 7,000 um2, which gave a core of about 270 x 135 um.
 
-The frozen netlist at 8 slots has 40,476 cells of 6,268 um2. The floorplan
-adds 5,277 tap cells, and at 53% utilization of cells, taps and macros the
-core needs 35,322 um2. At 2:1 that is 492 rows of 0.270 um and 4,924 sites of
+The netlist at 8 slots that the outline was frozen on has 40,476 cells of
+6,268 um2. The floorplan adds 5,277 tap cells, and at 53% utilization of
+cells, taps and macros the core needs 35,322 um2. At 2:1 that is 492 rows of 0.270 um and 4,924 sites of
 0.054 um, so the core is 265.896 x 132.840 um. A margin of 2.16 um on each
 side makes the die 270.216 x 137.160 um, for which sign-off reports
 ``die_area_um2`` = 37,063 and ``core_area_um2`` = 35,322. This outline was
 fixed at RTL freeze and is kept by the floorplan stage (``frozen_rows`` and
-``frozen_sites`` in ``flow/settings.tcl``).
+``frozen_sites`` in ``flow/settings.tcl``). The netlist at 9 slots has 41,520
+cells and fills the same core to 53.45% at the floorplan.
 
 Ring capacity
 ~~~~~~~~~~~~~
@@ -570,6 +588,29 @@ M9     vertical    2.0 um    8.0 um               25% of the layer, two straps o
                                                   each rail under every pad
 =====  ==========  ========  ===================  ==================================
 
+Pass-through band
+~~~~~~~~~~~~~~~~~
+
+The pass-through band is the run of rows that holds the pass-through
+registers, just below the bank row, where the bus crosses the read ports and
+both links' readers. The core grid there has M5 straps of 0.12 um, M6 straps
+of 0.288 um and M7 straps of 0.544 um, a VDD and VSS pair every 5.4, 5.4 and
+10.8 um. With their spacing they take 6% of the M5 tracks, 13% of the M6
+tracks and 11% of the M7 tracks, half the bank row's density.
+
+The two maps set the budget. The IR map at 1.25 times the virus power
+(``make ir-map``) gives a worst drop of 6.7 mV on VDD and 5.8 mV on VSS in the
+band, a third of the 21 mV limit, while the worst of the block, 13.6 mV, lies
+at the north end of the middle channels under the composer register. The
+congestion map (``scripts/congestion_map.py`` on the global router's report)
+puts the most demand in a column 30 um wide where the band meets both
+readers, and every gcell there still has free tracks once the router's 25%
+reserve is counted. The band could give up half its M6 straps for 6% more M6
+tracks and about 1 mV more drop, but routing closes without them, so the band
+keeps the core grid's straps and adds none. Clock buffers are kept out of it
+(see `Clock structure`_). The figures are from the layout of commit 4452718
+and ``runs/closure.rst``.
+
 Floorplan
 ---------
 
@@ -578,8 +619,7 @@ to west. The floorplan follows the data flow from north to south.
 
 The eight banks stand in a row along the north edge, in the middle 190 um of
 the width, as four pairs that face each other across a pin channel of about
-14 um. The channels also hold the hold buffers of the bank inputs, about five
-for each input (an estimate). The composer input register stands at the north
+14 um. The composer input register stands at the north
 end of the two middle channels, under the ``cmp_*`` pins, and the write data
 reach every bank over the macros on M6. Below the bank row, a middle band
 holds the read muxes, both realigners, the scheduler and, at the centre, the
@@ -589,6 +629,21 @@ queue of each link stands at that link's end of the bank row, near the south
 corner. The rectangle queue stands at the east end, next to the register
 file.
 
+The placer does not find this order by itself. Left free, it drew the
+scheduler east towards the rectangle queue and the register file, and link
+1's pipeline then sat 40 to 100 um west of its PPI pins and DCS queue. The
+global placement step therefore labels every cell with its unit, the
+registers by name and the gates between them by the units of the cells that
+share their nets, and fences three units while it runs: link 0 in the south
+band's west half, link 1 in its east half, both 28 um high, and the
+pass-through registers in a box 80 um wide at the middle of the band above
+them. The scheduler, the trackers and the read ports are placed freely around
+them. The fences come off before the clock tree, since the buffers that the
+tree and repair add belong to no unit. A narrower middle fence that also held
+the scheduler and the read ports packed them so tightly that the global
+router found 1,194 gcells over their adjusted capacity, against 264 with the
+fences above (``runs/closure.rst``).
+
 The macros' pins are all on the left edge, on horizontal M4. Macros are
 therefore placed in R0, MY, MX or R180 and never turned by 90 degrees. In
 each pair the west bank is MY and the east bank R0, so both face the channel.
@@ -596,21 +651,22 @@ each pair the west bank is MY and the east bank R0, so both face the channel.
 ============  =====  ====================================================================
 Edge          Pins   Contents
 ============  =====  ====================================================================
-north         133    ``cmp_*``, over the middle channels
-south         156    ``ppi0_*`` and ``te0`` in the west half, ``ppi1_*`` and ``te1`` in
-                     the east half, ``ppi_clk``, ``ppi_rst_n``, ``core_clk`` and
-                     ``core_rst_n`` at the middle
-east          372    ``fab_*`` at the middle band's height, ``csr_*``, ``reg_clk`` and
+north         135    ``cmp_*`` over the middle channels, ``core_clk`` and ``core_rst_n`` at
+                     the middle
+south         154    ``ppi0_*`` and ``te0`` in the west half, ``ppi1_*`` and ``te1`` in
+                     the east half, ``ppi_clk`` and ``ppi_rst_n`` at the middle
+east          372    ``fab_*`` just above the DCS queue, ``csr_*``, ``reg_clk`` and
                      ``reg_rst_n`` beside the register file
-west          309    ``isp_*`` at the middle band's height, ``pt_rst_n``, ``scan_en``,
+west          309    ``isp_*`` just above the DCS queue, ``pt_rst_n``, ``scan_en``,
                      ``test_mode``, ``scan_in``, ``scan_out``
 ============  =====  ====================================================================
 
-Pins on the north and south edges use vertical layers, and pins on the east
-and west edges use M4 and M6. The 290 pass-through pins of each side span the
-middle band's height on those two layers. The pass-through enters and leaves
-at the same height, so each half of its path is about 135 um, and it crosses
-the read muxes and realigners, where the virus current concentrates.
+Pins on the north and south edges use M5, and pins on the east and west edges
+use M4. The 289 pass-through pins of each side span 42 um of the edge, from
+the top of the DCS queue upwards. The pass-through enters and leaves at the
+same height, and its registers stand at the middle, so each half of its path
+is about 135 um, and it crosses the read muxes and realigners, where the
+virus current concentrates.
 
 Power grid
 ----------
@@ -633,14 +689,65 @@ the bank row's density on M5 to M7.
 Clock structure
 ---------------
 
-The core_clk tree starts at the middle of the south edge and serves the
-middle band, both packetizers' core sides, the bank row and the register
-file. The SRAM clock pins are hung on the register tree, not on a separate
-macro tree, so that the banks and their read registers are balanced. Clock
-buffers are kept out of the pass-through band where the layout allows, to
-avoid adding to the hot spot there. The ppi_clk tree serves the two south
-clusters from its pin between them, and the reg_clk tree stays at the east
-edge with the register port.
+The core_clk pin stands at the middle of the north edge, above the bank row,
+and its tree serves the bank row's channels, the middle band, both
+packetizers' core sides and the register file. The ppi_clk tree serves the two
+south clusters from its pin between them, and the reg_clk tree stays at the
+east edge with the register port.
+
+The SRAM clock pins are taken off the tree before it is built and hung
+afterwards on a branch of their own: one buffer at the middle of the eleven
+clock pins, driven from the root buffer, and one buffer beside each pin. The
+branch is meant to clock the SRAMs ahead of the registers that write them.
+A macro input's hold check is
+
+    ``t_launch + d_min >= t_sram + t_hold + u_hold + m``
+
+with the macros' hold time ``t_hold`` of 50 ps, the hold uncertainty
+``u_hold`` of 8 ps and the flow's hold margin ``m`` of 5 ps. The shortest
+launch ``d_min``, clock to output of a scan flop and the shortest wire at the
+fast corner, is about 20 ps, and launching registers stand up to 15 ps either
+side of the register mean. An SRAM clocked at the mean therefore needs about
+60 ps of hold buffers on each input, and one clocked 60 ps ahead needs none.
+That lead costs the write paths the same 60 ps of setup at the fast corner and
+about 100 ps at the slow corner, where they had 210 ps or more to spare, and
+it gives the read paths as much. The clock tree step prints each SRAM's
+arrival against the target of the register mean less 60 ps
+(``sram_clock_lead`` in ``flow/settings.tcl``).
+
+The branch reaches every SRAM ahead of its registers, though by different
+amounts, since the wires to the corners are long (``make
+layout-sram-clock``, on the layout of commit 4452718):
+
+=========================  ================  ================  ===============  ================
+SRAM                       Lead, fast (ps)   Input hold, fast  Write setup,     Read setup,
+                                             (ps)              slow (ps)        slow (ps)
+=========================  ================  ================  ===============  ================
+line banks 0 to 7          53 to 77          53 to 72          179 to 318       539 to 634
+DCS queues                 39 and 48         48 and 48         234 and 185      673 and 705
+rectangle queue            57                35                245              831
+=========================  ================  ================  ===============  ================
+
+In the first routed layout, whose SRAMs were hung on the register tree, they
+were 9 to 21 ps late at the fast corner and 743 hold buffers stood at their
+inputs. Now 6 do. A core_clk pin at the middle of the south edge, among the
+links and the scheduler, gave 40 ps more setup slack, but from there the
+branch reached the SRAMs 24 to 152 ps behind their target, so the pin stays at
+the north edge.
+
+Clock buffers are kept out of the pass-through band, the fewest rows that
+hold nine in ten of the pass-through registers. After the tree is built, each
+clock buffer in the band is moved two rows below it and legalized, because
+the bus and the read ports there take the tracks and the virus current.
+Legalization in later steps leaves 10 of the 989 clock buffers in the band.
+
+Timing repair runs one corner at a time: setup and the slow corner's hold in a
+session with the slow libraries alone, and the fast corner's hold in both
+modes in a session with the fast libraries alone. The port budgets count from
+the register nearest the mean arrival at the loaded corner, and with both
+corners loaded one register had to serve both, so the flow saw port hold
+paths about 4 ps better than sign-off. With one corner loaded the flow's
+worst hold agrees with sign-off's within 0.4 ps.
 
 Hierarchy
 ---------
