@@ -599,17 +599,18 @@ of 0.288 um and M7 straps of 0.544 um, a VDD and VSS pair every 5.4, 5.4 and
 tracks and 11% of the M7 tracks, half the bank row's density.
 
 The two maps set the budget. The IR map at 1.25 times the virus power
-(``make ir-map``) gives a worst drop of 6.7 mV on VDD and 5.8 mV on VSS in the
-band, a third of the 21 mV limit, while the worst of the block, 13.6 mV, lies
-at the north end of the middle channels under the composer register. The
+(``make ir-map``) gives a worst drop of 8.4 mV on VDD and 7.3 mV on VSS in the
+band, 40% of the 21 mV limit, while the worst of the block, 14.6 mV, lies at
+the north end of the middle channels under the composer register. The
 congestion map (``scripts/congestion_map.py`` on the global router's report)
-puts the most demand in a column 30 um wide where the band meets both
-readers, and every gcell there still has free tracks once the router's 25%
-reserve is counted. The band could give up half its M6 straps for 6% more M6
+counts 150 of the 783 gcells over the router's adjusted capacity in the band,
+most of them in a column 30 um wide where the band meets both readers, and
+every gcell there still has free tracks once the router's 25% reserve is
+counted. The band could give up half its M6 straps for 6% more M6
 tracks and about 1 mV more drop, but routing closes without them, so the band
 keeps the core grid's straps and adds none. Clock buffers are kept out of it
-(see `Clock structure`_). The figures are from the layout of commit 4452718
-and ``runs/closure.rst``.
+(see `Clock structure`_). The figures are from the layout of the sign-off run
+of commit 214df43 (``runs/final_signoff.rst``).
 
 Floorplan
 ---------
@@ -717,20 +718,20 @@ arrival against the target of the register mean less 60 ps
 
 The branch reaches every SRAM ahead of its registers, though by different
 amounts, since the wires to the corners are long (``make
-layout-sram-clock``, on the layout of commit 4452718):
+layout-sram-clock``, on the layout of the sign-off run of commit 214df43):
 
 =========================  ================  ================  ===============  ================
 SRAM                       Lead, fast (ps)   Input hold, fast  Write setup,     Read setup,
                                              (ps)              slow (ps)        slow (ps)
 =========================  ================  ================  ===============  ================
-line banks 0 to 7          53 to 77          53 to 72          179 to 318       539 to 634
-DCS queues                 39 and 48         48 and 48         234 and 185      673 and 705
-rectangle queue            57                35                245              831
+line banks 0 to 7          52 to 75          54 to 63          227 to 350       521 to 604
+DCS queues                 38 and 47         53 and 49         202 and 255      678 and 692
+rectangle queue            55                36                264              830
 =========================  ================  ================  ===============  ================
 
 In the first routed layout, whose SRAMs were hung on the register tree, they
 were 9 to 21 ps late at the fast corner and 743 hold buffers stood at their
-inputs. Now 6 do. A core_clk pin at the middle of the south edge, among the
+inputs. Now 53 do, most of them on nets that also reach registers. A core_clk pin at the middle of the south edge, among the
 links and the scheduler, gave 40 ps more setup slack, but from there the
 branch reached the SRAMs 24 to 152 ps behind their target, so the pin stays at
 the north edge.
@@ -739,7 +740,7 @@ Clock buffers are kept out of the pass-through band, the fewest rows that
 hold nine in ten of the pass-through registers. After the tree is built, each
 clock buffer in the band is moved two rows below it and legalized, because
 the bus and the read ports there take the tracks and the virus current.
-Legalization in later steps leaves 10 of the 989 clock buffers in the band.
+In the final layout none of the 949 clock buffers stands in the band.
 
 Timing repair runs one corner at a time: setup and the slow corner's hold in a
 session with the slow libraries alone, and the fast corner's hold in both
@@ -747,7 +748,8 @@ modes in a session with the fast libraries alone. The port budgets count from
 the register nearest the mean arrival at the loaded corner, and with both
 corners loaded one register had to serve both, so the flow saw port hold
 paths about 4 ps better than sign-off. With one corner loaded the flow's
-worst hold agrees with sign-off's within 0.4 ps.
+worst hold at the fast corner agrees with sign-off's within 0.1 ps, and at the
+slow corner the flow is 2.8 ps pessimistic.
 
 Hierarchy
 ---------

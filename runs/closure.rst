@@ -26,11 +26,12 @@ core_clk pin south      none       +132.5      +5.1       48,361  not counted   
 9 slots                 4d3bc84    +68.8       +5.2       51,118  3,692         371 / 370
 band kept clear         95035c7    +75.2       +5.3       51,009  3,655         433 / 443
 chains by clock gate    d0316fa    +25.6       +6.0       48,568  681           783 / 797
-10 slots                none       stopped at the floorplan, 54.00% utilization
+10 slots                none       not routed  not timed  none    none          none
 ======================  =========  ==========  =========  ======  ============  =====================
 
 Setup is the flow's worst at the slow corner over every path group, hold the
-worst at the fast corner over both modes. Every routed run above ended with
+worst at the fast corner over both modes. The run at 10 slots stopped at the
+floorplan, at 54.00% utilization. Every routed run above ended with
 no marker left by the router.
 
 SRAM clock and hold buffers
@@ -47,36 +48,37 @@ the global routing stage's repair, whose margin is 5 ps, then padded them::
 
 The clock tree step now hangs the SRAM pins on a branch of their own off the
 root buffer, derived in the plan to lead the registers by 60 ps. The fast
-corner's figures, with the first pass beside the run of commit 4452718:
+corner's figures, with the first pass beside the final layout (the sign-off
+run of commit 214df43):
 
 =========================  ===============  ==============  ==================  ====================
 SRAM                       Lead, before     Lead, after     Input hold, before  Input hold, after
 =========================  ===============  ==============  ==================  ====================
-line banks 0 to 7          -21 to -9 ps     53 to 77 ps     5.7 to 11.9 ps      53 to 72 ps
-DCS queues                 -17 and -14 ps   39 and 48 ps    17.1 and 12.0 ps    48 and 48 ps
-rectangle queue            -14 ps           57 ps           15.9 ps             35 ps
+line banks 0 to 7          -21 to -9 ps     52 to 75 ps     5.7 to 11.9 ps      54 to 63 ps
+DCS queues                 -17 and -14 ps   38 and 47 ps    17.1 and 12.0 ps    53 and 49 ps
+rectangle queue            -14 ps           55 ps           15.9 ps             36 ps
 =========================  ===============  ==============  ==================  ====================
 
 The before figures include the 743 hold buffers that stood at the SRAM inputs.
 The lead costs the write paths setup at the slow corner (worst 210.7 ps
-before, 178.6 ps after) and gives it to the read paths (worst 445.1 ps before,
-539.1 ps after).
+before, 202.0 ps after) and gives it to the read paths (worst 445.1 ps before,
+520.5 ps after).
 
 Hold buffers by the class of their ends (``make buffer-report``):
 
-======================  ===========  ==========  =============  ===============
-Class                   First pass   SRAM branch  9 slots, band  Chains by gate
-                        184081a      8498238      95035c7        d0316fa
-======================  ===========  ==========  =============  ===============
-SRAM inputs             743          88          8              53
-scan shift              3,695        2,482       3,117          214
-port paths              496          443         444            413
-register to register    10           10          86             1
-all                     4,944        3,023       3,655          681
-clock-tree buffers      802          803         989            949
-placed cells            50,031       48,143      51,009         48,568
-cell area (um2)         7,861.9      7,704.5     8,011.8        7,822.0
-======================  ===========  ==========  =============  ===============
+======================  ===========  ============  ==============  ===============
+Class                   First pass   SRAM branch   9 slots, band   Chains by gate
+                        184081a      8498238       95035c7         d0316fa
+======================  ===========  ============  ==============  ===============
+SRAM inputs             743          88            8               53
+scan shift              3,695        2,482         3,117           214
+port paths              496          443           444             413
+register to register    10           10            86              1
+all                     4,944        3,023         3,655           681
+clock-tree buffers      802          803           989             949
+placed cells            50,031       48,143        51,009          48,568
+cell area (um2)         7,861.9      7,704.5       8,011.8         7,822.0
+======================  ===========  ============  ==============  ===============
 
 Most of the remaining buffers were on shift paths. A shift path runs from one
 flop's output straight to the next flop's scan input, which leaves about
@@ -121,8 +123,9 @@ shift, FF hold         +5.2 ps            +0.9 ps                +5.1 ps        
 func, SS hold          +16.8 ps           +13.1 ps               +20.1 ps           +20.3 ps
 =====================  =================  =====================  =================  =====================
 
-The flow now agrees with sign-off within 0.4 ps. The final run's figures are
-in its sign-off record.
+The flow now agrees with sign-off within 0.4 ps, and on the final layout
+within 0.1 ps at the fast corner, with the flow 2.8 ps pessimistic at the slow
+one (``final_signoff.rst``).
 
 Floorplan against the data flow
 -------------------------------
@@ -131,14 +134,14 @@ In the first pass the units' registers had these centres (x in um, the die is
 270 um wide, link 1's PPI pins stand at x = 203 and its DCS queue at 260):
 
 =================================  ============  ============  ============
-Unit                               First pass    d012b01       d0316fa
+Unit                               First pass    d012b01       214df43
 =================================  ============  ============  ============
-link 1 reader                      113           149           not read
-link 1 realigner                   120           162
-link 1 builder                     165           200
-link 1 FIFO and transmitter        166 and 164   237 and 235
-write scheduler                    221           216
-pass-through registers             127           131
+link 1 reader                      113           149           151
+link 1 realigner                   120           162           162
+link 1 builder                     165           200           201
+link 1 FIFO and transmitter        166 and 164   237 and 235   238 and 235
+write scheduler                    221           216           159
+pass-through registers             127           131           135
 =================================  ============  ============  ============
 
 The scheduler talks to the rectangle queue and the register file at the east
@@ -164,7 +167,9 @@ pass, 116 of 989 at 9 slots before the clock tree step moved them, 10 of 989
 after, and 0 of 949 with the chains ordered by gate. ``clock_band.png`` shows
 them on the final layout. The IR map at 1.25 times the virus power puts the
 worst drop at the north end of the middle channels, under the composer
-register, and not in the band; its figures are in the final sign-off record.
+register, and not in the band, where the final layout drops 8.4 mV on VDD
+and 7.3 mV on VSS against 14.6 and 12.4 mV at the worst spot
+(``final_signoff.rst``).
 
 Cell count and ``SLOTS``
 ------------------------
@@ -188,8 +193,10 @@ control logic. With the slot order, the idle PPI bytes, ``csr_rdata`` between
 accesses and the pass-through reset release specified and checked in every
 cycle, the same draw caught 28 of 30 and 20 of 20 (survivors 11 and 22, which
 change no port in any cycle that the logic around them allows). The 9-slot
-netlist draws another set, of which 27 of 30 and 19 of 20 were caught; its
-survivors are listed in the final sign-off record.
+netlist draws another set, of which 27 of 30 and 19 of 20 were caught. A
+directed case for a slot's guard while it is not picked then caught the
+control survivor, for 27 of 30 and 20 of 20; the three left are explained in
+``final_signoff.rst``.
 
 Not checked
 -----------

@@ -5,8 +5,12 @@ Each row is one run of the flow that decided something. Times are at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and the setup
 uncertainty, and hold is the worst of all modes and corners. Placement timing
 uses ideal clocks and estimated wires, so it has no hold figure. Figures of
-routed runs are sign-off's. The records beside this table give the causes and
-fixes.
+routed runs are sign-off's where the stage names a sign-off run, and the
+flow's own one-corner timing where they say "flow". From the closure runs on,
+the overflow column counts the gcells over the global router's adjusted
+capacity, which keeps 25% of the tracks in reserve; every one of those runs
+had free tracks and routed without a marker. The records beside this table
+give the causes and fixes.
 
 .. list-table::
    :header-rows: 1
@@ -61,3 +65,64 @@ fixes.
      - 0
      - 50,031
      - 7,862
+   * - `Closure runs <closure.rst>`_, first pass rebuilt
+     - 184081a
+     - GDS, sign-off slack and clocks
+     - 0 (+106.5 flow, +123.1 sign-off)
+     - 0
+     - +0.9
+     - 324 gcells
+     - 0
+     - 50,031
+     - 7,862
+   * - `Closure runs <closure.rst>`_, one-corner repair and SRAM branch
+     - 8498238
+     - GDS, sign-off slack
+     - 0 (+98.6 flow, +131.8 sign-off)
+     - 0
+     - +4.7
+     - 348 gcells
+     - 0
+     - 48,143
+     - 7,705
+   * - `Closure runs <closure.rst>`_, fences, 8 slots
+     - d012b01
+     - GDS
+     - 0 (+93.0 flow)
+     - 0
+     - +5.3 flow
+     - 264 gcells
+     - 0
+     - 47,596
+     - 7,681
+   * - `Closure runs <closure.rst>`_, 9 slots, band kept clear
+     - 95035c7
+     - GDS and whole sign-off
+     - 0 (+75.2 flow, +83.6 sign-off)
+     - 0
+     - +5.0
+     - 433 gcells
+     - 0
+     - 51,009
+     - 8,012
+   * - `Closure runs <closure.rst>`_, chains by clock gate
+     - d0316fa
+     - GDS
+     - 0 (+25.6 flow)
+     - 0
+     - +6.0 flow
+     - 783 gcells
+     - 0
+     - 48,568
+     - 7,822
+   * - `Sign-off run <final_signoff.rst>`_
+     - 214df43
+     - GDS, whole sign-off and own checks from a clean checkout, SIGNOFF PASS
+     - 0 (+43.8)
+     - 0
+     - +6.0
+     - 783 gcells
+     - 0
+     - 48,568
+     - 7,822
+

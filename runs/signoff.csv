@@ -1,16 +1,16 @@
 name,figure,value
 cocoara_dsi,bench_cycles,78574
 cocoara_dsi,bench_ppi_word_rate_pct,100
-cocoara_dsi,cell_area_um2,7861.93
+cocoara_dsi,cell_area_um2,7822
 cocoara_dsi,core_area_um2,35321.6
 cocoara_dsi,die_area_um2,37062.8
-cocoara_dsi,excepted_endpoints,6120
+cocoara_dsi,excepted_endpoints,6186
 cocoara_dsi,exceptions,29
-cocoara_dsi,hold_slack_ns,0.000883
+cocoara_dsi,hold_slack_ns,0.006034
 cocoara_dsi,max_delays_ns,1.111
 cocoara_dsi,period_ns,1.111
-cocoara_dsi,power_mw,94.7223
-cocoara_dsi,setup_slack_ns,0.123103
-cocoara_dsi,synth_cells,40476
-cocoara_dsi,timed_endpoints,46786
-cocoara_dsi,wire_length_um,507932
+cocoara_dsi,power_mw,95.1125
+cocoara_dsi,setup_slack_ns,0.043803
+cocoara_dsi,synth_cells,41509
+cocoara_dsi,timed_endpoints,47440
+cocoara_dsi,wire_length_um,618309
