@@ -36,16 +36,32 @@ proc worst_slack_of {side scene report} {
   return $worst
 }
 
-# Report each mode's worst setup and hold, and the worst paths
+# Report each mode's worst setup and hold, and the worst paths. The repair stages each see one corner and one side, so
+# this report is where a setup loss from the fast corner's hold buffers, or a slow hold miss in shift, would show.
+set slack_floor 0.0
+if {[info exists ::env(TIMING_SLACK_FLOOR)]} {
+  set slack_floor $::env(TIMING_SLACK_FLOOR)
+}
+set misses {}
 foreach mode {func shift} {
   set_mode $mode
   set scene [expr {$mode == "func" ? $corner : "shift_$corner"}]
   set setup [worst_slack_of max $scene $report_dir/final_${mode}_${corner}_setup.rpt]
   set hold [worst_slack_of min $scene $report_dir/final_${mode}_${corner}_hold.rpt]
   puts [format "timing: final %-5s %-4s setup worst %8.1f ps  hold worst %8.1f ps" $mode $corner $setup $hold]
+  foreach {side slack} [list setup $setup hold $hold] {
+    if {$slack < $slack_floor} {
+      lappend misses "$mode $side at $corner: $slack ps"
+    }
+  }
   report_checks -path_delay max -corner $scene -group_path_count 3 -fields {slew cap fanout} -digits 1 \
     > $report_dir/final_${mode}_${corner}_paths.rpt
   report_checks -path_delay min -corner $scene -group_path_count 3 -digits 1 >> $report_dir/final_${mode}_${corner}_paths.rpt
   report_clock_slacks final_$mode [expr {$mode == "func" ? "" : "shift_"}]
 }
 set_mode func
+
+# Stop on any slack under the floor, which is 0 unless a test raises it
+if {[llength $misses] > 0} {
+  error "timing: under $slack_floor ps: [join $misses {, }]"
+}
