@@ -2,8 +2,9 @@ Design review
 =============
 
 Reviewers who took no part in the plan worked concrete cases through it in
-two rounds (rows 14 to 18 are from the second) and reported the faults they
-could show. Each row gives the failing case, its severity, the fix now in the
+three rounds (rows 14 to 18 are from the second, and rows 19 to 25 from the
+third, which took the clock, floorplan and size changes of the closure work)
+and reported the faults they could show. Each row gives the failing case, its severity, the fix now in the
 `plan <plan.rst>`_ or the reason for none, and the bench or layout run that
 covers it.
 
@@ -166,3 +167,63 @@ covers it.
      - high
      - The drift term ``D`` is applied on both sides of the estimate.
      - bench run ``test=te_drift_lock`` (panels 0.5% slow and 0.5% fast)
+   * - 19
+     - Repair runs one corner at a time, so no repair step sees the setup that
+       the fast corner's hold buffers take at the slow corner, or slow hold in
+       the shift mode. A path with 5 ps of slow setup and -5 ps of fast hold
+       can end near -3 ps of slow setup.
+     - medium
+     - The final timing stage reports both modes at each corner in a session
+       of its own and stops the flow on any negative slack. The plan states
+       the order of the sessions.
+     - final timing stage, seen to fail with its floor raised to 30 ps; the
+       sign-off run of commit 214df43 (``runs/final_signoff.rst``)
+   * - 20
+     - The plan rejected 10 slots at 54.0% utilization as over the specified
+       53% but accepted 9 slots at 53.45%, without stating the rule.
+     - medium
+     - The plan states the floorplan check's tolerance of half a point around
+       53%, which 9 slots meet and 10 slots do not, and drops the stale size
+       of about 50,000.
+     - floorplan check in ``make check-floorplan``
+   * - 21
+     - The SRAM lead derivation predicts input hold slacks of -20 to +17 ps,
+       while the table shows 36 to 63 ps, and the cost of the lead to read
+       hold is not given.
+     - low
+     - The table is of the final layout after repair and now has read hold at
+       both corners (91 ps or more). The plan explains that long write wires
+       make ``d_min`` larger than the derivation's 20 ps, and makes the
+       criterion hold without padding, with the 60 ps target as a guide.
+     - ``make layout-sram-clock``; sign-off ``slack``
+   * - 22
+     - The band's straps were said to be half the bank row's density, while
+       the ratios are 0.4 to 0.5 by pitch and different on each layer.
+     - low
+     - The plan gives the ratio for each layer.
+     - none needed
+   * - 23
+     - The floorplan text put both realigners in the middle band, while they
+       belong to the fenced links, and did not say whether the fences keep
+       other cells out or when they come off.
+     - low
+     - The plan lists each fence's members, says that a fence keeps other
+       cells out while global placement runs, and that the fences come off as
+       soon as it ends, before any buffer is added.
+     - placement picture ``runs/placed_units.png``
+   * - 24
+     - Moving the clock buffers out of the band changes the balanced tree of
+       the pass-through registers, which are port registers, and the move
+       is not followed by a skew check.
+     - low
+     - Repair and every later stage time the moved tree, and sign-off's skew
+       check holds the port registers within 10 ps of the mean (limit 55.6).
+     - sign-off ``clocks`` in the run of commit 214df43
+   * - 25
+     - The cell counts do not add up: 2,903 hold buffers out but 2,550 cells
+       fewer, and 3,522 cells for one slot where a slot costs 1,650.
+     - low
+     - The repair buffers and the tree change with placement from run to run,
+       which the plan now states beside the counts.
+     - ``runs/closure.rst``
+

@@ -2,7 +2,7 @@ Cocoara-DSI integration
 =======================
 
 Cocoara-DSI (``cocoara_dsi``) is a flat hard block of 270.216 x 137.160 um in
-ASAP7. It holds about 50,000 placed cells and 11 SRAM macros, runs its core
+ASAP7. It holds 48,568 placed cells and 11 SRAM macros, runs its core
 at 900 MHz, and drives two MIPI DSI links through the PPI of a PHY. A 256-bit
 pass-through bus from the ISP to the fabric crosses it from west to east.
 The ports and registers are specified in the `interface specification
@@ -16,52 +16,52 @@ Pins
 Every signal pin stands on the die edge. Pins on the north and south edges
 are on M5, and pins on the east and west edges are on M4. Positions are
 along the edge, from the south-west corner of the die. The table was read
-from the PINS section of the DEF of the layout of commit 184081a.
+from the PINS section of the final DEF of the sign-off run of commit 214df43.
 
 ========================  ====  =====  =====  ==============  ============================================
 Port                      Bits  Side   Layer  Position (um)   Purpose
 ========================  ====  =====  =====  ==============  ============================================
 ``core_clk``              1     north  M5     136.1           core clock, 900 MHz
 ``core_rst_n``            1     north  M5     136.2           core reset
-``cmp_data``              128   north  M5     104.3-165.7     composer word
-``cmp_link``              1     north  M5     118.1           link of the composer word
-``cmp_valid``             1     north  M5     118.0           composer word valid
-``cmp_last``              1     north  M5     165.8           last word of a row
-``cmp_ready``             2     north  M5     165.5-165.6     composer ready, one bit for each link
+``cmp_data``              128   north  M5     104.3-165.8     composer word
+``cmp_link``              1     north  M5     118.2           link of the composer word
+``cmp_valid``             1     north  M5     118.1           composer word valid
+``cmp_last``              1     north  M5     160.3           last word of a row
+``cmp_ready``             2     north  M5     165.1-165.5     composer ready, one bit for each link
 ``ppi_clk``               1     south  M5     134.2           PPI byte clock from the PHY
 ``ppi_rst_n``             1     south  M5     136.2           link reset
 ``te0``                   1     south  M5     131.1           tearing effect, link 0 panel half
 ``te1``                   1     south  M5     143.1           tearing effect, link 1 panel half
-``ppi0_data``             64    south  M5     47.6-54.4       link 0 high-speed data, four lanes
-``ppi0_byte_valid``       8     south  M5     48.7-52.0       link 0 byte valid
-``ppi0_hs_req``           1     south  M5     63.7            link 0 high-speed request
-``ppi0_hs_ready``         1     south  M5     61.1            link 0 PHY takes the word
-``ppi0_clk_req``          1     south  M5     64.0            link 0 clock lane request
-``ppi1_data``             64    south  M5     215.8-222.6     link 1 high-speed data, four lanes
-``ppi1_byte_valid``       8     south  M5     218.2-221.5     link 1 byte valid
-``ppi1_hs_req``           1     south  M5     206.5           link 1 high-speed request
-``ppi1_hs_ready``         1     south  M5     209.1           link 1 PHY takes the word
-``ppi1_clk_req``          1     south  M5     206.2           link 1 clock lane request
-``isp_data``              256   west   M4     46.2-81.7       pass-through data in
-``isp_be``                32    west   M4     47.2-72.2       pass-through byte enables in
-``isp_valid``             1     west   M4     71.3            pass-through valid in
-``isp_ready``             1     west   M4     71.2            pass-through ready out
+``ppi0_data``             64    south  M5     47.7-54.4       link 0 high-speed data, four lanes
+``ppi0_byte_valid``       8     south  M5     47.6-51.2       link 0 byte valid
+``ppi0_hs_req``           1     south  M5     58.2            link 0 high-speed request
+``ppi0_hs_ready``         1     south  M5     55.9            link 0 PHY takes the word
+``ppi0_clk_req``          1     south  M5     58.1            link 0 clock lane request
+``ppi1_data``             64    south  M5     215.8-222.5     link 1 high-speed data, four lanes
+``ppi1_byte_valid``       8     south  M5     219.0-222.6     link 1 byte valid
+``ppi1_hs_req``           1     south  M5     212.0           link 1 high-speed request
+``ppi1_hs_ready``         1     south  M5     214.3           link 1 PHY takes the word
+``ppi1_clk_req``          1     south  M5     212.1           link 1 clock lane request
+``isp_data``              256   west   M4     46.2-73.8       pass-through data in
+``isp_be``                32    west   M4     48.2-69.7       pass-through byte enables in
+``isp_valid``             1     west   M4     74.0            pass-through valid in
+``isp_ready``             1     west   M4     73.9            pass-through ready out
 ``pt_rst_n``              1     west   M4     90.0            pass-through reset
 ``scan_en``               1     west   M4     90.1            scan shift enable
-``test_mode``             1     west   M4     90.2            test mode
+``test_mode``             1     west   M4     91.0            test mode
 ``scan_in``               8     west   M4     91.1-133.1      scan chain inputs
-``scan_out``              8     west   M4     90.3-91.0       scan chain outputs
-``fab_data``              256   east   M4     49.3-87.9       pass-through data out
-``fab_be``                32    east   M4     46.2-49.2       pass-through byte enables out
-``fab_valid``             1     east   M4     73.4            pass-through valid out
-``fab_ready``             1     east   M4     73.5            pass-through ready in
+``scan_out``              8     west   M4     90.2-90.9       scan chain outputs
+``fab_data``              256   east   M4     49.2-74.4       pass-through data out
+``fab_be``                32    east   M4     46.2-62.2       pass-through byte enables out
+``fab_valid``             1     east   M4     73.9            pass-through valid out
+``fab_ready``             1     east   M4     73.8            pass-through ready in
 ``csr_req``               1     east   M4     94.2            register request
 ``csr_write``             1     east   M4     97.4            register write
 ``csr_addr``              12    east   M4     90.1-109.7      register byte address
 ``csr_wdata``             32    east   M4     94.3-97.3       register write data
 ``csr_ack``               1     east   M4     90.0            register acknowledge
-``csr_rdata``             32    east   M4     90.9-94.1       register read data
-``csr_irq``               1     east   M4     90.8            interrupt
+``csr_rdata``             32    east   M4     91.2-94.1       register read data
+``csr_irq``               1     east   M4     91.1            interrupt
 ``reg_clk``               1     east   M4     97.5            register port clock, 100 MHz
 ``reg_rst_n``             1     east   M4     97.6            register port reset
 ========================  ====  =====  =====  ==============  ============================================
@@ -308,53 +308,89 @@ and their ratio.
 Results
 -------
 
+The figures come from the layout of commit 214df43 and the whole sign-off run
+on it, which ended SIGNOFF PASS (`the sign-off run of commit 214df43
+<../runs/final_signoff.rst>`_). The project's own checks ran beside it, and
+the timing-model figures are from the `hand-off views <../runs/views.rst>`_
+written from the same database.
+
 =====================================  ===========================  ================================================
 Figure                                 Value                        Run
 =====================================  ===========================  ================================================
-Standard-cell power, virus             13.411 mW                    ``make power-ratio``, layout and bench of
-                                                                    commit 184081a
-Standard-cell power, sustained         8.570 mW                     the same
-Virus against sustained                1.565 x (at least 1.3)       the same
-Block drop at 1.25 x virus (estimate)  1.70% VDD, 1.97% VSS         ``make ir-map`` on the layout of the second
-                                       (11.9 and 13.8 mV)           sign-off run (``runs/second_signoff.rst``)
-Left for the chip's grid and bumps     1.30% VDD, 1.03% VSS         3% less the line above
-                                       (9.1 and 7.2 mV)
-Block drop at virus power              2.08% worst rail             sign-off ``ir``, second sign-off run
-core_clk insertion delay, SS           235.5 ps                     second sign-off run
-Virus run length                       87.3 us, 78,574 core cycles  ``make virus-activity``, ``virus.log``
-Link use, virus run                    92.7% and 93.4% of byte      ``make virus-activity``, ``virus.log``
-                                       clocks, first to last row
-Scan chain 0 (reg_clk)                 81 flops                     scan stitching, layout of commit 184081a
+Placed cells                           48,568                       sign-off ``placement``, sign-off run of commit
+                                                                    214df43
+Worst setup slack                      +43.8 ps at func SS          sign-off ``slack``, sign-off run of commit
+                                                                    214df43
+Worst hold slack                       +6.0 ps at FF, func and      sign-off ``slack``, sign-off run of commit
+                                       shift                        214df43
+core_clk insertion delay, SS           261.2 ps                     sign-off ``clocks``, sign-off run of commit
+                                                                    214df43
+Standard-cell power, virus             13.772 mW                    ``make power-ratio``, sign-off run of commit
+                                                                    214df43
+Standard-cell power, sustained         8.690 mW                     ``make power-ratio``, sign-off run of commit
+                                                                    214df43
+Virus against sustained                1.585 x (at least 1.3)       ``make power-ratio``, sign-off run of commit
+                                                                    214df43
+Power of the virus run, TT             95.11 mW                     sign-off ``power``, sign-off run of commit
+                                                                    214df43
+SRAMs in the line above                82.44 mW, from Liberty       sign-off ``power``, the same run
+Block drop at 1.25 x virus (estimate)  2.09% VDD, 1.77% VSS         ``make ir-map``, sign-off run of commit 214df43
+                                       (14.6 and 12.4 mV)
+Left for the chip's grid and bumps     0.91% VDD, 1.23% VSS         3% less the line above
+                                       (6.4 and 8.6 mV)
+Block drop at virus power (estimate)   2.06% VDD, 1.77% VSS         sign-off ``ir``, sign-off run of commit 214df43
+                                       (14.4 and 12.4 mV)
+Timing model against the database      setup and hold within        ``make views-compare`` on the database of the
+                                       0.1 ps, clock to output      sign-off run of commit 214df43
+                                       within 1.1 ps with the 5%
+                                       derate
+Minimum core_clk period of the model   1,085.4 ps at SS, 622.5 ps   ``make views``, sign-off run of commit 214df43
+                                       at FF
+Virus run length                       87.3 us, 78,574 core cycles  bench run ``test=virus``, sign-off run of
+                                                                    commit 214df43
+Link use, virus run                    92.7% and 93.4% of byte      bench run ``test=virus``, sign-off run of
+                                       clocks, first to last row    commit 214df43 (``build/power/virus.log``)
+Scan chain 0 (reg_clk)                 81 flops                     scan stitching, sign-off run of commit 214df43
                                                                     (``build/layout/scan_chains.txt``)
-Scan chains 1, 2, 3, 5, 7 (core_clk)   1,736 flops each             the same
-Scan chain 4 (core_clk)                1,737 flops                  the same
-Scan chain 6 (ppi_clk)                 276 flops                    the same
+Scan chains 1, 4, 5, 7 (core_clk)      1,763 flops each             scan stitching, sign-off run of commit 214df43
+Scan chains 2, 6 (core_clk)            1,764 flops each             scan stitching, sign-off run of commit 214df43
+Scan chain 3 (ppi_clk)                 276 flops                    scan stitching, sign-off run of commit 214df43
 =====================================  ===========================  ================================================
+
+The block drop at 1.25 times the virus power takes the SRAMs at their stated
+6 and 2 mW. Sign-off's drop at 1.0 times takes them at their Liberty power
+instead, which is higher. A load takes 1,764 shift cycles, 17.64 us at
+100 MHz.
 
 Known limitations
 -----------------
 
-- The last whole sign-off run (the second) ended SIGNOFF OPEN on the mutant
-  score alone. ``signoff/pending`` lists no open item now, but the whole
-  sign-off has not been repeated since.
-- The IR figures rest on the SRAM power estimates (6 mW for each line bank,
-  2 mW for each queue) and on typical-only SRAM views. The sign-off power
-  check gives the SRAMs 82.3 mW from their Liberty, more than the stated
-  54 mW, and at that power the block's own drop of 2.08% at virus power
-  scales to 2.6% at 1.25 times, which leaves only 0.4% for your grid.
-- In ``make power-ratio`` only 6.7% of the pins take their activity from
-  the simulation, and the power tool propagates the rest, so the power
-  figures are estimates.
-- The hold margin at the fast corner is thin (+0.9 ps in the shift mode in
-  the second sign-off run, from an input port path).
-- With ideal input transitions and no driver, the hold check of
-  ``isp_data[29]``, which reaches the pass-through register through one
-  buffer, misses by 11.5 ps at SS and 5.3 ps at FF in the model's session
-  (``make views``). With the BUFx2 driver of the block's constraints it
-  passes, so your driver and wire must add at least that delay.
+- The SRAMs have no layout in the kit. DRC and LVS treat them as black boxes
+  with their LEF pins, and the GDS holds them the same way.
+  ``fakeram7_128x64`` has no simulation model from the kit either (the
+  project keeps its own in ``sim/``).
+- Sign-off's DRC deck ran on 79 of the die's 392 windows.
+- The SRAMs have typical timing views only, and their power is the
+  specification's estimate (6 mW for each line bank, 2 mW for each queue), so
+  every timing arc, power figure and IR figure that involves them is an
+  estimate. Sign-off's power check gives the SRAMs 82.44 mW from their
+  Liberty, more than the stated 54 mW. At that power the block's own drop of
+  2.06% at virus power scales to about 2.6% at 1.25 times, which leaves only
+  about 0.4% on VDD for your grid.
+- In ``make power-ratio`` only 6.8% of the pins (14,603 of 214,282) take
+  their activity from the simulation, and the power tool propagates the rest.
+- Three of the 30 mutants over all modules survive. Survivor 0 was proved
+  equivalent to the design by a SAT proof on a mutated copy. Survivors 11 and
+  23 change no port in any cycle that the logic around them allows.
+- The worst setup path is the deep TE window compare, from the register file
+  (``te_line_value``) to tracker 0's window register, with +43.8 ps at func SS.
+- The ``core_clk`` pin stands on the north edge, above the line banks. A pin
+  on the south edge gave more setup slack, but from there the SRAM clock
+  branch reached the SRAMs up to 152 ps behind its target. Your clock tree
+  must therefore reach the middle of the block's north edge.
+- The worst hold slack, +6.0 ps at FF, is on an input port path
+  (``csr_addr[10]``), and the minimum external delay is 0 ps.
 - No top level has read the views yet, so the LEF's pin access and the
   models have not been tried in placement, routing or timing.
 - Sign-off times the functional and shift modes only. Scan capture with
   ``test_mode`` at 1 and ``scan_en`` at 0 has no constraints of its own.
-- The GDS holds the SRAMs as black boxes, and ``fakeram7_128x64`` has no
-  simulation model from the kit (the project keeps its own in ``sim/``).

@@ -7,7 +7,7 @@ composer, holds up to four panel lines of them in eight line banks, and writes
 each row into the frame memory of a 2176 x 1812 command-mode OLED over two
 MIPI DSI links, one for each half of the panel. A row is sent only when the
 panel's scan cannot reach it before the write lands, so no row is shown half
-written. The block is one flat level in ASAP7 with about 50,000 placed cells
+written. The block is one flat level in ASAP7 with about 48,600 placed cells
 and 11 SRAM macros, and its core clock runs at 900 MHz.
 
 This page is the specification of the design with its floorplan and clocking.
@@ -110,12 +110,11 @@ Units
        ``sync_bits``, ``reset_sync``
      - 500
 
-The cell counts in the table are the estimates made before the RTL. The size
-of about 50,000 counts placed cells on the routed layout (sign-off's
-``placed_cells``, without fill, tap or decap), which adds the clock tree and
-the hold and repair buffers. Hold buffers at the 1,104 bank inputs alone may
-number several thousand. The first synthesis and the first placement counted
-the cells, and ``SLOTS`` (8 to 24) was set so that the placed count, with the
+The cell counts in the table are the estimates made before the RTL. The
+requirements' size of about 50,000 counts placed cells on the routed layout
+(without fill, tap or decap), which adds the clock tree and the hold and
+repair buffers. The first synthesis and the first placement counted the
+cells, and ``SLOTS`` (8 to 24) was set so that the placed count, with the
 tree and hold buffers still to come, lands nearest 50,000.
 
 =====================  ===========  ==========
@@ -139,10 +138,15 @@ the routed layout at 8 slots held 47,596 cells and the one at 9 slots 51,118.
 Nine slots came nearer the planned 50,000, so ``SLOTS`` is 9, set after the
 RTL freeze with the outline kept as frozen. Ordering the scan chains by clock
 gate then took another 3,000 hold buffers out, and the routed layout at 9
-slots holds 48,568 cells. Ten slots would come nearer 50,000 still, but they
-fill the frozen core to 54.0% at the floorplan, a point over the specified
-53%, against 53.45% at 9 slots. ``SLOTS`` therefore stays 9, and the planned
-size is corrected to about 48,600 placed cells. The runs are recorded in
+slots holds 48,568 cells. The starting utilization is specified as 53%, and
+the floorplan check holds it to within half a point, so 53.45% at 9 slots
+passes and 54.0% at 10 slots, which would have come nearer 50,000 cells, does
+not. ``SLOTS`` therefore stays 9, and the planned size is corrected to about
+48,600 placed cells. The counts move by more than the slot alone between
+runs, because the repair buffers and the tree change with placement: from 8
+to 9 slots the count rose by 3,522 where a slot costs about 1,650 cells, and
+the reordered chains took out 2,903 hold buffers while the count fell by
+2,550. The runs are recorded in
 ``runs/closure.rst``. Every unit is built at its full size.
 
 Memories
@@ -596,7 +600,8 @@ registers, just below the bank row, where the bus crosses the read ports and
 both links' readers. The core grid there has M5 straps of 0.12 um, M6 straps
 of 0.288 um and M7 straps of 0.544 um, a VDD and VSS pair every 5.4, 5.4 and
 10.8 um. With their spacing they take 6% of the M5 tracks, 13% of the M6
-tracks and 11% of the M7 tracks, half the bank row's density.
+tracks and 11% of the M7 tracks. Over the banks the straps stand 2.5, 2 and 2
+times as dense on M5, M6 and M7.
 
 The two maps set the budget. The IR map at 1.25 times the virus power
 (``make ir-map``) gives a worst drop of 8.4 mV on VDD and 7.3 mV on VSS in the
@@ -620,12 +625,12 @@ to west. The floorplan follows the data flow from north to south.
 
 The eight banks stand in a row along the north edge, in the middle 190 um of
 the width, as four pairs that face each other across a pin channel of about
-14 um. The composer input register stands at the north
-end of the two middle channels, under the ``cmp_*`` pins, and the write data
-reach every bank over the macros on M6. Below the bank row, a middle band
-holds the read muxes, both realigners, the scheduler and, at the centre, the
-pass-through registers. The south band holds link 0 in its west half and link
-1 in its east half, mirrored, with their PPI and TE pins below them. The DCS
+14 um. The composer input register stands at the north end of the two middle
+channels, under the ``cmp_*`` pins, and the write data reach every bank over
+the macros on M6. Below the bank row, a middle band holds the read muxes, the
+scheduler and, at the centre, the pass-through registers. The south band
+holds link 0 in its west half and link 1 in its east half, each with its
+reader and realigner, mirrored, with their PPI and TE pins below them. The DCS
 queue of each link stands at that link's end of the bank row, near the south
 corner. The rectangle queue stands at the east end, next to the register
 file.
@@ -635,12 +640,16 @@ scheduler east towards the rectangle queue and the register file, and link
 1's pipeline then sat 40 to 100 um west of its PPI pins and DCS queue. The
 global placement step therefore labels every cell with its unit, the
 registers by name and the gates between them by the units of the cells that
-share their nets, and fences three units while it runs: link 0 in the south
-band's west half, link 1 in its east half, both 28 um high, and the
-pass-through registers in a box 80 um wide at the middle of the band above
-them. The scheduler, the trackers and the read ports are placed freely around
-them. The fences come off before the clock tree, since the buffers that the
-tree and repair add belong to no unit. A narrower middle fence that also held
+share their nets, and fences three units while it runs: every cell of
+``u_packetizer0`` (link 0) in the south band's west half, every cell of
+``u_packetizer1`` in its east half, both 28 um high, and every cell of
+``u_pass_through`` in a box 80 um wide at the middle of the band above them.
+A fence keeps other cells out while global placement runs. The scheduler, the
+trackers, the read ports, the register file and the line fill are placed
+freely around the fences. The fences come off as soon as global placement
+ends, before any buffer is added, since the buffers that repair and the tree
+add belong to no unit, and detailed placement keeps the cells where global
+placement put them. A narrower middle fence that also held
 the scheduler and the read ports packed them so tightly that the global
 router found 1,194 gcells over their adjusted capacity, against 264 with the
 fences above (``runs/closure.rst``).
@@ -663,7 +672,7 @@ west          309    ``isp_*`` just above the DCS queue, ``pt_rst_n``, ``scan_en
 ============  =====  ====================================================================
 
 Pins on the north and south edges use M5, and pins on the east and west edges
-use M4. The 289 pass-through pins of each side span 42 um of the edge, from
+use M4. The 290 pass-through pins of each side span 42 um of the edge, from
 the top of the DCS queue upwards. The pass-through enters and leaves at the
 same height, and its registers stand at the middle, so each half of its path
 is about 135 um, and it crosses the read muxes and realigners, where the
@@ -684,8 +693,8 @@ above. Over the banks only the write bus uses M5 to M7, so the straps there
 are dense. M8 and M9 keep the same straps over the whole block, since they
 carry no signals. In the middle band the bus, the bank outputs and the M5 to
 M7 straps compete for the same tracks, so the strap widths and pitches there
-are set from the IR map and the congestion map together, starting from half
-the bank row's density on M5 to M7.
+are set from the IR map and the congestion map together (see `Pass-through
+band`_).
 
 Clock structure
 ---------------
@@ -711,40 +720,56 @@ fast corner, is about 20 ps, and launching registers stand up to 15 ps either
 side of the register mean. An SRAM clocked at the mean therefore needs about
 60 ps of hold buffers on each input, and one clocked 60 ps ahead needs none.
 That lead costs the write paths the same 60 ps of setup at the fast corner and
-about 100 ps at the slow corner, where they had 210 ps or more to spare, and
-it gives the read paths as much. The clock tree step prints each SRAM's
-arrival against the target of the register mean less 60 ps
-(``sram_clock_lead`` in ``flow/settings.tcl``).
+about 100 ps at the slow corner, where they had 210 ps or more to spare. It
+gives the read paths as much setup and takes as much hold from them, which
+the SRAMs' clock-to-output of 218 ps (196 ps with the early derate) covers.
+The clock tree step prints each SRAM's arrival against the target of the
+register mean less 60 ps (``sram_clock_lead`` in ``flow/settings.tcl``).
+The target is a guide, not a limit: the criterion is that the SRAM inputs
+meet hold without padding, and hold repair still pads any that do not.
 
 The branch reaches every SRAM ahead of its registers, though by different
 amounts, since the wires to the corners are long (``make
-layout-sram-clock``, on the layout of the sign-off run of commit 214df43):
+layout-sram-clock``, on the layout of the sign-off run of commit 214df43).
+Slacks are those of the final layout, after repair:
 
-=========================  ================  ================  ===============  ================
-SRAM                       Lead, fast (ps)   Input hold, fast  Write setup,     Read setup,
-                                             (ps)              slow (ps)        slow (ps)
-=========================  ================  ================  ===============  ================
-line banks 0 to 7          52 to 75          54 to 63          227 to 350       521 to 604
-DCS queues                 38 and 47         53 and 49         202 and 255      678 and 692
-rectangle queue            55                36                264              830
-=========================  ================  ================  ===============  ================
+=================  ==========  ===========  ===========  ===========  ===========  ===========
+SRAM               Lead, FF    Input hold,  Write setup  Read setup,  Read hold,   Read hold,
+                   (ps)        FF (ps)      SS (ps)      SS (ps)      FF (ps)      SS (ps)
+=================  ==========  ===========  ===========  ===========  ===========  ===========
+line banks 0 to 7  52 to 75    54 to 63     227 to 350   521 to 604   150 to 212   154 to 229
+DCS queues         38 and 47   53 and 49    202 and 255  678 and 692  149 and 142  108 and 97
+rectangle queue    55          36           264          830          131          91
+=================  ==========  ===========  ===========  ===========  ===========  ===========
 
-In the first routed layout, whose SRAMs were hung on the register tree, they
-were 9 to 21 ps late at the fast corner and 743 hold buffers stood at their
-inputs. Now 53 do, most of them on nets that also reach registers. A core_clk pin at the middle of the south edge, among the
-links and the scheduler, gave 40 ps more setup slack, but from there the
-branch reached the SRAMs 24 to 152 ps behind their target, so the pin stays at
-the north edge.
+Input hold comes out higher than the derivation's worst case, because the
+write data reach the banks over long wires, so ``d_min`` is well above 20 ps
+on most inputs, and it does not follow the lead from SRAM to SRAM, since each
+one's launching registers and wires differ. In the first routed layout, whose
+SRAMs were hung on the register tree, they were 9 to 21 ps late at the fast
+corner and 743 hold buffers stood at their inputs. Now 53 do, most of them on
+nets that also reach registers.
+
+A core_clk pin at the middle of the south edge, among the links and the
+scheduler, gave 40 ps more setup slack, but from there the branch reached the
+SRAMs 24 to 152 ps behind their target, so the pin stays at the north edge.
 
 Clock buffers are kept out of the pass-through band, the fewest rows that
 hold nine in ten of the pass-through registers. After the tree is built, each
 clock buffer in the band is moved two rows below it and legalized, because
 the bus and the read ports there take the tracks and the virus current.
-In the final layout none of the 949 clock buffers stands in the band.
+In the final layout none of the 949 clock buffers stands in the band, and
+sign-off's skew check holds the pass-through registers, which are port
+registers, within 10 ps of the mean.
 
-Timing repair runs one corner at a time: setup and the slow corner's hold in a
-session with the slow libraries alone, and the fast corner's hold in both
-modes in a session with the fast libraries alone. The port budgets count from
+Timing repair runs one corner at a time: after the tree, setup and the slow
+corner's hold in a session with the slow libraries alone, then the fast
+corner's hold in both modes in a session with the fast libraries alone; at
+global routing the slow corner again, and on the routed database the fast
+corner's hold ECO. The final timing stage then reports both modes at each
+corner in a session of its own and stops the flow on any negative slack, so a
+setup loss from the fast corner's hold buffers or a slow hold miss in the
+shift mode would end the run. The port budgets count from
 the register nearest the mean arrival at the loaded corner, and with both
 corners loaded one register had to serve both, so the flow saw port hold
 paths about 4 ps better than sign-off. With one corner loaded the flow's
