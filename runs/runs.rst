@@ -125,4 +125,14 @@ give the causes and fixes.
      - 0
      - 48,568
      - 7,822
+   * - `Release run <release.rst>`_
+     - 9fdf3a6
+     - GDS, whole sign-off under the release bars and own checks from a clean checkout, SIGNOFF PASS
+     - 0 (+43.8)
+     - 0
+     - +6.0
+     - 783 gcells
+     - 0
+     - 48,568
+     - 7,822
 
