@@ -161,6 +161,55 @@ programmed line time.
 rising edge at the pin the scheduler's decision uses the new estimate within
 6 core cycles.
 
+TE edge select
+~~~~~~~~~~~~~~
+
+Release 1.1 adds ``TE_FALL0`` and ``TE_FALL1`` (``CTRL`` bits 2 and 3). In
+release 1.0 these bits read 0 and writes to them are ignored, and the tracker
+takes the rising edge only.
+
+With ``TE_FALLn`` at 0 the link behaves as in release 1.0. With it at 1 the
+tracker takes the falling edge of ``teN`` wherever the text above names the
+rising one: acceptance, the window, ``TE_GLITCHn``, ``TE_MISSINGn``, the
+reload of ``s`` and the count of lines since TE. From a falling edge at the
+pin the decision uses the new estimate within 6 core cycles, and the same
+minimum pulse of 4 core cycles high and low applies.
+
+The select acts on the edge detector behind the pin's synchronizer and never
+inverts the level, so changing ``TE_FALLn`` with ``teN`` steady makes no edge.
+A write to ``CTRL`` that changes ``TE_FALLn`` makes the link's estimate not
+valid, as ``TE_SYNC_ENn`` going from 0 to 1 does, and sets no status bit. In
+the core cycle in which the write takes effect, an edge of the old kind is
+ignored without setting ``TE_GLITCHn``, and ``TE_MISSINGn`` is not set. From
+the next cycle on, the first edge of the new kind is accepted at any line, so
+with ``TE_SYNC_ENn`` at 1 rows of that link wait at most one frame. A write
+that leaves ``TE_FALLn`` unchanged has no effect on the tracker.
+
+=========================================  ===================================================
+Case                                       Outcome
+=========================================  ===================================================
+Rising to falling while ``teN`` is high    No edge at the write. The end of that pulse is
+                                           the first falling edge, and it is accepted.
+Falling to rising while ``teN`` is high    No edge at the write. The next rising edge is
+                                           accepted, at any line.
+Change with ``TE_SYNC_ENn`` at 0           The estimate is made not valid as with 1, and the
+                                           rows stay free to issue, since they do not wait
+                                           for TE.
+Change with ``TE_SYNC_ENn`` at 1           The link issues no rows until the first edge of
+                                           the new kind has been accepted.
+Change while the estimate is not valid     Nothing more happens. The next edge of the new
+                                           kind is accepted.
+Pulse wider than ``TE_WINDOW`` lines,      Only the falling edges count. The rising edges
+falling edge selected                      are not judged and set no status bit.
+Write in the first cycle after             ``core_rst_n`` clears ``CTRL``, so the link starts
+``core_rst_n`` ends                        on the rising edge. A write that sets ``TE_FALLn``
+                                           reaches the register file a few cycles later
+                                           through the register port, and then acts as any
+                                           other change.
+``ppi_rst_n``, ``reg_rst_n`` or            ``CTRL`` and both trackers are kept, so a link
+``pt_rst_n`` with ``TE_FALLn`` at 1        keeps its falling edge and its estimate.
+=========================================  ===================================================
+
 A row ``y`` of a rectangle on link L is safe when either ``TE_SYNC_ENL`` is 0,
 or the estimate is valid and
 
@@ -373,7 +422,8 @@ Addresses are byte addresses. Per-link registers of link n are at
 Address    Name                Access  Reset       Fields
 =========  ==================  ======  ==========  =============================================
 0x000      ``ID``              RO      0x44534901  block identifier
-0x004      ``CTRL``            RW      0           0 ``TE_SYNC_EN0``, 1 ``TE_SYNC_EN1``
+0x004      ``CTRL``            RW      0           0 ``TE_SYNC_EN0``, 1 ``TE_SYNC_EN1``,
+                                                   2 ``TE_FALL0``, 3 ``TE_FALL1`` (release 1.1)
 0x008      ``STATUS``          RO      0           0 ``TE_VALID0``, 1 ``TE_VALID1``,
                                                    8 slots in use for link 0 (bits 12:8),
                                                    16 slots in use for link 1 (bits 20:16)
