@@ -88,6 +88,25 @@ foreach edit $edits {
   lappend new_cells $inst
 }
 
+# Check that no net has gained a second driver
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net == "NULL"} {
+      continue
+    }
+    set drivers 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        incr drivers
+      }
+    }
+    if {$drivers > 1 || [llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getIoType] == "INPUT"} {
+      error "eco: net [$net getName] has $drivers drivers after [$inst getName] was added"
+    }
+  }
+}
+
 # Create the new registers as scan flops beside the splice anchor, on its clock and scan enable
 set anchor [find_inst $anchor_name]
 if {$anchor == "NULL"} {

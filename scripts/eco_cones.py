@@ -2,25 +2,28 @@
 # Functional ECO cones
 """Find the logic that changes between two synthesized netlists and write it as edits.
 
-usage: eco_cones.py --old OLD.v --new NEW.v --old-registers OLD.tsv --new-registers NEW.tsv
-                    --layout FINAL.v --lef FILE.. --lib FILE.. --prefix NAME --edits OUT.txt
+usage: eco_cones.py --old FINAL.v --new NEW.v --old-registers OLD.tsv --new-registers NEW.tsv
+                    --lef FILE.. --lib FILE.. --prefix NAME --edits OUT.txt
 
-Every net of both netlists gets a signature by simulation: ports, registers (by
-their RTL name), macro outputs and clock gates are leaves that take the same
-random words in both netlists, and each gate computes its Liberty function. The
+The old netlist is the one written from the layout, so that every net it names
+exists there with the function simulated here. Every net of both netlists gets
+a signature by simulation: ports, registers (by their RTL name), macro outputs
+and clock gates are leaves that take the same random words in both netlists,
+and each gate computes its Liberty function. The
 words mix dense and sparse patterns, so that wide compares against constants are
 exercised too. A register, clock gate or macro input of the new netlist whose
 signature differs from the old one's is a changed sink. Its new cone is copied
-gate by gate down to nets whose signature an old net has that the layout still
-holds by name. The edits name the new cells and nets, the new registers and the
+gate by gate down to nets whose signature an old net has. The edits name the new cells and nets, the new registers and the
 sink pins to reconnect. Equal signatures are not a proof: the ECO netlist must
 still be proved equal to the new RTL.
 """
 
 import argparse
+import fnmatch
 import gzip
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -300,6 +303,145 @@ def depends_on(netlist, net, instances, outputs, memo):
     return result
 
 
+def liberty_to_smt(function, inputs):
+    """A Liberty function as an SMT-LIB term over the given input terms."""
+    tokens = [t for t in re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!*&+|^()]", function)]
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return f"(not {primary()})"
+        if token == "(":
+            term = disjunction()
+            if take() != ")":
+                fail(f"unbalanced function {function}")
+            return term
+        if token not in inputs:
+            fail(f"function {function} names {token}, which is no input")
+        return inputs[token]
+
+    def conjunction():
+        terms = [primary()]
+        while peek() in ("*", "&"):
+            take()
+            terms.append(primary())
+        return terms[0] if len(terms) == 1 else f"(and {' '.join(terms)})"
+
+    def exclusive():
+        terms = [conjunction()]
+        while peek() == "^":
+            take()
+            terms.append(conjunction())
+        return terms[0] if len(terms) == 1 else f"(xor {' '.join(terms)})"
+
+    def disjunction():
+        terms = [exclusive()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else f"(or {' '.join(terms)})"
+
+    term = disjunction()
+    if peek() is not None:
+        fail(f"cannot read the function {function}")
+    return term
+
+
+class Prover:
+    """Proves pairs of cones equal with an SMT solver, leaves named as in the signatures."""
+
+    def __init__(self, solver):
+        self.solver = solver
+        self.lines = []
+        self.defined = {}
+        self.leaves = {}
+        self.queries = []
+
+    def leaf(self, key):
+        if key not in self.leaves:
+            name = f"leaf{len(self.leaves)}"
+            self.leaves[key] = name
+            self.lines.append(f"(declare-const {name} Bool)")
+        return self.leaves[key]
+
+    def term(self, signatures, net, side, forced=None):
+        """The term of a net, defining its cone on first use; forced maps nets to terms put in their place."""
+        forced = forced or {}
+        if net in forced:
+            return forced[net]
+        key = (side, net)
+        if key in self.defined:
+            return self.defined[key]
+        netlist = signatures.netlist
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (side, current) in self.defined or current in forced:
+                stack.pop()
+                continue
+            term = None
+            if re.match(r"^\d+'[bh]", current):
+                term = "true" if current.endswith("1") else "false"
+            elif current not in netlist.driver:
+                term = self.leaf(("undriven", current))
+            else:
+                instance, pin = netlist.driver[current]
+                if instance == "":
+                    term = self.leaf(("port", current))
+                else:
+                    cell = netlist.cells[instance]
+                    if SEQUENTIAL.match(cell):
+                        term = self.leaf(("leaf", signatures.leaf_name(instance), pin))
+                    elif cell.startswith("TIEHI"):
+                        term = "true"
+                    elif cell.startswith("TIELO"):
+                        term = "false"
+                    else:
+                        inputs = {p: n for p, n in netlist.pins[instance].items()
+                                  if p not in signatures.outputs.get(cell, ())}
+                        missing = [n for n in inputs.values()
+                                   if (side, n) not in self.defined and n not in forced]
+                        if missing:
+                            stack.extend(missing)
+                            continue
+                        function = signatures.functions.get(cell, {}).get(pin)
+                        if function is None:
+                            fail(f"no Liberty function for {cell}/{pin}")
+                        values = {p: forced.get(n, self.defined.get((side, n))) for p, n in inputs.items()}
+                        name = f"{side}{len(self.defined)}"
+                        self.lines.append(f"(define-fun {name} () Bool {liberty_to_smt(function, values)})")
+                        term = name
+            self.defined[(side, current)] = term
+            stack.pop()
+        return self.defined[key]
+
+    def ask(self, first, second, label):
+        self.queries.append(label)
+        self.lines.append(f"(push 1)\n(assert (not (= {first} {second})))\n(check-sat)\n(pop 1)")
+
+    def run(self, path):
+        """Answer every query: the labels whose terms are proved equal, and those that are not."""
+        with open(path, "w") as handle:
+            handle.write("\n".join(self.lines) + "\n")
+        result = subprocess.run([self.solver, "-smt2", path], capture_output=True, text=True, timeout=1800)
+        answers = result.stdout.split()
+        if len(answers) != len(self.queries) or any(a not in ("sat", "unsat") for a in answers):
+            fail(f"the solver gave {len(answers)} answers to {len(self.queries)} queries ({result.stderr.strip()[:200]})")
+        proved = [q for q, a in zip(self.queries, answers) if a == "unsat"]
+        refuted = [q for q, a in zip(self.queries, answers) if a == "sat"]
+        self.lines = [line for line in self.lines if not line.startswith("(push")]
+        self.queries = []
+        return proved, refuted
+
+
 def backward_cone(netlist, net, outputs):
     """Nets of the combinational fan-in of a net, itself included."""
     cone = set()
@@ -360,12 +502,14 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--old-registers", required=True)
     parser.add_argument("--new-registers", required=True)
-    parser.add_argument("--layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--edits", required=True)
     parser.add_argument("--max-cells", type=int, default=2000)
+    parser.add_argument("--solver", default="z3", help="SMT solver that reads SMT-LIB 2 on its command line")
+    parser.add_argument("--scan-ports", nargs="*", default=[],
+                        help="patterns of ports that scan insertion added or rewired, left out of the comparison")
     args = parser.parse_args()
 
     outputs = read_lef_outputs(args.lef)
@@ -373,7 +517,6 @@ def main():
         fail("no output pins read from the LEF files")
     old = Netlist(args.old, outputs)
     new = Netlist(args.new, outputs)
-    layout = Netlist(args.layout, outputs)
     functions = read_lib_functions(args.lib)
     if not functions:
         fail("no cell functions read from the Liberty files")
@@ -381,13 +524,13 @@ def main():
     old_signatures = Signatures(old, register_names(args.old_registers), outputs, functions, words)
     new_signatures = Signatures(new, register_names(args.new_registers), outputs, functions, words)
 
-    # Index the old nets that the layout still has, by signature
+    # Index the old nets by signature
     by_signature = {}
     for net in sorted(old.driver):
         value = old_signatures.of(net)
-        if net in layout.driver and value not in (0, MASK):
+        if value not in (0, MASK):
             by_signature.setdefault(value, net)
-    print(f"eco cones: {len(by_signature)} old signatures found in the layout")
+    print(f"eco cones: {len(by_signature)} signatures of old nets")
 
     # Find the changed sinks: register, clock gate and macro inputs, and output ports
     old_leaf = {old_signatures.leaf_name(i): i for i, c in old.cells.items() if SEQUENTIAL.match(c)}
@@ -401,7 +544,7 @@ def main():
             continue
         leaf = new_signatures.leaf_name(instance)
         old_instance = old_leaf[leaf]
-        if function_of(old.cells[old_instance]) != function_of(cell):
+        if function_of(old.cells[old_instance]).replace("SDFH", "DFFHQN") != function_of(cell):
             fail(f"{leaf} changes its cell from {old.cells[old_instance]} to {cell}")
         for pin, net in sorted(new.pins[instance].items()):
             if pin in outputs.get(cell, ()):
@@ -412,6 +555,8 @@ def main():
                     or depends_on(new, net, set(new_registers), outputs, reaches_new):
                 changed.append((old_instance, pin, net))
     for port in sorted(new.outputs):
+        if any(fnmatch.fnmatch(port, pattern) for pattern in args.scan_ports):
+            continue
         if port not in old.outputs:
             fail(f"output port {port} is new")
         if old_signatures.of(port) != new_signatures.of(port):
@@ -442,8 +587,7 @@ def main():
 
     def replaceable(net):
         driver = old.driver.get(net)
-        return (driver and driver[0] and not SEQUENTIAL.match(old.cells[driver[0]]) and net in layout.driver
-                and layout.driver[net][0] == driver[0])
+        return driver and driver[0] and not SEQUENTIAL.match(old.cells[driver[0]])
 
     def old_leaves(net, seen=None):
         """Old nets that a new net's copied cone would read."""
@@ -466,9 +610,35 @@ def main():
             stack.extend(n for p, n in new.pins[driver[0]].items() if p not in outputs.get(cell, ()))
         return result
 
+    # Prove a substitution: every sink that it reaches takes the new value if it is mended, or keeps its old one if
+    # it is unchanged. Simulation only proposes the candidates.
+    prover = Prover(args.solver)
+    proof_file = args.edits + ".smt2"
+    tries = [0]
+
+    def prove_substitution(old_net, new_net, fixed, sinks):
+        tries[0] += 1
+        side = f"s{tries[0]}_"
+        forced = {old_net: prover.term(new_signatures, new_net, "n")}
+        for sink in sorted(sinks):
+            if sink[0] == "port":
+                prover.ask(prover.term(old_signatures, sink[1], side, forced),
+                           prover.term(old_signatures, sink[1], "o"), sink)
+                continue
+            net = old.pins[sink[0]][sink[1]]
+            if sink in fixed:
+                prover.ask(prover.term(old_signatures, net, side, forced),
+                           prover.term(new_signatures, sink_net[sink], "n"), sink)
+            elif sink not in sink_net:
+                prover.ask(prover.term(old_signatures, net, side, forced),
+                           prover.term(old_signatures, net, "o"), sink)
+        proved, refuted = prover.run(proof_file)
+        return refuted
+
     remaining = set(sink_net)
     substitutes = []
     blocked = set()
+    rejected = set()
     while True:
         candidates_old = sorted((n for n in old_cover if len(old_cover[n] & remaining) >= 2 and n not in blocked
                                  and replaceable(n)), key=lambda n: (-len(old_cover[n] & remaining), n))[:60]
@@ -476,10 +646,10 @@ def main():
                                  and new_signatures.of(n) not in by_signature),
                                 key=lambda n: (-len(new_cover[n] & remaining), n))[:60]
         pairs = sorted(((len(old_cover[a] & new_cover[b] & remaining), a, b)
-                        for a in candidates_old for b in candidates_new), reverse=True)
-        best = None
+                        for a in candidates_old for b in candidates_new if (a, b) not in rejected), reverse=True)
+        options = []
         for score, old_net, new_net in pairs[:400]:
-            if score < 2 or (best and score <= len(best[2])):
+            if score < 2:
                 break
             nets, sinks = forward_cone(old, old_net, outputs)
             if old_leaves(new_net) & nets:
@@ -500,69 +670,109 @@ def main():
                 elif value != old_signatures.of(old.pins[sink[0]][sink[1]]):
                     broken = True
                     break
-            if not broken and len(fixed) >= 2 and (best is None or len(fixed) > len(best[2])):
-                best = (old_net, new_net, fixed, nets)
-        if best is None:
+            if not broken and len(fixed) >= 2:
+                options.append((len(fixed), old_net, new_net, fixed & remaining, nets, sinks))
+        accepted = None
+        for count, old_net, new_net, fixed, nets, sinks in sorted(options, key=lambda o: (-o[0], o[1], o[2]))[:8]:
+            refuted = prove_substitution(old_net, new_net, fixed, sinks)
+            # A changed sink that the substitution does not mend gets a new cone of its own, which makes its old
+            # cone's value irrelevant, so only an unchanged sink that would change rules the candidate out
+            if refuted:
+                print(f"eco cones: old net {old_net} with the new net {new_net} is refuted at {len(refuted)} sinks, "
+                      f"such as {refuted[0][0]}/{refuted[0][1]}")
+            mended = fixed - set(refuted)
+            if all(sink in sink_net for sink in refuted) and len(mended) >= 2:
+                if accepted is None or len(mended) > len(accepted[2]):
+                    accepted = (old_net, new_net, mended, nets)
+                if not refuted:
+                    break
+            else:
+                rejected.add((old_net, new_net))
+        if accepted is None:
             break
-        old_net, new_net, fixed, nets = best
+        old_net, new_net, fixed, nets = accepted
         substitutes.append((old_net, new_net, fixed))
         remaining -= fixed
         blocked |= nets
-        print(f"eco cones: old net {old_net} takes the new net {new_net}, which mends {len(fixed)} sink pins")
+        print(f"eco cones: old net {old_net} takes the new net {new_net}, proved to mend {len(fixed)} sink pins")
     changed = [(i, p, n) for i, p, n in changed if (i, p) in remaining]
     print(f"eco cones: {len(changed)} sink pins left for new cones")
 
-    # Copy the new cones down to nets that the layout has
-    edits = []
-    mapped = {}
-    counter = {"cell": 0, "net": 0}
-    new_register_set = set(new_registers)
+    # Copy the new cones down to nets that the layout has. Every old net taken in place of a new one is then proved
+    # equal to it, and a refuted one is not taken again, until all are proved.
+    forbidden = set()
+    for attempt in range(10):
+        edits = []
+        mapped = {}
+        reused = {}
+        counter = {"cell": 0, "net": 0}
+        new_register_set = set(new_registers)
 
-    def map_net(net):
-        if net in mapped:
-            return mapped[net]
-        signature = new_signatures.of(net)
-        if net in new.inputs:
-            result = net
-        elif signature in by_signature and signature not in (0, MASK):
-            result = by_signature[signature]
-        elif net not in new.driver:
-            fail(f"new net {net} has no driver and no old twin")
-        else:
-            instance, pin = new.driver[net]
-            cell = new.cells[instance]
-            if instance in new_register_set:
-                result = f"{args.prefix}_{net.replace('[', '_').replace(']', '_').strip('_')}"
-                edits.append(("net", result))
+        def map_net(net):
+            if net in mapped:
+                return mapped[net]
+            signature = new_signatures.of(net)
+            if net in new.inputs:
+                result = net
+            elif net not in forbidden and signature in by_signature and signature not in (0, MASK):
+                result = by_signature[signature]
+                reused[net] = result
+            elif net not in new.driver:
+                fail(f"new net {net} has no driver and no old twin")
+            else:
+                instance, pin = new.driver[net]
+                cell = new.cells[instance]
+                if instance in new_register_set:
+                    result = f"{args.prefix}_{net.replace('[', '_').replace(']', '_').strip('_')}"
+                    edits.append(("net", result))
+                    mapped[net] = result
+                    return result
+                if SEQUENTIAL.match(cell):
+                    fail(f"net {net} from {instance}/{pin} has no twin in the layout")
+                counter["net"] += 1
+                result = f"{args.prefix}_net_{counter['net']}"
                 mapped[net] = result
-                return result
-            if SEQUENTIAL.match(cell):
-                fail(f"net {net} from {instance}/{pin} has no twin in the layout")
-            counter["net"] += 1
-            result = f"{args.prefix}_net_{counter['net']}"
+                edits.append(("net", result))
+                counter["cell"] += 1
+                if counter["cell"] > args.max_cells:
+                    fail(f"more than {args.max_cells} new cells")
+                name = f"{args.prefix}_cell_{counter['cell']}"
+                # Every other output of a copied cell gets a new net too, so that no old net gains a second driver
+                for p, n in sorted(new.pins[instance].items()):
+                    if p != pin and p in outputs.get(cell, ()) and n not in mapped:
+                        counter["net"] += 1
+                        mapped[n] = f"{args.prefix}_net_{counter['net']}"
+                        edits.append(("net", mapped[n]))
+                connections = []
+                for p, n in sorted(new.pins[instance].items()):
+                    if p not in outputs.get(cell, ()):
+                        connections.append((p, map_net(n)))
+                    elif mapped[n].startswith(args.prefix):
+                        connections.append((p, mapped[n]))
+                edits.append(("cell", name, cell, " ".join(f"{p} {n}" for p, n in connections)))
             mapped[net] = result
-            edits.append(("net", result))
-            counter["cell"] += 1
-            if counter["cell"] > args.max_cells:
-                fail(f"more than {args.max_cells} new cells")
-            name = f"{args.prefix}_cell_{counter['cell']}"
-            connections = []
-            for p, n in sorted(new.pins[instance].items()):
-                connections.append((p, result if p == pin else map_net(n)))
-            edits.append(("cell", name, cell, " ".join(f"{p} {n}" for p, n in connections)))
-        mapped[net] = result
-        return result
+            return result
 
-    for instance in new_registers:
-        cell = new.cells[instance]
-        connections = []
-        for pin, net in sorted(new.pins[instance].items()):
-            connections.append((pin, map_net(net)))
-        edits.append(("register", instance, cell, " ".join(f"{p} {n}" for p, n in connections)))
-    for old_net, new_net, fixed in substitutes:
-        edits.append(("substitute", old_net, map_net(new_net)))
-    for instance, pin, net in changed:
-        edits.append(("sink", instance, pin, map_net(net)))
+        for instance in new_registers:
+            cell = new.cells[instance]
+            connections = []
+            for pin, net in sorted(new.pins[instance].items()):
+                connections.append((pin, map_net(net)))
+            edits.append(("register", instance, cell, " ".join(f"{p} {n}" for p, n in connections)))
+        for old_net, new_net, fixed in substitutes:
+            edits.append(("substitute", old_net, map_net(new_net)))
+        for instance, pin, net in changed:
+            edits.append(("sink", instance, pin, map_net(net)))
+
+        for net, old_net in sorted(reused.items()):
+            prover.ask(prover.term(new_signatures, net, "n"), prover.term(old_signatures, old_net, "o"), net)
+        proved, refuted = prover.run(proof_file)
+        print(f"eco cones: {len(proved)} old nets proved equal to the new nets they stand for, {len(refuted)} refuted")
+        if not refuted:
+            break
+        forbidden.update(refuted)
+    else:
+        fail("old nets were still refuted after 10 rounds")
 
     with open(args.edits, "w") as handle:
         handle.write(f"# written by scripts/eco_cones.py from {args.old} and {args.new}\n")
