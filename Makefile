@@ -15,6 +15,7 @@ include flow/views.mk
 include flow/reports.mk
 include tests/checks.mk
 include tests/power.mk
+include eco/te_edge/te_edge.mk
 
 .PHONY: all ci lint bumps te-latency layout equivalence-final bench unit model-test synth place-global place check-floorplan equivalence \
   signoff-function signoff-early signoff signoff-run own-checks clean always
@@ -92,10 +93,11 @@ signoff-function:
 signoff-early: $(LAYOUT_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out build/signoff_early
 
-# The whole sign-off run and the project's own checks on the final layout, which make -j2 runs side by side
+# The whole sign-off runs of release 1.0 and of its TE edge ECO, and the project's own checks on both final layouts,
+# which make -j2 runs side by side
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-run own-checks
+signoff: signoff-run own-checks te-edge-signoff-run te-edge-own-checks
 
 signoff-run: layout views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full $(SIGNOFF_FLAGS)

@@ -26,6 +26,7 @@ step() {
 }
 
 step function make signoff-function
+step te_edge_function make te-edge-function
 step model make model-test
 step flow make place-global
 step floorplan make check-floorplan
