@@ -189,7 +189,10 @@ that leaves ``TE_FALLn`` unchanged has no effect on the tracker.
 Case                                       Outcome
 =========================================  ===================================================
 Rising to falling while ``teN`` is high    No edge at the write. The end of that pulse is
-                                           the first falling edge, and it is accepted.
+                                           the first falling edge, and it is accepted,
+                                           unless the pulse ends in the cycle of the
+                                           write. That edge is then lost, and the next
+                                           falling edge, a frame later, is accepted.
 Falling to rising while ``teN`` is high    No edge at the write. The next rising edge is
                                            accepted, at any line.
 Change with ``TE_SYNC_ENn`` at 0           The estimate is made not valid as with 1, and the
