@@ -227,3 +227,125 @@ covers it.
        which the plan now states beside the counts.
      - ``runs/closure.rst``
 
+Release 1.1
+-----------
+
+The TE edge select of release 1.1 and its ECO method were reviewed in the
+same way before the patch was written (rows E1 to E5), and the patch itself
+after (rows E6 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A select change while ``TE_SYNC_ENn`` is 1 was to be judged by the
+       window. Going from falling to rising with the write while ``teN`` is
+       high, the next rising edge comes ``2N - w`` lines after the last
+       accepted edge, past the 1.5-frame timeout, so ``TE_MISSINGn`` is set
+       and the link stalls about half a frame. Going from rising to falling
+       with a pulse wider than ``TE_WINDOW``, every falling edge is ignored
+       as a glitch until the timeout.
+     - medium
+     - A change makes the estimate not valid, as ``TE_SYNC_ENn`` going from 0
+       to 1 does, with no status bit, and the first edge of the new kind is
+       accepted at any line. Rows wait at most one frame.
+     - bench run ``test=te_edge`` (changes in mid-pulse both ways with
+       ``TE_SYNC_ENn`` at 0 and 1, a pulse wider than ``TE_WINDOW`` on the
+       falling edge, no ``TE_MISSINGn`` or ``TE_GLITCHn`` from a change)
+   * - E2
+     - The ``[frozen]`` table would fail. Added cells match no kept item, so
+       listing them under ``except`` fails as matching no change, while the
+       1.0 gates left dead by the new cones are removed and not listed.
+     - medium
+     - Keep pins, pin order, outline, placement and the clock tree.
+       ``except`` lists exactly the swept 1.0 gates and the two new ``CTRL``
+       flops, written by ``scripts/eco_frozen.py`` from the patch stage's
+       lists, with goals on the cells added and removed.
+     - sign-off ``frozen`` and ``goals`` on the ECO configuration
+   * - E3
+     - An ECO configuration with only the limits and bumps lacks the inserted
+       scan, the crossings, the shift mode, the SRAM model and the virus
+       workload, so equivalence and crossings fail. Including the 1.0
+       configuration sets ``design`` and ``[files]`` twice, which is rejected.
+     - low
+     - One common configuration file holds the shared tables, and both
+       configurations include it.
+     - sign-off ``equiv``, ``crossings`` and ``slack`` (shift) on the ECO
+       configuration
+   * - E4
+     - The 1.0 ECO stage repairs hold only, at the fast corner, so nothing
+       repairs setup on the new tracker cones (13- and 15-bit add and compare
+       at 1.111 ns in left-over sites), and stock repair would move or remove
+       1.0 cells.
+     - low
+     - Setup repair at the slow corner on the patch cells alone, with every
+       1.0 cell under ``dont_touch`` and no buffer removal, then the flow's
+       hold ECO at the fast corner.
+     - ``runs/eco_te_edge.rst`` (setup and hold before and after); sign-off
+       ``slack``
+   * - E5
+     - Appending the new flops at the end of a chain puts them next to the
+       chain's ``scan_out`` on the west edge, two wires of about 250 um across
+       the middle band and a shift path between clock-gate branches, against
+       about 15 ps of hold slack.
+     - low
+     - Both flops are spliced into the chain directly after ``ctrl[1]``, on
+       its clock gate and scan enable.
+     - ``make te-edge-own-checks`` (scan shift through every chain of the ECO
+       netlist); sign-off ``slack`` in the shift mode
+
+   * - E6
+     - The cone comparison took nets of the synthesized 1.0 netlist and found
+       them in the layout by name, but repair had moved the loads of some
+       nets to inverting buffers, so a name could carry the complement
+       (``_13355_`` read ``~est_valid1`` in the layout). The ECO's tracker 1
+       accepted edges where the RTL rejects them, and the reverse.
+     - high
+     - The comparison reads the layout's own netlist, and every old net that
+       stands for a new one, and every substitution, is proved with an SMT
+       solver before the edits are written. The first routed ECO had failed
+       sign-off's ``equiv`` on 80 registers of tracker 1.
+     - sign-off ``equiv`` and ``gatesim`` on the ECO configuration; the proof
+       lines of ``build/te_edge/layout/edits.log``
+   * - E7
+     - A copied full adder had its second output tied to an old net that an
+       inverter already drove, so one net had two drivers.
+     - high
+     - Every other output of a copied cell gets a new net or stays open, and
+       the patch stage stops on a net with two drivers.
+     - sign-off ``structure`` and ``equiv``; the patch stage's own check
+   * - E8
+     - The tracker's comment said that the falling edge waits for the
+       settled synchronizer, but ``te_last`` keeps its reset value one cycle
+       after ``settle[1]`` rises, so a falling edge selected through reset
+       would be taken there.
+     - low
+     - None in the logic: ``core_rst_n`` clears ``CTRL`` with the tracker,
+       and a write reaches the register file several cycles after the
+       release, so the select is 0 in that cycle. The comment now says so.
+     - bench runs ``test=rst_core`` and ``test=te_edge`` (``CTRL`` read back
+       after each reset)
+   * - E9
+     - A change from rising to falling whose write lands in the cycle in
+       which the pulse ends loses that falling edge, while the
+       specification said the end of the pulse is accepted.
+     - low
+     - The specification now gives that case: the next falling edge, a frame
+       later, is accepted.
+     - bench run ``test=te_edge`` (old-kind edge swept over every cycle
+       around the write)
+   * - E10
+     - Nothing tied the ECO's start to the signed-off 1.0 database, so a
+       change to a 1.0 input would rebuild it and the ECO would patch a
+       database that was never signed off.
+     - low
+     - ``eco/te_edge/start.sha256`` keeps the hashes of the signed-off 1.0
+       database and DEF, and the patch stage stops when they differ. Three
+       builds from clean checkouts gave the same bytes.
+     - ``make te-edge-layout``

@@ -110,8 +110,15 @@ $(TE_EDGE_EDITS): $(TE_EDGE_LAYOUT)/sums/edits.sum
 	@grep -v "changed u_" $(@D)/edits.log | tail -n 5
 	@mv $@.new $@
 
+# Start from the signed-off release 1.0 database alone, whose hashes eco/te_edge/start.sha256 keeps
+$(TE_EDGE_LAYOUT)/start.ok: eco/te_edge/start.sha256 $(TE_EDGE_START) $(LAYOUT_DIR)/6_final.def
+	@mkdir -p $(@D)
+	@sha256sum --quiet -c eco/te_edge/start.sha256 \
+	  || { echo "te_edge: $(LAYOUT_DIR) differs from the signed-off release 1.0 database"; exit 1; }
+	@touch $@
+
 # Patch and route, repair setup on the patch, then take the flow's own hold ECO and final stages
-$(TE_EDGE_LAYOUT)/7_1_patch.odb: $(TE_EDGE_LAYOUT)/sums/eco_patch.sum
+$(TE_EDGE_LAYOUT)/7_1_patch.odb: $(TE_EDGE_LAYOUT)/sums/eco_patch.sum | $(TE_EDGE_LAYOUT)/start.ok
 	$(call te_edge_stage,eco_patch)
 
 $(TE_EDGE_LAYOUT)/5_route.odb: $(TE_EDGE_LAYOUT)/sums/eco_setup.sum
