@@ -3,9 +3,10 @@
 # Keep the including makefile's default goal
 views_default_goal := $(.DEFAULT_GOAL)
 
+VIEWS_LAYOUT_DIR ?= $(LAYOUT_DIR)
 VIEWS_DIR ?= build/views
 VIEWS_COMMIT_DIR ?= views
-VIEWS_FINAL_DB ?= $(LAYOUT_DIR)/6_final.odb
+VIEWS_FINAL_DB ?= $(VIEWS_LAYOUT_DIR)/6_final.odb
 VIEWS_FUNC_SDC ?= constraints/func.sdc
 VIEWS_SHIFT_SDC ?= constraints/shift.sdc
 VIEWS_CORNERS = ss ff
@@ -15,7 +16,7 @@ VIEWS_THREADS ?= 4
 VIEWS_MODEL_SDC = $(VIEWS_DIR)/func_model.sdc
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEWS_SCRIPTS = flow/views_setup.tcl $(LAYOUT_CORNERS)
-VIEWS_ENV = FLOW_DIR=$(abspath flow) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+VIEWS_ENV = FLOW_DIR=$(abspath flow) LAYOUT_DIR=$(abspath $(VIEWS_LAYOUT_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
   VIEWS_FINAL_DB=$(abspath $(VIEWS_FINAL_DB)) VIEWS_MODEL_SDC=$(abspath $(VIEWS_MODEL_SDC))
 
 VIEWS_COMMITTED = $(LAYOUT_TOP).lef $(LAYOUT_TOP)_ss.lib $(LAYOUT_TOP)_ff.lib
@@ -78,12 +79,12 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,func,$(corner),$(
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,shift,$(corner),$(VIEWS_SHIFT_SDC))))
 
 # The final netlist, with its scan flops and chain ports
-$(VIEWS_DIR)/$(LAYOUT_TOP).v: $(LAYOUT_DIR)/6_final.v
+$(VIEWS_DIR)/$(LAYOUT_TOP).v: $(VIEWS_LAYOUT_DIR)/6_final.v
 	@mkdir -p $(@D)
 	@grep -q 'SDF' $< && grep -q 'scan_out' $< || { echo "views: $< has no scan flops or chains"; exit 1; }
 	cp $< $@
 
-$(VIEWS_DIR)/$(LAYOUT_TOP).gds: $(LAYOUT_DIR)/6_final.gds
+$(VIEWS_DIR)/$(LAYOUT_TOP).gds: $(VIEWS_LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
