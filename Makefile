@@ -20,6 +20,8 @@ include eco/te_edge/te_edge.mk
 .PHONY: all ci lint bumps te-latency layout equivalence-final bench unit model-test synth place-global place check-floorplan equivalence \
   signoff-function signoff-early signoff signoff-run own-checks clean always
 
+.DEFAULT_GOAL := all
+
 all: layout
 
 ci:

@@ -1,5 +1,8 @@
 # Layout reports and pictures
 
+# Keep the including makefile's default goal
+reports_default_goal := $(.DEFAULT_GOAL)
+
 REPORT_DIR ?= build/reports
 REPORT_DB ?= $(or $(LAYOUT_DIR),build/layout)/6_final.odb
 REPORT_DEF ?= $(REPORT_DB:.odb=.def)
@@ -58,3 +61,5 @@ buffer-report:
 	@rm -f $(REPORT_DIR)/buffers.txt
 	$(call report_run,report_buffers,$(PNR),$(REPORT_DB),$(BUFFERS_ENV))
 	@cat $(REPORT_DIR)/buffers.txt
+
+.DEFAULT_GOAL := $(reports_default_goal)
