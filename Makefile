@@ -22,7 +22,7 @@ include eco/te_edge/te_edge.mk
 
 .DEFAULT_GOAL := all
 
-all: layout
+all: layout te-edge-layout
 
 ci:
 	scripts/ci.sh

@@ -782,3 +782,65 @@ Hierarchy
 The design is hardened as one flat level, ``cocoara_dsi``. Flat timing across
 a hierarchy therefore does not apply, and the IR limit is not shared out
 between levels.
+
+Release 1.1: TE edge select as a functional ECO
+-----------------------------------------------
+
+Release 1.1 lets software pick the falling TE edge on each link (``CTRL`` bits
+2 and 3, specified in `interface.rst <interface.rst>`_). The select acts on the
+edge detector behind the tracker's synchronizer, which compares the second
+stage with its registered copy ``te_last``, so no crossing, port or memory is
+added. A change of the select is found at the ``CTRL`` write itself, as the
+write's data bits 3:2 against the register, so the only new registers are the
+two ``CTRL`` flops. The change gates the tracker's ``accept``, clears the valid
+bit and holds back ``TE_GLITCHn`` and ``TE_MISSINGn`` in that cycle.
+
+The change is made on the routed database of release 1.0, which ``make``
+keeps rebuilding from the unchanged 1.0 sources. The 1.1 sources are one patch,
+``eco/te_edge/te_edge.patch``, which the build applies to a copy in
+``build/te_edge/src`` and synthesizes with the 1.0 script. The ECO then runs
+these stages on the 1.0 final database:
+
+#. ``scripts/eco_cones.py`` gives every net of the 1.0 and 1.1 netlists a
+   signature by simulating 16,384 patterns, with the registers, ports, macro
+   outputs and clock gates as leaves matched by name. A register input whose
+   signature differs, or whose cone reads a new register, has changed. Where
+   one old net, given the value of a new net, mends every changed input it
+   reaches and leaves every other one as it was, the old net's loads move to
+   the new net. Otherwise the new cone is copied gate by gate down to nets
+   that the 1.0 layout holds.
+#. ``flow/eco_patch.tcl`` creates the new gates and the two ``CTRL`` flops as
+   scan flops on the clock and scan enable of ``ctrl[1]``, moves the loads,
+   sweeps the gates left driving nothing, splices the two flops into
+   ``ctrl[1]``'s chain directly after it, places the new cells in free sites
+   with every 1.0 cell locked, and routes the touched nets incrementally.
+#. ``flow/eco_setup.tcl`` repairs slew and setup at the slow corner with every
+   cell but the patch's under ``dont_touch``, and without buffer removal.
+#. The flow's own hold ECO, final and timing stages follow at the fast corner
+   and at each corner, unchanged.
+
+Because synthesis restructures the whole netlist when one register's logic
+changes, a comparison by structure found 5,445 changed inputs. By simulated
+function it finds the real 162: every register of both trackers that reads
+``accept``, the two valid, glitch and missing bits and ``read_data`` bits 2
+and 3. Moving the loads of each tracker's ``accept`` mends 155 of them, so the
+trackers keep their 1.0 line, drift and limit logic. The patch is 43 gates and
+two flops, and 20 gates are swept. Signatures are not a proof, so the ECO
+netlist is proved equal to the 1.1 RTL by sign-off's ``equiv`` and ``rtl``
+checks and by ``make te-edge-equivalence``.
+
+The new ``accept`` now depends on the register port's decode, through
+``fall_change``, and enters the same ripple chain of the line-time counter as
+before. Copying the trackers' cones whole had put a 16-stage chain behind it
+and missed the slow corner by 675 ps. With the substitution the path is about
+175 ps longer than in 1.0 before repair, and the repair on the patch cells
+alone, with a 20 ps margin for the flow's known pessimism at the slow corner,
+brings it back to the 1.0 slack.
+
+Both levels' sign-off configurations include ``signoff/cocoara_dsi.common.toml``
+(modes, SRAMs, power, scan, crossings) beside the same locked limits. The ECO's
+configuration adds a ``[frozen]`` table that keeps pins, pin order, outline,
+placement and the clock tree of the 1.0 database and excepts exactly the swept
+gates and the two new flops, which ``scripts/eco_frozen.py`` writes from the
+patch stage's lists, and goals on the cells added and removed and the nets
+rerouted.
