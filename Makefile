@@ -56,6 +56,8 @@ $(DESIGN_NETLIST): $(SYNTH_DIR)/inputs.sum
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -m1 "cells" $(SYNTH_DIR)/cells.rpt
 
+$(SYNTH_DIR)/registers.tsv: $(DESIGN_NETLIST) ;
+
 synth: $(DESIGN_NETLIST)
 
 # Layout through global placement with stitched chains, and through detailed placement

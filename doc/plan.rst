@@ -823,11 +823,19 @@ Because synthesis restructures the whole netlist when one register's logic
 changes, a comparison by structure found 5,445 changed inputs. By simulated
 function it finds the real 162: every register of both trackers that reads
 ``accept``, the two valid, glitch and missing bits and ``read_data`` bits 2
-and 3. Moving the loads of each tracker's ``accept`` mends 155 of them, so the
-trackers keep their 1.0 line, drift and limit logic. The patch is 43 gates and
-two flops, and 20 gates are swept. Signatures are not a proof, so the ECO
-netlist is proved equal to the 1.1 RTL by sign-off's ``equiv`` and ``rtl``
-checks and by ``make te-edge-equivalence``.
+and 3. Moving the loads of each tracker's ``accept`` mends 154 of them, so the
+trackers keep their 1.0 line, drift and limit logic. The patch is 42 gates and
+two flops, and 21 gates are swept.
+
+Signatures only propose. Every substitution is proved sink by sink with an SMT
+solver (``z3``): each mended input takes its new function, and each untouched
+one keeps its old one. Every old net that the copied cones read in place of a
+new net is proved equal to it, and a refuted one is not taken. The first
+routed ECO, built on signatures alone, took tracker 1's edge term without the
+change gate and failed sign-off's ``equiv`` on 80 registers. Whether a register
+input has changed at all still rests on simulation, so the ECO netlist is
+proved equal to the 1.1 RTL by sign-off's ``equiv`` and ``rtl`` checks and by
+``make te-edge-equivalence``.
 
 The new ``accept`` now depends on the register port's decode, through
 ``fall_change``, and enters the same ripple chain of the line-time counter as

@@ -14,6 +14,8 @@ TE_EDGE_NETLIST = $(TE_EDGE_SYNTH_DIR)/$(TOP).v
 
 .PHONY: te-edge-src te-edge-synth
 
+$(TE_EDGE_SYNTH_DIR)/registers.tsv: $(TE_EDGE_NETLIST) ;
+
 te-edge-src: $(TE_EDGE_SRC)/applied.sum
 te-edge-synth: $(TE_EDGE_NETLIST)
 
@@ -109,6 +111,8 @@ $(TE_EDGE_EDITS): $(TE_EDGE_LAYOUT)/sums/edits.sum
 	  --edits $@.new > $(@D)/edits.log 2>&1 || { tail -n 20 $(@D)/edits.log; exit 1; }
 	@grep -v "changed u_" $(@D)/edits.log | tail -n 5
 	@mv $@.new $@
+
+$(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_stitch.odb ;
 
 # Start from the signed-off release 1.0 database alone, whose hashes eco/te_edge/start.sha256 keeps
 $(TE_EDGE_LAYOUT)/start.ok: eco/te_edge/start.sha256 $(TE_EDGE_START) $(LAYOUT_DIR)/6_final.def
