@@ -61,7 +61,7 @@ TE_EDGE_LEF = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_
 TE_EDGE_LIB = $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_,\
   $(foreach group,AO OA SIMPLE INVBUF,$(foreach vt,RVT LVT SLVT,$(group)_$(vt)_SS_nldm_2*.lib.gz))))
 
-.PHONY: te-edge-edits te-edge-layout te-edge-frozen
+.PHONY: te-edge-edits te-edge-layout te-edge-frozen te-edge-picture
 
 te-edge-edits: $(TE_EDGE_EDITS)
 te-edge-layout: $(TE_EDGE_LAYOUT)/frozen.toml $(TE_EDGE_LAYOUT)/6_final.odb $(TE_EDGE_LAYOUT)/6_final.gds $(TE_EDGE_LAYOUT)/6_final.png \
@@ -154,6 +154,16 @@ $(TE_EDGE_LAYOUT)/6_final.png: $(TE_EDGE_LAYOUT)/sums/picture.sum
 	@PICTURE_DEF=$(abspath $(TE_EDGE_LAYOUT))/6_final.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) flow/picture.tcl > $(TE_EDGE_LAYOUT)/logs/final_picture.log 2>&1 \
 	  || { tail -n 20 $(TE_EDGE_LAYOUT)/logs/final_picture.log; exit 1; }
+
+# Draw the cells that the ECO added and swept over the layout
+te-edge-picture: scripts/eco_picture.py scripts/draw_layout.py $(TE_EDGE_LAYOUT)/6_final.def
+	@mkdir -p $(TE_EDGE_DIR)/reports
+	@python3 scripts/eco_picture.py --start $(LAYOUT_DIR)/6_final.def --final $(TE_EDGE_LAYOUT)/6_final.def \
+	  --added $(TE_EDGE_LAYOUT)/reports/eco_added.txt --swept $(TE_EDGE_LAYOUT)/reports/eco_swept.txt \
+	  --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(LAYOUT_MACROS))) \
+	  --out $(TE_EDGE_DIR)/reports/eco_cells.txt
+	@DRAW_TABLE=$(TE_EDGE_DIR)/reports/eco_cells.txt DRAW_PNG=$(TE_EDGE_DIR)/reports/eco_cells.png \
+	  $(DRAW_TOOL) scripts/draw_layout.py
 
 # Except exactly the swept gates and the new registers from the frozen layout
 $(TE_EDGE_LAYOUT)/frozen.toml: $(TE_EDGE_LAYOUT)/sums/frozen.sum
