@@ -362,6 +362,48 @@ The block drop at 1.25 times the virus power takes the SRAMs at their stated
 instead, which is higher. A load takes 1,764 shift cycles, 17.64 us at
 100 MHz.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``TE_FALL0`` and ``TE_FALL1`` (``CTRL`` bits 2 and 3), which
+select the falling edge of each link's TE pin, as specified in the
+`interface specification <interface.rst>`_. With both bits at 0, the reset
+value, the block behaves exactly as release 1.0. Set the bit of a link to 1
+when its driver IC marks the programmed line with the falling edge of its TE
+pulse. The change makes that link's estimate not valid, so with
+``TE_SYNC_ENn`` at 1 its rows wait for the first edge of the new kind, at
+most one frame.
+
+The release is a functional ECO on the routed 1.0 database, so everything
+that the chip sees of the block's outside is unchanged: the outline, the pins
+and their order, the grid and its bumps, and the abstract LEF, which is the
+same file in ``views/te_edge/`` as in ``views/``. Inside, 44 cells were
+added and 21 removed, and no 1.0 cell moved or changed size. The two new
+``CTRL`` flops sit on scan chain 1, directly after ``ctrl[1]``, so chain 1
+holds 1,765 flops and a load takes 1,765 shift cycles (17.65 us at 100 MHz).
+
+``make te-edge-views`` writes the views of 1.1 into ``build/te_edge/views/``
+with the same files and names as release 1.0's, and ``views/te_edge/`` holds
+the LEF and both timing models. Use the 1.1 models with the 1.1 netlist. Their
+arcs were not compared with 1.0's one by one.
+
+=====================================  ===========================  ================================================
+Figure, release 1.1                    Value                        Run
+=====================================  ===========================  ================================================
+Placed cells                           48,591                       final stage, sign-off run of commit
+                                                                    de0bd14
+Worst setup slack                      +42.4 ps at func SS          sign-off ``slack``, the same run
+Worst hold slack                       +6.0 ps at FF                sign-off ``slack``, the same run
+Power of the virus run, TT             95.12 mW                     sign-off ``power``, the same run
+Virus against sustained                1.586 x (at least 1.3)       ``make te-edge-power-ratio``, the same run
+Block drop at 1.25 x virus (estimate)  2.09% VDD, 1.77% VSS         ``make te-edge-ir-map``, the same run
+Block drop at virus power (estimate)   2.06% VDD, 1.77% VSS         sign-off ``ir``, the same run
+TE pin to decision, both edges         5 core cycles at most        ``make te-edge-te-latency`` on the ECO netlist,
+                                                                    the same run
+Scan chain 1 (core_clk)                1,765 flops                  ECO patch stage
+                                                                    (``build/te_edge/layout/scan_chains.txt``)
+=====================================  ===========================  ================================================
+
 Known limitations
 -----------------
 

@@ -136,3 +136,33 @@ give the causes and fixes.
      - 48,568
      - 7,822
 
+   * - `TE edge ECO <eco_te_edge.rst>`_, cones copied gate by gate
+     - none
+     - ECO to GDS
+     - -675.6 flow
+     - -29,384.7 flow
+     - not read
+     - 783 gcells
+     - 0
+     - not counted
+     - not read
+   * - `TE edge ECO <eco_te_edge.rst>`_, substitutions chosen by simulation
+     - none
+     - ECO to GDS, whole sign-off: ``equiv`` and ``gatesim`` fail on tracker 1
+     - 0 (+25.1 flow)
+     - 0
+     - +6.0 flow
+     - 783 gcells
+     - 0
+     - not counted
+     - not read
+   * - `TE edge ECO <eco_te_edge.rst>`_, substitutions and reuses proved
+     - de0bd14
+     - ECO to GDS, both releases' whole sign-off and own checks from a clean checkout, SIGNOFF PASS at both
+     - 0 (+42.4)
+     - 0
+     - +6.0
+     - 783 gcells
+     - 0
+     - 48,591
+     - 7,825

@@ -14,3 +14,18 @@ cocoara_dsi,setup_slack_ns,0.043803
 cocoara_dsi,synth_cells,41509
 cocoara_dsi,timed_endpoints,47440
 cocoara_dsi,wire_length_um,618309
+cocoara_dsi_te_edge,bench_cycles,78574
+cocoara_dsi_te_edge,bench_ppi_word_rate_pct,100
+cocoara_dsi_te_edge,cell_area_um2,7824.97
+cocoara_dsi_te_edge,core_area_um2,35321.6
+cocoara_dsi_te_edge,die_area_um2,37062.8
+cocoara_dsi_te_edge,excepted_endpoints,6190
+cocoara_dsi_te_edge,exceptions,29
+cocoara_dsi_te_edge,hold_slack_ns,0.006028
+cocoara_dsi_te_edge,max_delays_ns,1.111
+cocoara_dsi_te_edge,period_ns,1.111
+cocoara_dsi_te_edge,power_mw,95.1202
+cocoara_dsi_te_edge,setup_slack_ns,0.042354
+cocoara_dsi_te_edge,synth_cells,41541
+cocoara_dsi_te_edge,timed_endpoints,47448
+cocoara_dsi_te_edge,wire_length_um,620192
