@@ -160,6 +160,12 @@ both layouts, in 35 minutes. From the ECO's run::
     figures: ... cell_area_um2=7825 ... power_mw=95.12 period_ns=1.111 setup_slack_ns=0.042354 hold_slack_ns=0.006028 ...
     SIGNOFF PASS cocoara_dsi_te_edge: 30 passed; not applicable: antenna, levels, faults, record
 
+The release bars then passed on the same ECO database
+(``signoff run signoff/cocoara_dsi_te_edge.toml --release``)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cocoara_dsi_te_edge: 31 passed; not applicable: antenna, levels, faults
+
 The worst setup path is ``u_csr_regs.access_valid`` to
 ``u_tracker0.line_timer[15]`` (+42.4 ps), and the worst hold path the
 ``csr_addr[10]`` input (+6.03 ps), as in release 1.0. The drop at virus power
