@@ -102,19 +102,37 @@ under ``dont_touch`` and a 20 ps margin, because the flow read the 1.0 layout
 18 ps worse than sign-off there. It resized 14 patch cells and added none.
 The hold ECO found nothing to repair.
 
-=================  ========  =============  =============  ============
-Worst slack (ps)   1.0 flow  ECO, before    ECO, after     ECO sign-off
-                             setup repair   setup repair
-=================  ========  =============  =============  ============
-func setup, SS     +25.6     -151.7         +23.4          +42.4
-func hold, FF      +6.0      +6.0           +6.0           +6.03
-shift setup, SS    +173.1    not read       +146.0         not read
-shift hold, FF     +6.0      +6.0           +6.0           +6.03
-func setup, FF     +277.4    not read       +277.5         not read
-=================  ========  =============  =============  ============
+=================  ========  =============  =============  ==========  ==========
+Worst slack (ps)   1.0 flow  ECO flow,      ECO flow,      1.0         ECO
+                             before setup   after setup    sign-off    sign-off
+                             repair         repair
+=================  ========  =============  =============  ==========  ==========
+func setup, SS     +25.6     -151.7         +23.4          +43.8       +42.4
+func hold, SS      +15.8     +15.6          +15.6          +18.6       +18.4
+func setup, FF     +277.4    not read       +277.5         +278.7      +278.8
+func hold, FF      +6.0      not read       +6.0           +6.0        +6.0
+shift setup, SS    +173.1    not read       +146.0         +197.1      +172.4
+shift hold, SS     +15.8     not read       +15.6          +18.6       +18.4
+shift setup, FF    +561.8    not read       +547.1         +574.3      +560.7
+shift hold, FF     +6.0      not read       +6.0           +6.0        +6.0
+=================  ========  =============  =============  ==========  ==========
 
-Sign-off's slack check passed all 42 items in both modes at both corners. Its
-setup and hold figures are the worst over all of them.
+The setup stage times the slow corner in the functional mode alone, so the
+other "before" figures were not read. The hold ECO stage read +6.0 ps in both
+modes at the fast corner before and after, and added nothing. Both sign-off
+columns are from the clean run of commit de0bd14, whose 1.0 figures equal
+those of the sign-off run of commit 214df43. Sign-off's slack check passed all
+42 items at both levels, and its figures above are the worst register paths
+of each mode and corner.
+
+The shift mode's worst setup path runs from ``core_rst_n`` through the test
+mode's reset bypass to the line fill, and it lost 24.7 ps. The bypass gate
+``_43435_`` gained one load, a patch cell that reads the core reset, and its
+load rose from 11.0 to 30.5 fF, because the cone comparison takes the first
+old net of equal function, here the root of the reset tree far to the west,
+and not a buffered copy beside the patch. The functional mode's reset paths
+keep wide margins, and the shift mode's slack is still +172.4 ps, so this was
+left as it is.
 
 The worst path is now the register port's access flag through the new
 ``accept`` into tracker 0's line-time counter (flow +23.4 ps). Release 1.0's
