@@ -50,7 +50,7 @@ set_design_rules -same_polarity
 
 # Read the design and the functional constraints
 read_rtl -top $top {*}$sources
-read_sdc -read_dir /opt/signoff $sdc
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc
 
 # Keep the instantiated clock gates, also any that is always enabled
 set gates [get_cells -hierarchical -filter {ref_name == ICGx1_ASAP7_75t_R}]
@@ -59,8 +59,13 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-# Build the netlist
-synthesize -stages $out/stages
+# Build the netlist, with more effort where a speed grade's make rules ask for it
+set effort {}
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) != ""} {
+    set effort [list -effort $env(SYNTH_EFFORT)]
+    puts "synthesis: effort $env(SYNTH_EFFORT)"
+}
+synthesize {*}$effort -stages $out/stages
 
 # Write the netlist and the register record
 write_netlist $out/$top.v

@@ -4,7 +4,9 @@
 THREADS ?= 8
 
 # Synthesis: $(SYNTH) TOP SDC OUTPUT_FOLDER THREADS SOURCES..
-SYNTH = gatesyn tools/synth.tcl
+# A speed grade may ask for more effort (low, medium, high or max); empty keeps the default
+SYNTH_EFFORT ?=
+SYNTH = SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl
 SYNTH_THREADS = $(THREADS)
 
 # Place and route: $(PNR) SCRIPT
