@@ -1,7 +1,11 @@
 # Functional mode constraints
 
 # Clocks
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+# The core runs at 900 MHz unless a speed grade's constraints set its period first.
+if {![info exists core_period]} {
+    set core_period 1111
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ppi_clk -period 3555 [get_ports ppi_clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]
@@ -70,12 +74,12 @@ set_output_delay {*}$register -min 0 $register_outputs
 
 # Asynchronous inputs
 # TE enters through a two-flop synchronizer in each tracker, so its pin-to-flop path is bounded by one core period and has no hold check. The TE-to-decision latency counts on that bound.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {te0 te1}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {te0 te1}]
 set_false_path -hold -from [get_ports {te0 te1}]
 
 # Resets assert asynchronously and are released through a reset synchronizer in their domain, so one core period bounds each reset pin's paths, with no hold check.
 set resets [get_ports {core_rst_n pt_rst_n ppi_rst_n reg_rst_n}]
-set_max_delay 1111 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Scan ports
@@ -90,12 +94,12 @@ proc reaches_cells {pins} {
 }
 foreach port [get_ports {scan_in[*]}] {
     if {[reaches_cells [get_fanout -from $port -endpoints_only -flat]]} {
-        set_max_delay 1111 -ignore_clock_latency -from $port
+        set_max_delay $core_period -ignore_clock_latency -from $port
     }
 }
 foreach port [get_ports {scan_out[*]}] {
     if {[reaches_cells [get_fanin -to $port -startpoints_only -flat]]} {
-        set_max_delay 1111 -ignore_clock_latency -to $port
+        set_max_delay $core_period -ignore_clock_latency -to $port
     }
 }
 
@@ -115,10 +119,10 @@ if {[info exists free_test_pins]} {
 
 # Clock crossings
 # The three clocks are asynchronous. Each crossing is a two-flop synchronizer, or words that a synchronized handshake or Gray pointer holds still while they are read, so one core period bounds it in place of a timed path, and it has no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ppi_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ppi_clk] -to [get_clocks core_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ppi_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ppi_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ppi_clk]
 set_false_path -hold -from [get_clocks ppi_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
