@@ -8,6 +8,7 @@ SIM_MODELS = $(sort $(wildcard sim/*.v))
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SYNTH_DIR = build/synth
 SYNTH_SDC = constraints/func.sdc
+SYNTH_SDC_FILES = $(SYNTH_SDC)
 DESIGN_NETLIST = $(SYNTH_DIR)/$(TOP).v
 
 include flow/flow.mk
@@ -16,13 +17,14 @@ include flow/reports.mk
 include tests/checks.mk
 include tests/power.mk
 include eco/te_edge/te_edge.mk
+include grades/1ghz/grade.mk
 
 .PHONY: all ci lint bumps te-latency layout equivalence-final bench unit model-test synth place-global place check-floorplan equivalence \
-  signoff-function signoff-early signoff signoff-run own-checks clean always
+  signoff-function signoff-early signoff released-check signoff-run own-checks clean always
 
 .DEFAULT_GOAL := all
 
-all: layout te-edge-layout
+all: layout te-edge-layout grade-layout
 
 ci:
 	scripts/ci.sh
@@ -45,9 +47,9 @@ model-test:
 	python3 model/test_model.py
 
 # Synthesize when the sources or constraints change in content
-$(SYNTH_DIR)/inputs.sum: $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk always
+$(SYNTH_DIR)/inputs.sum: $(RTL) $(SYNTH_SDC_FILES) tools/synth.tcl tools/tools.mk always
 	@mkdir -p $(@D)
-	@sha256sum $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk > $@.new
+	@{ sha256sum $(RTL) $(SYNTH_SDC_FILES) tools/synth.tcl tools/tools.mk; echo "$(SYNTH)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(DESIGN_NETLIST): $(SYNTH_DIR)/inputs.sum
@@ -77,9 +79,11 @@ bumps: signoff/$(TOP).bumps.toml
 check-floorplan: layout-check layout-check-fault
 
 # Prove the netlist after stitching, and the final one, equal to the RTL
+EQUIV_WORK ?= build/eq
+
 equivalence: $(LAYOUT_DIR)/3_stitch.odb
 	$(EQUIV) -top $(TOP) -netlist $(abspath $(LAYOUT_DIR)/3_stitch.v) -hints $(abspath $(SYNTH_DIR)/stages) \
-	  -work build/eq $(abspath $(RTL))
+	  -work $(EQUIV_WORK) $(abspath $(RTL))
 
 equivalence-final: $(LAYOUT_DIR)/6_final.odb
 	$(EQUIV) -top $(TOP) -netlist $(abspath $(LAYOUT_DIR)/6_final.v) -hints $(abspath $(SYNTH_DIR)/stages) \
@@ -97,13 +101,18 @@ signoff-function:
 signoff-early: $(LAYOUT_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out build/signoff_early
 
-# The whole sign-off runs of release 1.0 and of its TE edge ECO, and the project's own checks on both final layouts,
-# which make -j2 runs side by side
+# The whole sign-off runs of release 1.0, of its TE edge ECO and of the 1 GHz grade, and the project's own checks on
+# the three final layouts, which make -j2 runs side by side. Both releases' rebuilt databases must first equal the
+# signed-off ones.
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-run own-checks te-edge-signoff-run te-edge-own-checks
+signoff: released-check signoff-run own-checks te-edge-signoff-run te-edge-own-checks grade-signoff-run grade-own-checks
 
-signoff-run: layout views
+released-check: layout te-edge-layout
+	scripts/released_check.sh
+	scripts/released_check.sh --fault
+
+signoff-run: layout views | released-check
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full $(SIGNOFF_FLAGS)
 
 own-checks: layout

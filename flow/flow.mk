@@ -18,11 +18,16 @@ LAYOUT_MACROS ?= fakeram_256x128 fakeram7_128x64 fakeram7_256x32
 PICTURE_TOOL ?= openroad -no_init -no_splash -exit
 GDS_TOOL ?= klayout -zz -r
 
-LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl
+# A speed grade names its own settings file, which the stages read after flow/settings.tcl
+LAYOUT_SETTINGS ?=
+LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
+# A grade that drops into a release's place copies its pins from that release's abstract
+LAYOUT_PINS_SCRIPT ?= pins
+LAYOUT_PINS_INPUTS ?=
 LAYOUT_CORNERS = flow/corners.tcl $(LAYOUT_COMMON)
 LAYOUT_ENV = FLOW_DIR=$(abspath flow) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
   DESIGN_NETLIST=$(abspath $(DESIGN_NETLIST)) DESIGN_SDC=$(abspath $(DESIGN_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
-  FUNC_SDC=$(abspath $(FUNC_SDC))
+  FUNC_SDC=$(abspath $(FUNC_SDC)) $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LAYOUT_SETTINGS)))
 LAYOUT_SUMS = $(LAYOUT_DIR)/sums
 LAYOUT_LOGS = $(LAYOUT_DIR)/logs
 
@@ -68,7 +73,7 @@ define layout_stage
 endef
 
 $(eval $(call layout_sum,floorplan,flow/floorplan.tcl flow/macros.tcl $(LAYOUT_COMMON) $(DESIGN_SDC_FILES),$(DESIGN_NETLIST)))
-$(eval $(call layout_sum,pins,flow/pins.tcl $(LAYOUT_COMMON),$(LAYOUT_DIR)/2_1_floorplan.odb))
+$(eval $(call layout_sum,pins,flow/$(LAYOUT_PINS_SCRIPT).tcl $(LAYOUT_PINS_INPUTS) $(LAYOUT_COMMON),$(LAYOUT_DIR)/2_1_floorplan.odb))
 $(eval $(call layout_sum,pdn,flow/pdn.tcl $(LAYOUT_COMMON),$(LAYOUT_DIR)/2_2_pins.odb))
 $(eval $(call layout_sum,scan_swap,flow/scan_swap.tcl $(LAYOUT_COMMON),$(LAYOUT_DIR)/2_floorplan.odb))
 $(eval $(call layout_sum,place_global,flow/place_global.tcl $(LAYOUT_COMMON) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/3_scan.odb))
@@ -92,7 +97,7 @@ $(LAYOUT_DIR)/2_1_floorplan.odb: $(LAYOUT_SUMS)/floorplan.sum
 	$(call layout_stage,floorplan)
 
 $(LAYOUT_DIR)/2_2_pins.odb: $(LAYOUT_SUMS)/pins.sum
-	$(call layout_stage,pins)
+	$(call layout_stage,$(LAYOUT_PINS_SCRIPT))
 
 $(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_SUMS)/pdn.sum
 	$(call layout_stage,pdn)

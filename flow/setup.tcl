@@ -2,6 +2,11 @@
 
 source $::env(FLOW_DIR)/settings.tcl
 
+# Take a speed grade's settings over the release's, where the grade's make rules name a file
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
+}
+
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set layout_dir $::env(LAYOUT_DIR)
 set report_dir $layout_dir/reports

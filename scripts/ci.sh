@@ -35,6 +35,11 @@ step early make signoff-early
 step te_latency make te-latency
 step reset_x make reset-x
 step slvt make slvt-share
+step grade_function make grade-function
+step grade_flow make grade-place-global
+step grade_floorplan make grade-check-floorplan
+step grade_equivalence make grade-equivalence-stitch
+step grade_early make grade-early
 
 echo
 if [ $failed -gt 0 ]; then

@@ -1,14 +1,5 @@
-# Cocoara-DSI sign-off tables shared by release 1.0 and its ECOs
+# Cocoara-DSI sign-off tables shared by release 1.0, its ECOs and the 1 GHz grade
 include = ["signoff/cocoara_dsi.bumps.toml"]
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # Shift-mode port delays, at a fifth of the 10 ns shift period
 [[timing.port]]

@@ -1,6 +1,15 @@
 include = ["signoff/cocoara_dsi.limits.toml", "signoff/cocoara_dsi.common.toml"]
 design = "design.json"
 
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/synth/cocoara_dsi.v"
 def = "build/layout/6_final.def"

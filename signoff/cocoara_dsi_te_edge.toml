@@ -1,6 +1,15 @@
 include = ["signoff/cocoara_dsi.limits.toml", "signoff/cocoara_dsi.common.toml", "signoff/cocoara_dsi_te_edge.frozen.toml"]
 design = "eco/te_edge/design.json"
 
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # The ECO's netlist is the patched RTL's, synthesized with the release 1.0 script
 [files]
 synth = "build/te_edge/synth/cocoara_dsi.v"

@@ -1,0 +1,57 @@
+# Release 2.0: the 1 GHz grade, a new layout of the release 1.1 sources at a core period of 1.000 ns
+
+# Keep the including makefile's default goal
+grade_default_goal := $(.DEFAULT_GOAL)
+
+GRADE_DIR = build/1ghz
+GRADE_SRC = $(TE_EDGE_SRC)
+GRADE_CONFIG = signoff/$(TOP)_1ghz.toml
+GRADE_LIMITS = signoff/$(TOP)_1ghz.limits.toml
+GRADE_LAYOUT = $(GRADE_DIR)/layout
+GRADE_SYNTH_DIR = $(GRADE_DIR)/synth
+GRADE_SDC_FILES = constraints/func.sdc constraints/flow.sdc constraints/shift.sdc constraints/1ghz/func.sdc \
+  constraints/1ghz/flow.sdc
+
+# The release's synthesis and layout rules, run on the patched copy with the grade's constraints, settings and folders
+GRADE_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(GRADE_SYNTH_DIR) SYNTH_SDC=constraints/1ghz/func.sdc \
+  SYNTH_SDC_FILES="constraints/1ghz/func.sdc constraints/func.sdc" SYNTH_EFFORT=high \
+  LAYOUT_DIR=$(GRADE_LAYOUT) DESIGN_SDC=constraints/1ghz/flow.sdc FUNC_SDC=constraints/1ghz/func.sdc \
+  DESIGN_SDC_FILES="$(GRADE_SDC_FILES)" LAYOUT_SETTINGS=grades/1ghz/settings.tcl LIMITS_FILE=$(GRADE_LIMITS) \
+  LAYOUT_PINS_SCRIPT=pins_copy LAYOUT_PINS_INPUTS=views/$(TOP).lef \
+  RTL="$$(xargs < $(GRADE_SRC)/rtl.list)"
+
+.PHONY: grade-synth grade-place-global grade-place grade-check-floorplan grade-layout grade-equivalence-stitch \
+  grade-function grade-early \
+  grade-signoff-run
+
+grade-synth: te-edge-src
+	@$(GRADE_MAKE) synth
+
+grade-place-global: te-edge-src
+	@$(GRADE_MAKE) place-global
+
+grade-place: te-edge-src
+	@$(GRADE_MAKE) place
+
+grade-check-floorplan: te-edge-src
+	@$(GRADE_MAKE) check-floorplan
+
+grade-layout: te-edge-src
+	@$(GRADE_MAKE) layout
+
+# Prove the stitched netlist equal to the patched RTL
+grade-equivalence-stitch: te-edge-src
+	@$(GRADE_MAKE) equivalence EQUIV_WORK=$(GRADE_DIR)/eq
+
+# Sign-off runs of the grade, each with its own output folder
+grade-function: te-edge-src
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff_1ghz_function
+
+grade-early: grade-place
+	signoff run $(GRADE_CONFIG) --early $(GRADE_LAYOUT)/3_place.def --out build/signoff_1ghz_early
+
+# The grade's whole run waits for release 1.1's, so that one whole sign-off runs at a time
+grade-signoff-run: grade-layout | te-edge-signoff-run
+	signoff run $(GRADE_CONFIG) --out build/signoff_1ghz $(SIGNOFF_FLAGS)
+
+.DEFAULT_GOAL := $(grade_default_goal)
