@@ -1,6 +1,9 @@
 # Floorplan and scan check
 
 source $::env(FLOW_DIR)/settings.tcl
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
+}
 
 # Targets
 set target_utilization 53.0
@@ -43,6 +46,11 @@ proc pass {text} {
 
 proc um {value} {
   return [expr {double($value) / $::units}]
+}
+
+# Tell a spare cell of the grade by its name
+proc is_spare {inst} {
+  return [expr {[info exists ::spare_group_cells] && [string match $::spare_prefix* [$inst getName]]}]
 }
 
 # Apply a deliberate fault from a test case, to see the check fail on it
@@ -407,7 +415,7 @@ proc scan_sinks {net} {
 if {$stage != "floorplan"} {
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
       incr scan_flops
     }
   }
@@ -487,6 +495,132 @@ if {$stage != "floorplan"} {
     miss "scan enable drives $direct pins without a buffer tree"
   } else {
     pass "scan enable buffered, $direct loads on its port"
+  }
+}
+
+# Check the spare cells: their count by region, none in the bank row's band, every input tied and no flop on a chain
+if {[info exists spare_group_cells] && $stage in {floorplan stitched}} {
+  puts "check: spare cells come with detailed placement, none at $stage"
+} elseif {[info exists spare_group_cells]} {
+  set halo [expr {round($macro_halo * $units)}]
+  set bank_row {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] != $bank_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$bank_row == {}} {
+      set bank_row [list [$box xMin] [$box yMin] [$box xMax]]
+    }
+    lassign $bank_row west bottom east
+    set bank_row [list [expr {min($west, [$box xMin])}] [expr {min($bottom, [$box yMin])}] [expr {max($east, [$box xMax])}]]
+  }
+  if {$bank_row == {}} {
+    miss "no $bank_master to hold the spare cells away from"
+    set bank_row [list [$core xMax] [$core yMax] [$core xMax]]
+  }
+  lassign $bank_row west bottom east
+  set band_west [expr {$west - $halo}]
+  set band_east [expr {$east + $halo}]
+  set band_bottom [expr {$bottom - $halo - round($spare_band_depth * $units)}]
+  set south_top [expr {[$core yMin] + round($south_band_height * $units)}]
+
+  set spares 0
+  set flops 0
+  set in_band {}
+  set chained {}
+  set untied {}
+  set unclocked {}
+  set loose {}
+  array set region_count {}
+  set type_count [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_spare $inst]} {
+      continue
+    }
+    incr spares
+    set master_name [[$inst getMaster] getName]
+    dict incr type_count $master_name
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set band [expr {$y < $south_top ? "south" : $y < $band_bottom ? "middle" : "north"}]
+    set column [expr {$x < $band_west ? "west" : $x < $band_east ? "middle" : "east"}]
+    incr region_count($band,$column)
+    if {[$box xMax] > $band_west && [$box xMin] < $band_east && [$box yMax] > $band_bottom} {
+      lappend in_band [$inst getName]
+    }
+    if {$master_name == $spare_tie_master} {
+      if {![$inst isDoNotTouch]} {
+        lappend loose [$inst getName]
+      }
+      continue
+    }
+    if {$master_name == $spare_flop_master} {
+      incr flops
+      if {[info exists on_chain([$inst getName])]} {
+        lappend chained [$inst getName]
+      }
+      if {[clock_port [[$inst findITerm CLK] getNet]] != $spare_clock_port} {
+        lappend unclocked [$inst getName]
+      }
+    } elseif {![$inst isDoNotTouch]} {
+      lappend loose [$inst getName]
+    }
+    foreach iterm [signal_inputs $inst] {
+      if {[[$iterm getMTerm] getSigType] == "CLOCK"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver [expr {$net == "NULL" ? "NULL" : [driver_term $net]}]
+      if {$driver == "NULL" || [[[$driver getInst] getMaster] getName] != $spare_tie_master} {
+        lappend untied [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+
+  puts [format "check: spare cells %8s %8s %8s" west middle east]
+  foreach band {north middle south} {
+    set counts {}
+    foreach column {west middle east} {
+      lappend counts [expr {[info exists region_count($band,$column)] ? $region_count($band,$column) : 0}]
+    }
+    puts [format "check:   %-6s band %8d %8d %8d" $band {*}$counts]
+  }
+  set types {}
+  dict for {master_name count} $type_count {
+    lappend types "$count $master_name"
+  }
+  puts "check: spare cells by type: [join $types {, }]"
+
+  set expected [expr {$spare_group_count * $spare_group_size}]
+  set spare_faults 0
+  if {abs($spares - $expected) > $spare_count_tolerance * $expected} {
+    miss "$spares spare cells, not about $expected"
+    incr spare_faults
+  }
+  if {[llength $in_band] > 0} {
+    miss "[llength $in_band] spare cells in the bank row or the band below it, such as [lindex $in_band 0]"
+    incr spare_faults
+  }
+  if {[llength $chained] > 0} {
+    miss "[llength $chained] spare flops on a scan chain, such as [lindex $chained 0]"
+    incr spare_faults
+  }
+  if {[llength $unclocked] > 0} {
+    miss "[llength $unclocked] spare flops not clocked from $spare_clock_port, such as [lindex $unclocked 0]"
+    incr spare_faults
+  }
+  if {[llength $untied] > 0} {
+    miss "[llength $untied] spare inputs not tied low, such as [lindex $untied 0]"
+    incr spare_faults
+  }
+  if {[llength $loose] > 0} {
+    miss "[llength $loose] spare gates or ties without dont_touch, such as [lindex $loose 0]"
+    incr spare_faults
+  }
+  if {$spare_faults == 0} {
+    pass "$spares spare cells of about $expected, none in the bank row's band, $flops flops on $spare_clock_port and on no chain"
   }
 }
 

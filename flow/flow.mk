@@ -78,7 +78,7 @@ $(eval $(call layout_sum,pdn,flow/pdn.tcl $(LAYOUT_COMMON),$(LAYOUT_DIR)/2_2_pin
 $(eval $(call layout_sum,scan_swap,flow/scan_swap.tcl $(LAYOUT_COMMON),$(LAYOUT_DIR)/2_floorplan.odb))
 $(eval $(call layout_sum,place_global,flow/place_global.tcl $(LAYOUT_COMMON) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/3_scan.odb))
 $(eval $(call layout_sum,scan_stitch,flow/scan_stitch.tcl $(LAYOUT_COMMON) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/3_gpl.odb))
-$(eval $(call layout_sum,place_detail,flow/place_detail.tcl $(LAYOUT_COMMON) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/3_stitch.odb))
+$(eval $(call layout_sum,place_detail,flow/place_detail.tcl flow/spares.tcl $(LAYOUT_COMMON) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/3_stitch.odb))
 $(eval $(call layout_sum,picture,flow/picture.tcl,$(LAYOUT_DIR)/3_place.odb))
 $(eval $(call layout_sum,cts,flow/cts.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/3_place.odb))
 $(eval $(call layout_sum,cts_repair,flow/cts_repair.tcl $(LAYOUT_CORNERS) $(DESIGN_SDC_FILES),$(LAYOUT_DIR)/4_1_tree.odb))

@@ -6,6 +6,11 @@ read_constraints
 check_constraints place_detail
 set_dont_use $dont_use_cells
 
+# Add spare cells where the settings ask for them
+if {[info exists spare_group_cells]} {
+  source $::env(FLOW_DIR)/spares.tcl
+}
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design

@@ -88,6 +88,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--fault", action="store_true")
+    parser.add_argument("--spares", default="", help="name prefix of spare flops, which stay off the chains")
     arguments = parser.parse_args()
 
     for path in (arguments.netlist, arguments.chains):
@@ -114,9 +115,15 @@ def main():
         if missing:
             problems.append(f"chain {chain['index']}: {len(missing)} flops not in the netlist, such as {missing[0]}")
         listed.update(chain["flops"])
-    left_out = len(set(scan_flops) - listed)
+    spares = {name for name in scan_flops if arguments.spares and name.startswith(arguments.spares)}
+    chained_spares = spares & listed
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flops are on a chain, such as {sorted(chained_spares)[0]}")
+    left_out = len(set(scan_flops) - listed - spares)
     if left_out:
         problems.append(f"{left_out} scan flops of the netlist are on no chain")
+    if spares:
+        print(f"{len(spares)} spare flops ({arguments.spares}*) are left off the chains")
     if problems:
         stop("\n".join(problems))
     print(f"every scan flop of the netlist is on one listed chain ({len(listed)} flops)")

@@ -3,6 +3,7 @@
 #
 # tests/scan/run.sh [--netlist FILE] [--chains FILE]   shift a pattern through every chain
 # tests/scan/run.sh --fault                             the same on a copy with one link broken, which must fail
+# tests/scan/run.sh --spares PREFIX                     leave the spare flops named PREFIX* off the chain check
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -10,11 +11,13 @@ cd "$(dirname "$0")/../.."
 NETLIST=build/layout/3_stitch.v
 CHAINS=build/layout/scan_chains.txt
 MODE=normal
+SPARES=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) NETLIST=${2:?}; shift 2 ;;
     --chains) CHAINS=${2:?}; shift 2 ;;
     --fault) MODE=fault; shift ;;
+    --spares) SPARES=${2:?}; shift 2 ;;
     *) echo "unknown argument $1"; echo "0 passed, 1 failed"; exit 1 ;;
   esac
 done
@@ -44,6 +47,7 @@ mkdir -p "$BUILD" || give_up "cannot create $BUILD"
 echo "netlist $NETLIST, chains $CHAINS"
 ARGS=(--netlist "$NETLIST" --chains "$CHAINS" --out "$BUILD")
 [ $MODE = fault ] && ARGS+=(--fault)
+[ -n "$SPARES" ] && ARGS+=(--spares "$SPARES")
 python3 tests/scan/prepare.py "${ARGS[@]}" || exit 1
 mapfile -t PLUSARGS < "$BUILD/plusargs"
 
