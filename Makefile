@@ -41,6 +41,7 @@ unit:
 	tests/unit/infra/run.sh
 	tests/unit/scheduler/run.sh
 	tests/unit/packetizer/run.sh
+	tests/unit/dcs_queue/run.sh
 
 # Check the reference model against its own known values
 model-test:

@@ -35,6 +35,7 @@ step early make signoff-early
 step te_latency make te-latency
 step reset_x make reset-x
 step slvt make slvt-share
+step dcs_queue tests/unit/dcs_queue/run.sh
 step grade_function make grade-function
 step grade_flow make grade-place-global
 step grade_floorplan make grade-check-floorplan
