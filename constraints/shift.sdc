@@ -86,13 +86,17 @@ set_output_delay {*}$register -max 2000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # Asynchronous inputs
+# The bounds below are one functional core period, 1111 ps unless a speed grade's constraints set it first.
+if {![info exists core_period]} {
+    set core_period 1111
+}
 # TE enters through a two-flop synchronizer in each tracker, so its pin-to-flop path is bounded by one core period and has no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {te0 te1}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {te0 te1}]
 set_false_path -hold -from [get_ports {te0 te1}]
 
 # The resets reach their registers straight from the pins in test mode and stay inactive while the chains shift. One core period bounds them, as in functional mode, and they have no hold check.
 set resets [get_ports {core_rst_n pt_rst_n ppi_rst_n reg_rst_n}]
-set_max_delay 1111 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # A reset reaches the ready, valid, acknowledge and request outputs that it gates without a clock, and the receiver takes that edge as a reset, not as a transfer, so these paths are not held to the port budgets.
@@ -101,10 +105,10 @@ set_false_path -from $resets -to $reset_gated_outputs
 
 # Clock crossings
 # The tester drives the three clock pins from separate channels, so the clocks stay unrelated in shift too. Each crossing is bounded by one core period, as in functional mode, and has no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ppi_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ppi_clk] -to [get_clocks core_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ppi_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ppi_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ppi_clk]
 set_false_path -hold -from [get_clocks ppi_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]

@@ -5,7 +5,7 @@ open_stage 2_1_floorplan
 set block [design_block]
 set tech [[ord::get_db] getTech]
 
-# Read every pin shape of the abstract
+# Read the shapes of every signal pin of the abstract; the grid step makes the supply pins
 set channel [open $pin_source_lef]
 set shapes [dict create]
 set pin ""
@@ -14,6 +14,9 @@ while {[gets $channel line] >= 0} {
   if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> name]} {
     set pin $name
   } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name == $pin} {
+    set pin ""
+  } elseif {$pin != "" && [regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} {
+    dict unset shapes $pin
     set pin ""
   } elseif {$pin != "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
     set layer $name

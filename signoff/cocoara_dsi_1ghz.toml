@@ -1,14 +1,14 @@
 include = ["signoff/cocoara_dsi_1ghz.limits.toml", "signoff/cocoara_dsi.common.toml"]
 design = "grades/1ghz/design.json"
 
-# modes: the functional constraints at the grade's core period, the shift constraints as in release 1.0
+# modes: release 1.0's constraints, with every bound of one core period at the grade's 1.000 ns
 [[mode]]
 name = "func"
 sdc = ["constraints/1ghz/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/1ghz/shift.sdc"]
 
 # The grade's netlist is the patched RTL's, synthesized at 1.000 ns with the release's script
 [files]
@@ -21,6 +21,11 @@ gds = "build/1ghz/layout/6_final.gds"
 start = "build/layout/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the grade drops into release 1.0's place in the chip, so its outline, pins and pin order are release 1.0's, while its cells, clock trees and wires are its own"
+
+# The grade's grid step writes release 1.0's bumps and feed points for the same outline
+[[rebuilt]]
+committed = "signoff/cocoara_dsi.bumps.toml"
+built = "build/1ghz/layout/cocoara_dsi.bumps.toml"
 
 # Abstract LEF that make grade-views writes from the grade's layout
 [[rebuilt]]
