@@ -8,16 +8,21 @@ VIEWS_DIR ?= build/views
 VIEWS_COMMIT_DIR ?= views
 VIEWS_FINAL_DB ?= $(VIEWS_LAYOUT_DIR)/6_final.odb
 VIEWS_FUNC_SDC ?= constraints/func.sdc
+# The functional constraints and the files of the project that they source, which the model constraints read in place
+VIEWS_FUNC_SDC_FILES ?= $(VIEWS_FUNC_SDC)
 VIEWS_SHIFT_SDC ?= constraints/shift.sdc
+# A speed grade names its settings file, which the view sessions read after flow/settings.tcl as its layout did
+VIEWS_SETTINGS ?=
 VIEWS_CORNERS = ss ff
 VIEWS_MODES = func shift
 VIEWS_THREADS ?= 4
 
 VIEWS_MODEL_SDC = $(VIEWS_DIR)/func_model.sdc
 VIEWS_LOGS = $(VIEWS_DIR)/logs
-VIEWS_SCRIPTS = flow/views_setup.tcl $(LAYOUT_CORNERS)
+VIEWS_SCRIPTS = flow/views_setup.tcl $(LAYOUT_CORNERS) $(VIEWS_SETTINGS)
 VIEWS_ENV = FLOW_DIR=$(abspath flow) LAYOUT_DIR=$(abspath $(VIEWS_LAYOUT_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-  VIEWS_FINAL_DB=$(abspath $(VIEWS_FINAL_DB)) VIEWS_MODEL_SDC=$(abspath $(VIEWS_MODEL_SDC))
+  VIEWS_FINAL_DB=$(abspath $(VIEWS_FINAL_DB)) VIEWS_MODEL_SDC=$(abspath $(VIEWS_MODEL_SDC))$(if $(VIEWS_SETTINGS), \
+  LAYOUT_SETTINGS=$(abspath $(VIEWS_SETTINGS)))
 
 VIEWS_COMMITTED = $(LAYOUT_TOP).lef $(LAYOUT_TOP)_ss.lib $(LAYOUT_TOP)_ff.lib
 VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(LAYOUT_TOP)_$(corner).spef)
@@ -53,11 +58,16 @@ define views_stage
 	fi
 endef
 
-# Functional constraints without driving cells, for the models
-$(VIEWS_MODEL_SDC): $(VIEWS_FUNC_SDC)
+# Functional constraints without driving cells, for the models. The files of the project that they source are read
+# in place, so that the models' constraints stand alone; constraints that source none come through line for line.
+$(VIEWS_MODEL_SDC): $(VIEWS_FUNC_SDC_FILES) flow/views_model_sdc.tcl
 	@mkdir -p $(@D)
-	@grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	@tclsh flow/views_model_sdc.tcl $(VIEWS_FUNC_SDC) > $@.read || { rm -f $@.read; exit 1; }
+	@grep -v '^[[:space:]]*set_driving_cell' $@.read > $@; status=$$?; rm -f $@.read; exit $$status
 	@if grep -n '^[^#]*set_driving_cell' $@; then echo "views: $@ still sets driving cells"; rm -f $@; exit 1; fi
+	@if grep -nE '^[[:space:]]*source[[:space:]]+([^/[:space:]]|$(CURDIR)/)' $@; then \
+	  echo "views: $@ still sources a file of the project"; rm -f $@; exit 1; \
+	fi
 
 $(VIEWS_DIR)/$(LAYOUT_TOP).lef: flow/views_lef.tcl $(VIEWS_SCRIPTS) $(VIEWS_FINAL_DB)
 	$(call views_stage,views_lef,lef)

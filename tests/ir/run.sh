@@ -3,6 +3,9 @@
 #
 # tests/ir/run.sh           solve VDD and VSS fed at every bump, and hold each rail's worst drop to 3%
 # tests/ir/run.sh --fault   feed each rail at one bump alone, which must fail
+#
+# IR_LIMITS_FILE names the limits that state the SRAM power (signoff/cocoara_dsi.limits.toml by default), and the
+# power run that gives the virus power takes POWER_PERIOD_NS and POWER_SDC_FILE from the environment.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -11,7 +14,7 @@ BUILD=build/ir
 LAYOUT_DIR=${LAYOUT_DIR:-build/layout}
 INSTANCES=build/power/virus.instances.tsv
 BUMPS=$LAYOUT_DIR/cocoara_dsi.bumps.csv
-LIMITS=signoff/cocoara_dsi.limits.toml
+LIMITS=${IR_LIMITS_FILE:-signoff/cocoara_dsi.limits.toml}
 SCALE=1.25
 SUPPLY=0.70
 LIMIT_PCT=3.0

@@ -4,13 +4,17 @@
 # tests/power/run.sh           simulate the workload and the virus, and hold their standard-cell power ratio to 1.3
 # tests/power/run.sh --fault   take the workload in place of the virus, which must fail
 # tests/power/run.sh --virus   simulate the virus alone and write its SAIF and a VCD of the ports to build/virus
+#
+# POWER_PERIOD_NS sets the core clock of the simulations (1.111 by default) and POWER_SDC_FILE the constraints of
+# the power analysis (constraints/func.sdc by default), so that a speed grade is measured at its own clock.
 
 set -u
 cd "$(dirname "$0")/../.."
 
 BUILD=build/power
 LAYOUT_DIR=${LAYOUT_DIR:-build/layout}
-PERIOD=1.111
+PERIOD=${POWER_PERIOD_NS:-1.111}
+SDC=${POWER_SDC_FILE:-constraints/func.sdc}
 MIN_RATIO=1.3
 SCOPE=power_top/bench/dut
 TB_FILES=(tests/power/power_top.sv tb/bench_pkg.sv tb/cocoara_dsi_tb.sv)
@@ -32,6 +36,10 @@ give_up() {
 }
 
 mkdir -p "$BUILD" || give_up "cannot create $BUILD"
+awk -v period="$PERIOD" 'BEGIN { exit !(period ~ /^[0-9]+(\.[0-9]+)?$/ && period > 0) }' \
+  || give_up "core period '$PERIOD' is not a positive number of ns"
+# The bench notes its core period with four decimals, which tells a run at this period from one at another
+PERIOD_NOTE="core period $(printf '%.4f' "$PERIOD") ns"
 command -v verilator > /dev/null || give_up "verilator not found"
 DUT_FILES=(rtl/*.v)
 SIM_FILES=(sim/*.v)
@@ -44,6 +52,7 @@ if [ $MODE != virus ]; then
   for FILE in 6_final.def 6_final.spef; do
     [ -s "$LAYOUT_DIR/$FILE" ] || give_up "missing $LAYOUT_DIR/$FILE"
   done
+  [ -s "$SDC" ] || give_up "missing $SDC"
 fi
 
 # Build a testbench unless its binary is newer than every source
@@ -74,7 +83,8 @@ build_bench "$BUILD" --trace-saif || give_up "build failed, see $BUILD/build.log
 simulate() {
   local name=$1
   local log="$BUILD/$name.log"
-  if [ -s "$BUILD/$name.saif" ] && [ "$BUILD/$name.saif" -nt "$BINARY" ] && grep -q "^BENCH PASS" "$log" 2> /dev/null; then
+  if [ -s "$BUILD/$name.saif" ] && [ "$BUILD/$name.saif" -nt "$BINARY" ] && grep -q "^BENCH PASS" "$log" 2> /dev/null \
+      && grep -qF "$PERIOD_NOTE" "$log"; then
     echo "$name: activity in $BUILD/$name.saif is up to date"
     return 0
   fi
@@ -85,6 +95,11 @@ simulate() {
     echo "$name: the run failed, see $log"
     return 1
   fi
+  if ! grep -qF "$PERIOD_NOTE" "$log"; then
+    echo "$name: the run did not report a $PERIOD_NOTE, see $log"
+    rm -f "$BUILD/$name.saif"
+    return 1
+  fi
   echo "$name: simulated in $((SECONDS - start)) s, $(grep -h '^FIGURE cycles' "$log")"
 }
 
@@ -92,8 +107,10 @@ simulate() {
 measure() {
   local name=$1
   local key
-  key=$(cat "$BUILD/$name.saif" "$LAYOUT_DIR/6_final.def" "$LAYOUT_DIR/6_final.spef" tests/power/power.tcl \
-    tests/power/saif_table.py | sha256sum | cut -c 1-12)
+  # Constraints other than the default enter the key by name and content
+  key=$( { cat "$BUILD/$name.saif" "$LAYOUT_DIR/6_final.def" "$LAYOUT_DIR/6_final.spef" tests/power/power.tcl \
+    tests/power/saif_table.py; [ "$SDC" = constraints/func.sdc ] || { echo "$SDC"; cat "$SDC"; }; } \
+    | sha256sum | cut -c 1-12)
   local result="$BUILD/power_$key"
   if [ -s "$result.txt" ]; then
     echo "$name: power of this activity already measured ($result.txt)"
@@ -102,7 +119,7 @@ measure() {
     python3 tests/power/saif_table.py "$BUILD/$name.saif" "$result.activity" --scope "$SCOPE" || return 1
     if ! LAYOUT_DIR="$LAYOUT_DIR" POWER_SAIF="$BUILD/$name.saif" POWER_SCOPE="$SCOPE" POWER_TABLE="$result.activity" \
         POWER_OUTPUT="$result" \
-        POWER_SDC=constraints/func.sdc $TOOL tests/power/power.tcl > "$result.log" 2>&1 || [ ! -s "$result.txt" ]; then
+        POWER_SDC="$SDC" $TOOL tests/power/power.tcl > "$result.log" 2>&1 || [ ! -s "$result.txt" ]; then
       grep -E "Error|ERROR" "$result.log" | head -n 5
       echo "$name: power analysis failed, see $result.log"
       rm -f "$result.txt"
