@@ -19,6 +19,7 @@
 #   RELEASE_CHECK_THREADS        threads of the layout check and the equivalence
 #   RELEASE_CHECK_LOGS           folder of the layout check's logs
 #   RELEASE_LAYOUT_CHECK_ENV     limits and settings of the layout check
+#   RELEASE_LAYOUT_FAULTS        further cases of tests/cases that the layout check must fail on, beside a turned bank
 #   RELEASE_CHECK_ENV            environment of the power and IR runs
 # The recipes find the release through the targets' own variables, since these names change with each inclusion.
 
@@ -97,6 +98,14 @@ $(own_checks_targets)-layout-check: $($(own_checks_release)_CHECK_LAYOUT)
 	fi
 	@grep -E "^MISS" $($(own)_CHECK_LOGS)/check_final_fault.log || { tail -n 20 $($(own)_CHECK_LOGS)/check_final_fault.log; exit 1; }
 	@echo "$(own_name): the check failed on the fault, as it must"
+	@for case in $($(own)_LAYOUT_FAULTS); do \
+	  echo "$(own_name): the same check with the fault of $$case, which must fail"; \
+	  log=$($(own)_CHECK_LOGS)/check_final_$$(basename $$case .tcl).log; \
+	  if CHECK_CASE=$(abspath .)/$$case $(own_checks_layout) > $$log 2>&1; then \
+	    echo "$(own_name): the check passed the fault of $$case"; exit 1; \
+	  fi; \
+	  grep -E "^MISS" $$log || { tail -n 20 $$log; exit 1; }; \
+	done
 
 # Prove the final netlist equal to the patched RTL, with the hints of the patched RTL's synthesis
 $(own_checks_targets)-equivalence: private THREADS = $($(own)_CHECK_THREADS)

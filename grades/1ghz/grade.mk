@@ -43,11 +43,13 @@ grade-check-floorplan: te-edge-src
 grade-layout: te-edge-src
 	@$(GRADE_MAKE) layout
 
-# The files that later rules read come from the layout's sub-make
+# The files that later rules read come from the layout's sub-make, which has their own rules
+ifneq ($(LAYOUT_DIR),$(GRADE_LAYOUT))
 GRADE_LAYOUT_FILES = $(addprefix $(GRADE_LAYOUT)/,6_final.odb 6_final.def 6_final.v 6_final.gds scan_chains.txt \
   $(TOP).bumps.csv $(TOP).bumps.toml)
 
 $(GRADE_LAYOUT_FILES): grade-layout ;
+endif
 
 # Prove the stitched netlist equal to the patched RTL
 grade-equivalence-stitch: te-edge-src
