@@ -33,7 +33,7 @@ LAYOUT_LOGS = $(LAYOUT_DIR)/logs
 
 .PHONY: layout-sram-clock layout-floorplan layout-scan layout-place-global layout-stitch layout-place layout-picture \
   layout-tree layout-cts layout-grt layout-route layout-eco layout-final layout-gds \
-  layout-check layout-check-placed layout-check-fault layout-ci layout-times layout-clean
+  layout-check layout-check-placed layout-check-placed-fault layout-check-fault layout-ci layout-times layout-clean
 
 layout-floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 layout-scan: $(LAYOUT_DIR)/3_scan.odb
@@ -192,6 +192,19 @@ layout-check-placed: $(LAYOUT_DIR)/3_place.odb
 	@CHECK_DB=$(LAYOUT_DIR)/3_place.odb CHECK_STAGE=placed $(LAYOUT_CHECK) > $(LAYOUT_LOGS)/check_place.log 2>&1 \
 	  || { grep -E "^(MISS|check|Error)" $(LAYOUT_LOGS)/check_place.log; exit 1; }
 	@grep -hE "^(pass|check)" $(LAYOUT_LOGS)/check_place.log
+
+# See the check of the detailed placement fail on a case of tests/cases
+CHECK_FAULT_CASE ?= tests/cases/layout_turned_bank.tcl
+
+layout-check-placed-fault: $(LAYOUT_DIR)/3_place.odb
+	@echo "layout: check of the detailed placement with $(CHECK_FAULT_CASE), which must fail"
+	@if CHECK_DB=$(LAYOUT_DIR)/3_place.odb CHECK_STAGE=placed CHECK_CASE=$(abspath $(CHECK_FAULT_CASE)) \
+	  $(LAYOUT_CHECK) > $(LAYOUT_LOGS)/check_place_fault.log 2>&1; then \
+	  echo "layout: the check passed $(CHECK_FAULT_CASE)"; exit 1; \
+	else \
+	  grep -E "^MISS" $(LAYOUT_LOGS)/check_place_fault.log || { tail -n 20 $(LAYOUT_LOGS)/check_place_fault.log; exit 1; }; \
+	  echo "layout: the check failed on the fault, as it must"; \
+	fi
 
 # See the check fail on a turned bank
 layout-check-fault: $(LAYOUT_DIR)/2_floorplan.odb

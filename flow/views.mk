@@ -11,6 +11,7 @@ VIEWS_FUNC_SDC ?= constraints/func.sdc
 # The functional constraints and the files of the project that they source, which the model constraints read in place
 VIEWS_FUNC_SDC_FILES ?= $(VIEWS_FUNC_SDC)
 VIEWS_SHIFT_SDC ?= constraints/shift.sdc
+VIEWS_SHIFT_SDC_FILES ?= $(VIEWS_SHIFT_SDC)
 # A speed grade names its settings file, which the view sessions read after flow/settings.tcl as its layout did
 VIEWS_SETTINGS ?=
 VIEWS_CORNERS = ss ff
@@ -79,14 +80,14 @@ $(VIEWS_DIR)/$(LAYOUT_TOP)_%.lib $(VIEWS_DIR)/$(LAYOUT_TOP)_%.spef: flow/views_l
 
 # Each mode's constraints at each corner, resolved, and checked to read no file of the machine
 define views_sdc_rule
-$(VIEWS_DIR)/$(LAYOUT_TOP)_$(1)_$(2).sdc: flow/views_sdc.tcl $(VIEWS_SCRIPTS) $(3) $(VIEWS_DIR)/$(LAYOUT_TOP)_$(2).spef
+$(VIEWS_DIR)/$(LAYOUT_TOP)_$(1)_$(2).sdc: flow/views_sdc.tcl $(VIEWS_SCRIPTS) $(3) $(4) $(VIEWS_DIR)/$(LAYOUT_TOP)_$(2).spef
 	$$(call views_stage,views_sdc,sdc_$(1)_$(2),VIEWS_CORNER=$(2) VIEWS_MODE=$(1) VIEWS_MODE_SDC=$(abspath $(3)))
 	@if grep -nE '^[[:space:]]*source[[:space:]]|/opt/$(if $(FLOW_HOME),|$(FLOW_HOME))' $$@; then \
 	  echo "views: $$@ reads files of the machine"; rm -f $$@; exit 1; \
 	fi
 endef
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,func,$(corner),$(VIEWS_FUNC_SDC))))
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,shift,$(corner),$(VIEWS_SHIFT_SDC))))
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,func,$(corner),$(VIEWS_FUNC_SDC),$(VIEWS_FUNC_SDC_FILES))))
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,shift,$(corner),$(VIEWS_SHIFT_SDC),$(VIEWS_SHIFT_SDC_FILES))))
 
 # The final netlist, with its scan flops and chain ports
 $(VIEWS_DIR)/$(LAYOUT_TOP).v: $(VIEWS_LAYOUT_DIR)/6_final.v

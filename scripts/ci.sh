@@ -41,6 +41,7 @@ step grade_flow make grade-place-global
 step grade_floorplan make grade-check-floorplan
 step grade_equivalence make grade-equivalence-stitch
 step grade_early make grade-early
+step grade_placed make grade-check-placed
 
 echo
 if [ $failed -gt 0 ]; then

@@ -24,7 +24,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(GRADE_SYNTH_DIR) SYNTH_SDC
   LAYOUT_PINS_SCRIPT=pins_copy LAYOUT_PINS_INPUTS=views/$(TOP).lef \
   RTL="$$(xargs < $(GRADE_SRC)/rtl.list)"
 
-.PHONY: grade-synth grade-place-global grade-place grade-check-floorplan grade-layout grade-equivalence-stitch grade-start-timing \
+.PHONY: grade-synth grade-place-global grade-place grade-check-floorplan grade-layout grade-check-placed grade-equivalence-stitch grade-start-timing \
   grade-function grade-early \
   grade-signoff-run
 
@@ -51,6 +51,12 @@ GRADE_LAYOUT_FILES = $(addprefix $(GRADE_LAYOUT)/,6_final.odb 6_final.def 6_fina
 $(GRADE_LAYOUT_FILES): grade-layout ;
 endif
 
+# Hold the grade's detailed placement and its spare cells to the floorplan targets, then see a spare in the bank
+# row's band fail
+grade-check-placed: te-edge-src
+	@$(GRADE_MAKE) layout-check-placed
+	@$(GRADE_MAKE) layout-check-placed-fault CHECK_FAULT_CASE=tests/cases/layout_spare_in_band.tcl
+
 # Prove the stitched netlist equal to the patched RTL
 grade-equivalence-stitch: te-edge-src
 	@$(GRADE_MAKE) equivalence EQUIV_WORK=$(GRADE_DIR)/eq
@@ -70,13 +76,13 @@ grade-start-timing: te-edge-layout
 
 # Sign-off runs of the grade, each with its own output folder
 grade-function: te-edge-src
-	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff_1ghz_function
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_1ghz_function
 
 grade-early: grade-place
 	signoff run $(GRADE_CONFIG) --early $(GRADE_LAYOUT)/3_place.def --out build/signoff_1ghz_early
 
 # The grade's whole run waits for release 1.1's, so that one whole sign-off runs at a time
-grade-signoff-run: grade-layout | te-edge-signoff-run
+grade-signoff-run: grade-layout grade-views | te-edge-signoff-run
 	signoff run $(GRADE_CONFIG) --out build/signoff_1ghz $(SIGNOFF_FLAGS)
 
 .DEFAULT_GOAL := $(grade_default_goal)

@@ -107,9 +107,10 @@ simulate() {
 measure() {
   local name=$1
   local key
-  # Constraints other than the default enter the key by name and content
+  # Constraints other than the default enter the key by name and content, with every constraints file that they
+  # may source
   key=$( { cat "$BUILD/$name.saif" "$LAYOUT_DIR/6_final.def" "$LAYOUT_DIR/6_final.spef" tests/power/power.tcl \
-    tests/power/saif_table.py; [ "$SDC" = constraints/func.sdc ] || { echo "$SDC"; cat "$SDC"; }; } \
+    tests/power/saif_table.py; [ "$SDC" = constraints/func.sdc ] || { echo "$SDC"; cat "$SDC" constraints/*.sdc; }; } \
     | sha256sum | cut -c 1-12)
   local result="$BUILD/power_$key"
   if [ -s "$result.txt" ]; then
