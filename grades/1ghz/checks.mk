@@ -39,14 +39,14 @@ GRADE_VIEWS = VIEWS_LAYOUT_DIR=$(GRADE_LAYOUT) VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEW
 
 .PHONY: grade-views grade-views-commit
 
-grade-views: $(GRADE_FINAL).odb $(GRADE_FINAL).gds
+grade-views: grade-layout
 	@echo "1ghz: hand-off views of $(GRADE_FINAL).odb in $(GRADE_VIEWS_DIR)"
-	@$(MAKE) --no-print-directory views $(GRADE_VIEWS)
+	@$(MAKE) --no-print-directory views $(GRADE_VIEWS) GRADE_LAYOUT_READY=1
 	python3 scripts/lef_pins.py views/$(LAYOUT_TOP).lef $(GRADE_VIEWS_DIR)/$(LAYOUT_TOP).lef
 	python3 scripts/lef_pins.py views/$(LAYOUT_TOP).lef $(GRADE_VIEWS_DIR)/$(LAYOUT_TOP).lef --fault \
 	  --out $(GRADE_VIEWS_DIR)/lef_pins
 
 grade-views-commit: grade-views
-	@$(MAKE) --no-print-directory views-commit $(GRADE_VIEWS)
+	@$(MAKE) --no-print-directory views-commit $(GRADE_VIEWS) GRADE_LAYOUT_READY=1
 
 .DEFAULT_GOAL := $(grade_checks_default_goal)

@@ -43,8 +43,9 @@ grade-check-floorplan: te-edge-src
 grade-layout: te-edge-src
 	@$(GRADE_MAKE) layout
 
-# The files that later rules read come from the layout's sub-make, which has their own rules
-ifneq ($(LAYOUT_DIR),$(GRADE_LAYOUT))
+# The files that later rules read come from the layout's sub-make, which has their own rules. Sub-makes that
+# start once the layout is built take GRADE_LAYOUT_READY, so that they never build it beside another.
+ifeq ($(LAYOUT_DIR)$(GRADE_LAYOUT_READY),$(filter-out $(GRADE_LAYOUT),$(LAYOUT_DIR)))
 GRADE_LAYOUT_FILES = $(addprefix $(GRADE_LAYOUT)/,6_final.odb 6_final.def 6_final.v 6_final.gds scan_chains.txt \
   $(TOP).bumps.csv $(TOP).bumps.toml)
 
