@@ -349,3 +349,114 @@ after (rows E6 on).
        database and DEF, and the patch stage stops when they differ. Three
        builds from clean checkouts gave the same bytes.
      - ``make te-edge-layout``
+
+Release 2.0
+-----------
+
+The 1 GHz grade was reviewed in the same way before any of it was built (rows
+G1 to G5), and its make rules, constraints, settings and checks after the
+first whole sign-off run (rows G6 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Open items were to move into ``tb/pending``. With its row ``*``, an
+       RTL patch for the tracker's ``accept`` path that failed a run of the
+       1.1 testbench, or left a mutant alive, could be listed as open and
+       land.
+     - high
+     - ``signoff/pending`` stays the one list and no ``tb/pending`` is added.
+       An RTL change that fails the locked testbench, coverage or mutants is
+       withdrawn, never listed. The grade needed no RTL change.
+     - sign-off ``lock``, ``bench``, ``coverage`` and ``mutants`` on the
+       grade, in CI (``make grade-function``) and in ``make signoff``
+   * - G2
+     - Useful skew was a lever for the pass-through, but its budgets count
+       from the mean clock arrival at the port registers, and the same flops
+       capture ``isp_*`` and launch ``fab_*``, so the input half loses what
+       the output half gains. Delaying the skid buffer's gate for
+       ``fab_ready`` delays the flops that launch ``fab_data``.
+     - medium
+     - The pass-through is closed by the register's position, sizing and
+       buffering alone. The grade needed no skew anywhere.
+     - sign-off ``slack``, ``sdc`` and ``clocks`` (port-register skew) on the
+       grade, ``runs/grade_1ghz.rst``
+   * - G3
+     - Moving the trackers beside the register file to fix the access-flag
+       and window paths puts about 100 um of wire on each estimate bit ahead
+       of the slot compares, the loop that cannot be pipelined.
+     - medium
+     - No unit was moved. The placer leaves the trackers' registers by the
+       register file, as in release 1.0, about 70 um from the scheduler, and
+       the slot compares close with 28 ps to spare at 1.000 ns.
+     - ``runs/grade_1ghz.rst`` (tracker and scheduler positions, worst
+       groups), sign-off ``slack``
+   * - G4
+     - The common tables held ``[[mode]]`` at 1.111 ns, so a grade that
+       includes them defines the functional mode twice, and a grade whose
+       bench ran at 900 MHz would report release 1.0's drop.
+     - medium
+     - ``[[mode]]`` is in each level's own file. The grade's design file
+       clocks its bench and virus runs at 1.0 ns, and its own checks run the
+       power simulations at 1.0 ns.
+     - sign-off ``power``, ``ir`` and ``sdc`` on the grade,
+       ``make grade-power-ratio`` and ``make grade-ir-map``
+   * - G5
+     - The ECO's pinned hashes cover only the 1.0 database, while the grade
+       edits the shared rules that build both releases, so a changed 1.1
+       database or netlist would pass unnoticed.
+     - medium
+     - ``make signoff`` first holds the synthesized and final netlists, the
+       databases and the DEFs of both releases to
+       ``signoff/released.sha256``, and stops on a change.
+     - ``make released-check``, whose fault run fails on a DEF with one added
+       line
+   * - G6
+     - ``make signoff`` from a clean checkout never built the grade's views,
+       so its ``rebuilt`` check would fail on three missing files, and the
+       check of its LEF pins against release 1.0's never ran.
+     - high
+     - The grade's sign-off run now needs ``grade-views``.
+     - ``make signoff``, sign-off ``rebuilt`` on the grade
+   * - G7
+     - CI ran only the grade's lock, design and bench checks, while a mutant
+       that survives only at 1.000 ns was already seen.
+     - medium
+     - ``make grade-function`` also runs mutants and coverage, in CI.
+     - ``make ci``
+   * - G8
+     - The TE latency testbench of release 1.1 fixes the core period at
+       1.111 ns, so the nanosecond figures that the grade's check prints are
+       900 MHz figures.
+     - low
+     - None in the testbench, which the locked patch carries. The check's
+       verdict counts core clock edges in a simulation without delays, which
+       does not depend on the period, and the documents quote cycles.
+     - ``make grade-te-latency``
+   * - G9
+     - The views' resolved shift constraints and the power measurement's
+       cache key followed the grade's own constraints file but not the
+       release's file that it sources, so an edit there left stale results.
+     - low
+     - Both now depend on the sourced files as well.
+     - ``make grade-views``, ``make grade-power-ratio``
+   * - G10
+     - CI never checked the spare cells, because the floorplan check meets
+       them only after detailed placement.
+     - low
+     - CI runs ``make grade-check-placed``, the check on the grade's detailed
+       placement with a spare moved into the bank row's band, which must
+       fail.
+     - ``make ci``
+   * - G11
+     - CI's time with the grade's steps was an estimate.
+     - low
+     - Measured on a clean clone, and given in the README.
+     - ``make ci``

@@ -852,3 +852,111 @@ placement and the clock tree of the 1.0 database and excepts exactly the swept
 gates and the two new flops, which ``scripts/eco_frozen.py`` writes from the
 patch stage's lists, and goals on the cells added and removed and the nets
 rerouted.
+
+Release 2.0: the 1 GHz grade
+----------------------------
+
+Release 2.0 is the function of release 1.1 laid out afresh with ``core_clk`` at
+1.000 ns, for a chip variant that runs the memory fabric and the ISP faster. It
+is a level of its own, ``cocoara_dsi_1ghz``, beside the two 900 MHz releases,
+which keep building byte for byte as they were signed off. The grade takes
+release 1.0's outline, pins, pin order and bumps, so that it drops into the
+same place in the chip, and everything inside the outline is its own: cells,
+placement, clock trees, hold buffers and wires.
+
+The grade's sources are the patched copy of release 1.1 in
+``build/te_edge/src``. ``grades/1ghz/grade.mk`` runs the release's own
+synthesis and layout rules on that copy, with the grade's constraints
+(``constraints/1ghz/``), its settings file (``grades/1ghz/settings.tcl``,
+read after ``flow/settings.tcl``) and its build folder ``build/1ghz``. The
+900 MHz releases read none of these. The flow scripts are shared. The grade's
+pin stage, ``flow/pins_copy.tcl``, places every signal pin on its shapes in
+release 1.0's committed abstract ``views/cocoara_dsi.lef``, in place of the
+pin placer.
+
+Budgets at 1.000 ns
+~~~~~~~~~~~~~~~~~~~
+
+The port budgets stay at their absolute values, because the wires outside the
+block do not get shorter, so the time left inside the block falls by the
+period's 111 ps on every core-clock port.
+
+======================  ========  ==================  =========  ===========  ===========
+Ports                   Budget    Counted from        Period     Left inside  At 900 MHz
+======================  ========  ==================  =========  ===========  ===========
+``cmp_*``               444 ps    mean clock arrival  1,000 ps   523 ps       634 ps
+``isp_*``, ``fab_*``    556 ps    mean clock arrival  1,000 ps   411 ps       522 ps
+``ppi0_*``, ``ppi1_*``  1,600 ps  ``ppi_clk`` pin     3,555 ps   1,848 ps     1,848 ps
+``csr_*``               3,500 ps  mean clock arrival  10,000 ps  6,200 ps     6,200 ps
+======================  ========  ==================  =========  ===========  ===========
+
+Each half of the pass-through keeps 411 ps for about 135 um of wire between
+the pin and the central register, with the register's setup or
+clock-to-output. The budgets count from the mean clock arrival at the port
+registers, and the same flops capture ``isp_*`` and launch ``fab_*``, so
+skewing their clock would give one half what it takes from the other. The
+halves are closed by the position of the register between the two edges, by
+sizing and by buffering.
+
+Every crossing and asynchronous input is bounded by one core period, now
+1.000 ns, in both modes. The TE edge still reaches the scheduler's decision at
+most five core cycles after it enters the synchronizer, so with the 1 ns bound
+on the pin-to-flop path the decision follows the pin within 6 ns, which is the
+limit of six core cycles. The shift mode keeps its 100 MHz clocks and port
+delays, and only its crossing, TE and reset bounds move to 1.000 ns with the
+limit on every ``set_max_delay``.
+
+The scheduler's compare and pick still close in one cycle. At 9 slots the loop
+had over 70 ps to spare at 900 MHz, which is less than the 111 ps that the
+grade takes away, so it must be won back in synthesis and placement. The
+grade is synthesized at 1.000 ns with high effort, which builds at medium and
+high effort and keeps the better netlist. By the synthesis tool's own layout
+estimate it meets 1.000 ns with 3 ps to spare, where the default effort misses
+by 19 ps.
+
+IR drop at 1 GHz
+~~~~~~~~~~~~~~~~
+
+The SRAMs keep their energy per access, so their stated power rises with the
+clock to 6.667 mW for each 256x128 bank and 2.222 mW for each smaller macro, 60
+mW in all at one access a cycle, against 54 mW at 900 MHz. The standard cells'
+dynamic power rises in the same proportion. The drop therefore grows by about
+11% over release 1.0's 2.09% at 1.25 times the virus power with the stated SRAM
+power, to about 2.3%, against the limit of 3%. The grid, the bumps and their
+feed points are release 1.0's, and sign-off's drop at the virus power is held
+to the locked 2.4%.
+
+Spare cells
+~~~~~~~~~~~
+
+As a new base layout, the grade carries spare cells for later metal-only
+ECOs, about 1% of the placed cells. A group holds the gates that a small logic
+fix most often needs, with a tie cell for its inputs and one scan flop:
+
+==========================  =======  ==========================================
+Cell                        Count    Use
+==========================  =======  ==========================================
+``INVx2_ASAP7_75t_R``       3        inversion, polarity fixes
+``NAND2x1_ASAP7_75t_R``     2        gating, decode
+``NOR2x1_ASAP7_75t_R``      2        gating, decode
+``AOI21x1_ASAP7_75t_R``     1        an AND-OR term in one gate
+``OAI21x1_ASAP7_75t_R``     1        an OR-AND term in one gate
+``BUFx2_ASAP7_75t_R``       1        a repeater or a delay for hold
+``SDFHx1_ASAP7_75t_R``      1        a register, on ``core_clk``
+``TIELOx1_ASAP7_75t_R``     1        ties the inputs of the group low
+==========================  =======  ==========================================
+
+A group is 12 cells. 1% of about 48,000 placed cells is 480 cells, so the
+layout holds 40 groups. They stand on an even grid over the core whose pitch is
+the square root of the open area over the group count. The open area is the
+core less the macros with their halos and less the bank row with the 10 um
+band below it, where the virus current and the pass-through concentrate. That
+gives a pitch of about 19.6 um, a grid of 14 by 7 points of which 43 clear the
+keep-outs, and 40 groups on them. The gates and tie cells are ``dont_touch``,
+so that repair neither sizes nor removes them. The flops are left free, with
+their clocks on ``core_clk``, so that the tree builder hangs them on the
+tree and no register is unclocked. Their data, scan input and scan enable are
+tied low, and they join no scan chain. The spares add about 0.15 points of
+utilization. The floorplan check counts them by region, and fails on a spare
+in the bank row's band, a spare flop on a chain, an untied input or a missing
+``dont_touch``.
