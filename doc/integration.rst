@@ -404,6 +404,90 @@ Scan chain 1 (core_clk)                1,765 flops                  ECO patch st
                                                                     (``build/te_edge/layout/scan_chains.txt``)
 =====================================  ===========================  ================================================
 
+Release 2.0: the 1 GHz grade
+----------------------------
+
+Release 2.0 is the function of release 1.1 with ``core_clk`` at 1.000 ns.
+Use it in a chip that runs the memory fabric and the ISP at 1 GHz, and
+release 1.1 where the core clock stays at 900 MHz. Both have the same
+registers, ports and behaviour, so the interface specification and the
+software are the same for both, and the grade runs at 900 MHz as well.
+
+The grade drops into release 1.1's place in the chip. Its outline, pins, pin
+order, grid and bumps are release 1.0's, and ``views/1ghz/cocoara_dsi.lef``
+has the same pins as ``views/cocoara_dsi.lef`` in name, direction, layer and
+shape (``make grade-views`` checks this). Its cells, clock trees and wires are
+its own, so use its netlist and timing models with its GDS, and never mix
+them with release 1.0's or 1.1's.
+
+Every external budget keeps its absolute value, so the time that your side
+of a core-clock port has is the same as at 900 MHz. Inside the block the
+paths are shorter by 111 ps. Every crossing and asynchronous input inside the
+block is bounded by 1.000 ns, and the TE edge reaches the scheduler's decision
+within 6 ns of the pin. The minimum reset pulses of `Resets`_ are 8 cycles of
+each clock that a reset acts on, so only ``pt_rst_n``, on ``core_clk`` alone,
+shortens, from 8.9 to 8 ns.
+
+``make grade-views`` writes the grade's views into ``build/1ghz/views/``,
+with the same files and names as release 1.0's, and ``views/1ghz/`` holds the
+LEF and both timing models at 1.000 ns.
+
+The layout holds 480 spare cells for metal-only ECOs, in 40 groups on an even
+grid of about 19.6 um over the core, outside the macros' halos and outside
+the bank row and the 10 um band below it. Their instance names begin with
+``spare_``, followed by the grid point's row and column. Each group holds:
+
+=========================  =====  =================================================
+Cell                       Count  Connection
+=========================  =====  =================================================
+``INVx2_ASAP7_75t_R``      3      input tied low, output open
+``NAND2x1_ASAP7_75t_R``    2      inputs tied low, output open
+``NOR2x1_ASAP7_75t_R``     2      inputs tied low, output open
+``AOI21x1_ASAP7_75t_R``    1      inputs tied low, output open
+``OAI21x1_ASAP7_75t_R``    1      inputs tied low, output open
+``BUFx2_ASAP7_75t_R``      1      input tied low, output open
+``SDFHx1_ASAP7_75t_R``     1      clock on a ``core_clk`` leaf, D, SI and SE tied
+                                  low, on no scan chain
+``TIELOx1_ASAP7_75t_R``    1      drives the group's tied inputs
+=========================  =====  =================================================
+
+The gates and tie cells are ``dont_touch``. The spare flops are clocked and
+timed like every other register, so a metal ECO that uses one finds it on
+the tree. By region the layout holds 108 spares north-west and 96 north-east
+of the bank row, 12, 90 and 12 in the middle band from west to east, and 12,
+138 and 12 in the south band.
+
+=====================================  ===========================  ================================================
+Figure, release 2.0                    Value                        Run
+=====================================  ===========================  ================================================
+Placed cells                           47,758, 480 of them spares   sign-off ``placement``, sign-off run of commit
+                                                                    47f9ed7
+Worst setup slack                      +36.6 ps at func SS          sign-off ``slack``, the same run
+Worst hold slack                       +5.1 ps at FF                sign-off ``slack``, the same run
+core_clk insertion delay, SS           246.8 ps                     sign-off ``clocks``, the same run
+Power of the virus run, TT             105.18 mW                    sign-off ``power``, the same run
+Standard-cell power, virus             14.958 mW                    ``make grade-power-ratio``, the same run
+Standard-cell power, sustained         9.679 mW                     ``make grade-power-ratio``, the same run
+Virus against sustained                1.545 x (at least 1.3)       ``make grade-power-ratio``, the same run
+Block drop at 1.25 x virus (estimate)  2.24% VDD, 1.79% VSS         ``make grade-ir-map``, the same run
+                                       (15.7 and 12.5 mV)
+Left for the chip's grid and bumps     0.76% VDD, 1.21% VSS         3% less the line above
+Block drop at virus power (estimate)   2.29% VDD, 1.81% VSS         sign-off ``ir``, the same run
+Minimum core_clk period of the model   972.0 ps at SS, 593.8 ps at  ``make grade-views``, the same run
+                                       FF
+TE pin to decision, both edges         5 core cycles at most        ``make grade-te-latency`` on the grade's
+                                                                    netlist, the same run
+Scan chain 0 (reg_clk)                 81 flops                     scan stitching (``build/1ghz/layout/
+                                                                    scan_chains.txt``)
+Scan chains 1 to 6 (core_clk)          1,763 or 1,764 flops each    scan stitching, the same run
+Scan chain 7 (ppi_clk)                 276 flops                    scan stitching, the same run
+=====================================  ===========================  ================================================
+
+A load takes 1,764 shift cycles, as in release 1.0. The block drop at 1.25
+times takes the SRAMs at 6.667 and 2.222 mW, their 900 MHz energy per access
+at 1 GHz. Sign-off's drop at 1.0 times takes them at their Liberty power,
+91.4 mW at the virus run, which leaves 0.11% of the locked 2.4% on VDD.
+
 Known limitations
 -----------------
 
@@ -431,7 +515,8 @@ Known limitations
   branch reached the SRAMs up to 152 ps behind its target. Your clock tree
   must therefore reach the middle of the block's north edge.
 - The worst hold slack, +6.0 ps at FF, is on an input port path
-  (``csr_addr[10]``), and the minimum external delay is 0 ps.
+  (``csr_addr[10]``), and the minimum external delay is 0 ps. In the grade it
+  is +5.1 ps on ``csr_wdata[4]``.
 - No top level has read the views yet, so the LEF's pin access and the
   models have not been tried in placement, routing or timing.
 - Sign-off times the functional and shift modes only. Scan capture with

@@ -20,7 +20,7 @@ rising edge.
 ============================  =====  ===========  ==================================================
 Port                          Dir    Clock        Function
 ============================  =====  ===========  ==================================================
-``core_clk``                  in                  core clock, 900 MHz
+``core_clk``                  in                  core clock, 900 MHz (1 GHz in release 2.0)
 ``core_rst_n``                in     async        core reset, active low
 ``pt_rst_n``                  in     async        pass-through reset, active low
 ``ppi_clk``                   in                  PPI byte clock from the PHY, 281.25 MHz
@@ -413,7 +413,7 @@ not defined. ``reg_rst_n`` clears it to 0.
 Each phase of the handshake crosses between ``reg_clk`` and ``core_clk``
 through a synchronizer, so the register port works at any ratio of the two
 clock frequencies. You can read and write registers while ``core_clk`` runs
-below 900 MHz.
+below its rated 900 MHz, or 1 GHz in release 2.0.
 
 Register map
 ------------

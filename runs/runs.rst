@@ -166,3 +166,54 @@ give the causes and fixes.
      - 0
      - 48,591
      - 7,825
+
+   * - `1 GHz grade <grade_1ghz.rst>`_, start: release 1.1's database at 1.000 ns
+     - 8a0a2f2
+     - timing of the final database
+     - -87.6 flow
+     - -3,338.4 flow
+     - +15.6 flow (SS)
+     - 783 gcells
+     - 0
+     - 48,591
+     - 7,825
+   * - `1 GHz grade <grade_1ghz.rst>`_, synthesis at the default effort
+     - none
+     - synthesis; the floorplan refuses 53.52% utilization
+     - -19 by the synthesis estimate
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 41,735 synthesized
+     - not placed
+   * - `1 GHz grade <grade_1ghz.rst>`_, run 1: high effort, pins by the placer
+     - none
+     - GDS, sign-off ``slack`` and ``frozen``: ``frozen`` fails on 902 pins
+     - 0 (+44.1 flow, +50.4 sign-off)
+     - 0
+     - +5.3 flow
+     - not read
+     - 0
+     - 47,347
+     - 7,775
+   * - `1 GHz grade <grade_1ghz.rst>`_, run 2: pins of release 1.0, spare cells
+     - none
+     - GDS and whole sign-off: ``sdc`` fails on the shift bounds
+     - 0 (+26.8 flow, +36.6 sign-off)
+     - 0
+     - +5.1
+     - not read
+     - 0
+     - 47,758
+     - 7,814
+   * - `1 GHz grade <grade_1ghz.rst>`_, run 3: shift bounds at 1.000 ns
+     - 47f9ed7
+     - GDS, whole sign-off of the three levels and own checks from a clean checkout, SIGNOFF PASS at all three
+     - 0 (+36.6)
+     - 0
+     - +5.1
+     - 1,116 gcells
+     - 0
+     - 47,758
+     - 7,814

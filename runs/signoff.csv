@@ -14,6 +14,21 @@ cocoara_dsi,setup_slack_ns,0.043803
 cocoara_dsi,synth_cells,41509
 cocoara_dsi,timed_endpoints,47440
 cocoara_dsi,wire_length_um,618309
+cocoara_dsi_1ghz,bench_cycles,87296
+cocoara_dsi_1ghz,bench_ppi_word_rate_pct,100
+cocoara_dsi_1ghz,cell_area_um2,7814.41
+cocoara_dsi_1ghz,core_area_um2,35321.6
+cocoara_dsi_1ghz,die_area_um2,37062.8
+cocoara_dsi_1ghz,excepted_endpoints,6190
+cocoara_dsi_1ghz,exceptions,29
+cocoara_dsi_1ghz,hold_slack_ns,0.005087
+cocoara_dsi_1ghz,max_delays_ns,1
+cocoara_dsi_1ghz,period_ns,1
+cocoara_dsi_1ghz,power_mw,105.182
+cocoara_dsi_1ghz,setup_slack_ns,0.036648
+cocoara_dsi_1ghz,synth_cells,40541
+cocoara_dsi_1ghz,timed_endpoints,47448
+cocoara_dsi_1ghz,wire_length_um,610169
 cocoara_dsi_te_edge,bench_cycles,78574
 cocoara_dsi_te_edge,bench_ppi_word_rate_pct,100
 cocoara_dsi_te_edge,cell_area_um2,7824.97
