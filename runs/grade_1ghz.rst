@@ -134,7 +134,16 @@ Gcells over the router's adjusted          783              1,116
 capacity
 Starting utilization                       53.45%           53.27%
 Final utilization, fill left out           57.40%           57.38%
+Power of the virus run, TT                 95.11 mW         105.18 mW
+Drop at virus power, VDD and VSS           2.06%, 1.77%     2.29%, 1.81%
+Drop at 1.25 x virus, VDD and VSS          2.09%, 1.77%     2.24%, 1.79%
 =========================================  ===============  ===============
+
+The drop at virus power is sign-off's, with the SRAMs at their Liberty power
+(91.4 mW of the grade's 105.18 mW), and the drop at 1.25 times is ``make
+grade-ir-map``'s, with the SRAMs at their stated power. Both rise with the
+clock, as the plan expects, on release 1.0's grid and bumps, and both are
+estimates. The grade's sign-off drop leaves 0.11% of the locked 2.4% on VDD.
 
 The congestion counts gcells over the global router's capacity with 25% of
 the tracks kept in reserve. The final global routing report of both layouts
@@ -149,12 +158,13 @@ Frozen check
 ------------
 
 The grade's ``[frozen]`` table starts from release 1.0's final DEF and keeps
-pins, pin order and outline. Run 3 passed it::
+pins, pin order and outline. The clean run of commit 47f9ed7 passed it, with
+these items in its ``report.json``::
 
-    PASS  frozen       3 of 3 items passed
-            pins: 0 changes
-            pin_order: 0 changes
-            outline: 0 changes
+    PASS  frozen       3 of 3 items passed, 336 s
+    pins       pass  0 changes
+    pin_order  pass  0 changes
+    outline    pass  0 changes
 
 Sign-off run
 ------------
