@@ -331,7 +331,9 @@ completed near the end of a row can still follow the next row. A row starts on
 the link when the first word of its first packet is taken, and a register
 write has taken effect by its acknowledge. At most one row that starts after
 the acknowledge of a packet's last word therefore goes out ahead of that
-packet. A word written to a full queue is dropped and sets ``DCS_ERRn``.
+packet. A packet's words stay counted in the queue level until the packet has
+been read out in full, so a packet of 1,020 bytes fills the queue while it is
+sent. A word written to a full queue is dropped and sets ``DCS_ERRn``.
 
 PPI transmitter
 ---------------
@@ -473,10 +475,85 @@ Bit  Name                 Set when
 7    ``RECT_ERR1``        the same on link 1
 8    ``DCS_ERR0``         a word written to a full link 0 DCS queue was dropped
 9    ``DCS_ERR1``         the same on link 1
+10   ``UPDATE_DONE0``     link 0 went from busy to idle (release 2.1)
+11   ``UPDATE_DONE1``     the same on link 1 (release 2.1)
 ===  ===================  =====================================================
 
 When an event and a write of 1 to its bit meet in one cycle, the bit stays
 set.
+
+Update done
+~~~~~~~~~~~
+
+Release 2.1 adds ``UPDATE_DONE0`` and ``UPDATE_DONE1``, so that a driver learns
+when every rectangle that it has queued on a link has left for the panel, and
+can reuse the composer's buffers. Link n is busy in a core cycle when any of
+these holds at the start of the cycle:
+
+- a ``RECT_HI`` write of link n that was taken in the previous cycle is on its
+  way into the queue,
+- the link's rectangle queue is not empty (``RECTn_STATUS`` level above 0),
+- a descriptor of link n has been popped from the queue and has not yet
+  reached the slot loader,
+- the slot loader holds a descriptor of link n,
+- a slot of link n is in use (``STATUS`` bits 12:8 or 20:16 above 0).
+
+A slot is freed only when the line-bank space of its last row has been
+returned, which happens after that row's pixel packet has left on the PPI.
+Bit ``10+n`` is set at the end of the first idle cycle after a busy one, and
+reads 1 from the next core cycle. A register access is taken in the core cycle
+in which the register file decodes it. A read taken in a cycle returns the
+state at the start of that cycle, and a write takes effect at its end. Idle therefore means that every descriptor
+the link has taken has been sent in full. Queued DCS packets take no part.
+The bit is cleared by writing 1, like the other bits, and drives ``csr_irq``
+through ``IRQ_ENABLE`` bit ``10+n``.
+
+=================================================  ==============================================
+Case                                               Outcome
+=================================================  ==============================================
+Last slot of a link freed, nothing else queued     The bit is set one core cycle after the
+                                                   link's first idle cycle.
+Both links become idle                             Each bit is set for its own link, in the
+                                                   same cycle if both become idle together.
+``RECT_HI`` write taken in the last busy cycle     The link stays busy without a gap, and the bit
+or earlier                                         is set once, after the new rectangle is sent.
+``RECT_HI`` write taken in the first idle cycle    The bit is set, because every earlier
+                                                   rectangle has been sent. The new rectangle
+                                                   makes the link busy again and sets the bit a
+                                                   second time once it is sent.
+Descriptor of link n in the loader while link n's  The link stays busy, and the bit is set once,
+last slot frees                                    after the loaded rectangle is sent.
+Descriptor of the other link in the loader         It has no effect on link n.
+Rejected or dropped descriptor                     No effect on the link's busy state. Only
+                                                   ``RECT_ERRn`` is set.
+Event and a write of 1 in one cycle                The bit stays set.
+First rectangle after a reset, and rectangles      Each link is judged from its own pop and
+that alternate between the links                   loader, so no bit is set before the rectangle
+                                                   is sent.
+=================================================  ==============================================
+
+No reset sets either bit. The resets act on them as follows.
+
+================  ==================================================================
+Reset             Effect on ``UPDATE_DONE0`` and ``UPDATE_DONE1``
+================  ==================================================================
+``core_rst_n``    Clears both bits, both enables and the busy state. The slots and
+                  queues are cleared with them, so the rectangles that were
+                  queued are dropped without an event. After the release both
+                  links are idle and no bit is set.
+``ppi_rst_n``     Keeps the bits, the enables and the busy state. The slots are
+                  kept and their rows are sent again, so the bit is set once
+                  the rows that were kept have been sent.
+``reg_rst_n``     Keeps the bits, the enables and the busy state. ``csr_irq`` is 0
+                  from the assertion, and follows the bits again once the reset
+                  has ended.
+``pt_rst_n``      No effect.
+================  ==================================================================
+
+Releases 1.0 to 2.0 read 0 from ``IRQ_STATUS`` and ``IRQ_ENABLE`` bits 10 and 11,
+and ignore writes to them. ``ID`` is the same in every release, so to tell
+release 2.1 apart, write 1 to ``IRQ_ENABLE`` bit 10 and read it back: it reads 1
+only in release 2.1.
 
 Requests that meet
 ------------------
@@ -498,6 +575,7 @@ Two rectangles of one link safe in one cycle      Round-robin by slot, unless th
                                                   rows and columns, in which case it goes first.
 Rows of the two links                             Independent.
 Event and W1C write on one ``IRQ_STATUS`` bit     The bit stays set.
+Update done and a ``RECT_HI`` write               See the update-done table above.
 Writes to ``RECT_HI`` of both links               Each is its own register access, so they are
                                                   ordered by the register port.
 ================================================  ==============================================
