@@ -2694,6 +2694,22 @@ module cocoara_dsi_tb;
       phy_stall[0] = 1'b0;
       wait_traffic(200000.0, "DCS queue drained");
 
+      // Words written to a queue while its 800-byte packet is read out, so
+      // that writes and reads of the queue meet in one cycle. The packet's
+      // words stay counted until it has been read in full, so the queue keeps
+      // room for the writes.
+      for (int l = 0; l < 2; l++) begin
+        queue_dcs(l, 8'h39, 800, 1'b1, 20 + l);
+        wait_burst_kind(l, 3, 2, 20000.0);
+        csr_prompt = 1'b1;
+        queue_dcs(l, 8'h29, 64, 1'b1, 22 + l);
+        queue_dcs(l, 8'h15, 16'h8051, 1'b0, 24 + l);
+        queue_dcs(l, 8'h39, 23, 1'b1, 26 + l);
+        csr_sync();
+        csr_prompt = 1'b0;
+        wait_traffic(20000.0, $sformatf("link %0d packets written during a read-out", l));
+      end
+
       // link reset early in a 1,020-byte packet: it is still being read, so it goes again whole
       begin
         int cut;
