@@ -10,6 +10,8 @@ TE_EDGE_CHECK_SOURCES ?= $(TE_EDGE_CHECKS)/links
 TE_EDGE_CHECK_LAYOUT ?= $(TE_EDGE_FINAL).odb $(TE_EDGE_LAYOUT)/$(LAYOUT_TOP).bumps.csv
 TE_EDGE_CHECK_SOURCE_DIRS = $(TE_EDGE_BASE_DIRS)
 TE_EDGE_CHECK_LOGS = $(TE_EDGE_LAYOUT)/logs
+# The core period of constraints/func.sdc, at which the TE latency bench simulates
+TE_EDGE_PERIOD_NS = 1.111
 TE_EDGE_LAYOUT_CHECK_ENV = LIMITS_FILE=$(abspath $(LIMITS_FILE))
 TE_EDGE_CHECK_ENV = LAYOUT_DIR=$(abspath $(TE_EDGE_LAYOUT))
 

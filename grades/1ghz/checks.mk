@@ -9,7 +9,7 @@ GRADE_FINAL = $(GRADE_LAYOUT)/6_final
 GRADE_SETTINGS = grades/1ghz/settings.tcl
 GRADE_FUNC_SDC = constraints/1ghz/func.sdc
 GRADE_SHIFT_SDC = constraints/1ghz/shift.sdc
-# The core period of $(GRADE_FUNC_SDC), at which the power runs simulate the bench
+# The core period of $(GRADE_FUNC_SDC), at which the power runs and the TE latency bench simulate
 GRADE_PERIOD_NS = 1.0
 GRADE_CHECK_THREADS ?= 4
 GRADE_CHECK_SOURCES ?= $(GRADE_CHECKS)/links

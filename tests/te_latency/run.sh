@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # TE to decision latency check
 #
-# tests/te_latency/run.sh           build, run with the limit of 6 core cycles
-# tests/te_latency/run.sh --fault   run with a limit of 3, which must fail
+# tests/te_latency/run.sh [--period NS]           build, run with the limit of 6 core cycles
+# tests/te_latency/run.sh [--period NS] --fault   run with a limit of 3, which must fail
+#
+# The core clock runs at a period of NS nanoseconds, 1.111 by default.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -10,9 +12,14 @@ cd "$(dirname "$0")/../.."
 BUILD=build/te_latency
 BENCH=tests/te_latency/te_latency_tb.sv
 MODE=normal
-if [ "${1:-}" = "--fault" ]; then
-  MODE=fault
-fi
+PERIOD=1.111
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --fault) MODE=fault; shift ;;
+    --period) PERIOD=${2:?}; shift 2 ;;
+    *) echo "unknown argument $1"; echo "0 passed, 1 failed"; exit 1 ;;
+  esac
+done
 
 # report a failed check
 give_up() {
@@ -20,6 +27,11 @@ give_up() {
   echo "0 passed, 1 failed"
   exit 1
 }
+
+awk -v period="$PERIOD" 'BEGIN { exit !(period ~ /^[0-9]+(\.[0-9]+)?$/ && period > 0) }' \
+  || give_up "core period '$PERIOD' is not a positive number of ns"
+# The bench notes its core period with four decimals, which tells a run at this period from one at another
+PERIOD_NOTE="core period $(printf '%.4f' "$PERIOD") ns"
 
 mkdir -p "$BUILD" || give_up "cannot create $BUILD"
 command -v verilator > /dev/null || give_up "verilator not found"
@@ -49,13 +61,13 @@ fi
 [ $STALE = 1 ] && echo "built in $((SECONDS - START)) s"
 
 # Run
-ARGS=()
+ARGS=("+period_ns=$PERIOD")
 LOG="$BUILD/run.log"
 if [ $MODE = fault ]; then
-  ARGS=(+limit=3)
+  ARGS+=(+limit=3)
   LOG="$BUILD/fault.log"
 fi
-echo "running ${ARGS[*]:-with the default limit}"
+echo "running ${ARGS[*]}"
 START=$SECONDS
 timeout 120 "$BINARY" "${ARGS[@]}" > "$LOG" 2>&1
 STATUS=$?
@@ -65,6 +77,10 @@ FIGURE=$(grep "^FIGURE te_to_decision_cycles" "$LOG" | tail -n 1)
 ERRORS=$(grep -c "ERROR" "$LOG")
 VERDICT=$(grep -e "^PASS$" -e "^FAIL$" "$LOG" | tail -n 1)
 [ -n "$FIGURE" ] && echo "$FIGURE"
+if ! grep -qF "$PERIOD_NOTE" "$LOG"; then
+  echo "the run did not report a $PERIOD_NOTE"
+  VERDICT=""
+fi
 
 # Judge a normal run
 if [ $MODE = normal ]; then

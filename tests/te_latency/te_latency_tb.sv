@@ -2,9 +2,8 @@
 `timescale 1ns / 1fs
 module te_latency_tb;
 
-  // clocks
-  localparam real CORE_PERIOD = 1.111;
-  localparam real CORE_HIGH = 0.5555;
+  // clocks, with the core period from +period_ns
+  real core_period = 1.111;
   localparam real PPI_PERIOD = 3.5556;
   localparam real REG_PERIOD = 10.0;
 
@@ -155,9 +154,9 @@ module te_latency_tb;
     #0.3;
     forever begin
       core_clk = 1'b1;
-      #CORE_HIGH;
+      #(core_period / 2.0);
       core_clk = 1'b0;
-      #(CORE_PERIOD - CORE_HIGH);
+      #(core_period / 2.0);
     end
   end
 
@@ -331,7 +330,7 @@ module te_latency_tb;
     te0 = 1'b1;
     te_time = $realtime;
     te_edge = edge_count;
-    next_edge_time = edge_time + CORE_PERIOD;
+    next_edge_time = edge_time + core_period;
     if (trial_missed[index]) begin
       force dut.u_tracker0.u_te_sync.capture = 1'b0;
       #(next_edge_time + 0.1 - $realtime);
@@ -389,23 +388,25 @@ module te_latency_tb;
     else begin
       $display("limit %0d core cycles", limit);
     end
+    void'($value$plusargs("period_ns=%f", core_period));
+    $display("core period %0.4f ns", core_period);
 
     // Plan the trials
     for (int i = 0; i < 50; i++) begin
-      add_trial((i + 0.5) * CORE_PERIOD / 50.0, 1'b0, "spread");
+      add_trial((i + 0.5) * core_period / 50.0, 1'b0, "spread");
     end
     add_trial(0.000001, 1'b0, "after edge");
     add_trial(0.001, 1'b0, "after edge");
     add_trial(0.002, 1'b0, "after edge");
     add_trial(0.005, 1'b0, "after edge");
-    add_trial(CORE_PERIOD - 0.005, 1'b0, "before edge");
-    add_trial(CORE_PERIOD - 0.002, 1'b0, "before edge");
-    add_trial(CORE_PERIOD - 0.001, 1'b0, "before edge");
-    add_trial(CORE_PERIOD - 0.000001, 1'b0, "before edge");
-    add_trial(CORE_PERIOD - 0.020, 1'b1, "missed");
-    add_trial(CORE_PERIOD - 0.005, 1'b1, "missed");
-    add_trial(CORE_PERIOD - 0.001, 1'b1, "missed");
-    add_trial(CORE_PERIOD - 0.000001, 1'b1, "missed");
+    add_trial(core_period - 0.005, 1'b0, "before edge");
+    add_trial(core_period - 0.002, 1'b0, "before edge");
+    add_trial(core_period - 0.001, 1'b0, "before edge");
+    add_trial(core_period - 0.000001, 1'b0, "before edge");
+    add_trial(core_period - 0.020, 1'b1, "missed");
+    add_trial(core_period - 0.005, 1'b1, "missed");
+    add_trial(core_period - 0.001, 1'b1, "missed");
+    add_trial(core_period - 0.000001, 1'b1, "missed");
     if (FIRST_ROW + trial_total + 2 > ROWS + FIRST_ROW) fail("more trials than rows");
 
     // Reset every domain for longer than 8 register clock cycles
@@ -452,7 +453,7 @@ module te_latency_tb;
     if (issue_count != 0) fail("row issued while not safe");
 
     // Run the trials
-    $display("%0d trials, core period %0.3f ns", trial_total, CORE_PERIOD);
+    $display("%0d trials, core period %0.3f ns", trial_total, core_period);
     for (int index = 0; index < trial_total; index++) begin
       run_trial(index);
     end
@@ -487,7 +488,7 @@ module te_latency_tb;
     end
     $display("pin to estimate: %0d to %0d edges", best_estimate, worst_estimate);
     $display("pin to decision: %0d to %0d edges, %0.3f to %0.3f ns (limit %0.3f ns)",
-      best, worst, best_ns, worst_ns, limit * CORE_PERIOD);
+      best, worst, best_ns, worst_ns, limit * core_period);
     $display("errors: %0d", error_count);
     $display("FIGURE te_to_decision_cycles %0d", worst);
     if (worst <= limit && error_count == 0) begin
