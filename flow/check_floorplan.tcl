@@ -53,6 +53,50 @@ proc is_spare {inst} {
   return [expr {[info exists ::spare_group_cells] && [string match $::spare_prefix* [$inst getName]]}]
 }
 
+# Tell a spare cell that an ECO has put to use
+proc is_used {inst} {
+  return [dict exists $::used_spares [$inst getName]]
+}
+
+# Read the used spares of an ECO, one line each with spare, master, function and distance in um
+set used_spares [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) != ""} {
+  set used_list $::env(SPARES_USED)
+  if {[catch {open $used_list} channel]} {
+    miss "cannot read the used spares of $used_list"
+  } else {
+    set number 0
+    while {[gets $channel line] >= 0} {
+      incr number
+      if {[string trim $line] == "" || [string index [string trim $line] 0] == "#"} {
+        continue
+      }
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 3]]} {
+        miss "$used_list:$number: cannot read '$line'"
+        continue
+      }
+      lassign $fields name master_name function
+      set inst [$block findInst $name]
+      if {$inst == "NULL" || ![is_spare $inst] || [[$inst getMaster] getName] != $master_name
+          || ![dict exists $spare_group_cells $master_name] || $master_name == $spare_tie_master} {
+        miss "$used_list:$number: $name ($master_name) is not a spare gate or flop of the design"
+        continue
+      }
+      if {[dict exists $used_spares $name]} {
+        miss "$used_list:$number: $name is listed twice"
+        continue
+      }
+      dict set used_spares $name $function
+    }
+    close $channel
+    if {[dict size $used_spares] == 0} {
+      miss "$used_list names no used spare"
+    }
+    puts "check: [dict size $used_spares] used spares from $used_list"
+  }
+}
+
 # Apply a deliberate fault from a test case, to see the check fail on it
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) != ""} {
   puts "check: applying the fault of $::env(CHECK_CASE)"
@@ -415,7 +459,7 @@ proc scan_sinks {net} {
 if {$stage != "floorplan"} {
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && (![is_spare $inst] || [is_used $inst])} {
       incr scan_flops
     }
   }
@@ -451,7 +495,7 @@ if {$stage != "floorplan"} {
         incr chain_faults
         break
       }
-      set on_chain([$sink getName]) 1
+      set on_chain([$sink getName]) $index
       lappend domains [clock_port [[$sink findITerm CLK] getNet]]
       incr length
       set last $sink
@@ -479,6 +523,47 @@ if {$stage != "floorplan"} {
     miss "$chained of $scan_flops scan flops are on the chains"
     incr chain_faults
   }
+
+  # Check every used spare flop is stitched into the chain that the chain list gives it
+  if {[dict size $used_spares] > 0} {
+    set chain_list [file join [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : ""}] scan_chains.txt]
+    array set listed_chain {}
+    if {[catch {open $chain_list} channel]} {
+      miss "cannot read the chain list $chain_list"
+      incr chain_faults
+    } else {
+      set number 0
+      set listed_index ""
+      while {[gets $channel line] >= 0} {
+        incr number
+        if {[regexp {^chain (\d+) \S+ \d+$} $line -> listed_index]} {
+          continue
+        }
+        if {$listed_index != "" && [regexp {^  (\S+)$} $line -> name]} {
+          set listed_chain([string map {\\ {}} $name]) $listed_index
+        } elseif {[string trim $line] != ""} {
+          miss "$chain_list:$number: cannot read '$line'"
+          incr chain_faults
+          break
+        }
+      }
+      close $channel
+    }
+    set used_flops 0
+    foreach name [dict keys $used_spares] {
+      if {[[[$block findInst $name] getMaster] getName] != $spare_flop_master} {
+        continue
+      }
+      incr used_flops
+      set stitched [expr {[info exists on_chain($name)] ? $on_chain($name) : ""}]
+      set listed [expr {[info exists listed_chain($name)] ? $listed_chain($name) : ""}]
+      if {$stitched == "" || $listed == "" || $stitched != $listed} {
+        miss "used spare flop $name is stitched into chain [expr {$stitched == "" ? "none" : $stitched}], listed on chain [expr {$listed == "" ? "none" : $listed}]"
+        incr chain_faults
+      }
+    }
+    puts "check: $used_flops used spare flops, checked against the chain list"
+  }
   if {$chain_faults == 0} {
     pass "$target_chains scan chains hold all $scan_flops scan flops, each in one domain"
   }
@@ -498,7 +583,8 @@ if {$stage != "floorplan"} {
   }
 }
 
-# Check the spare cells: their count by region, none in the bank row's band, every input tied and no flop on a chain
+# Check the spare cells: their count by region, none in the bank row's band, every unused input tied and no unused
+# flop on a chain
 if {[info exists spare_group_cells] && $stage in {floorplan stitched}} {
   puts "check: spare cells come with detailed placement, none at $stage"
 } elseif {[info exists spare_group_cells]} {
@@ -527,13 +613,17 @@ if {[info exists spare_group_cells] && $stage in {floorplan stitched}} {
 
   set spares 0
   set flops 0
+  set used 0
   set in_band {}
   set chained {}
   set untied {}
+  set undriven {}
   set unclocked {}
   set loose {}
   array set region_count {}
+  array set used_region_count {}
   set type_count [dict create]
+  set used_type_count [dict create]
   foreach inst [$block getInsts] {
     if {![is_spare $inst]} {
       continue
@@ -547,6 +637,11 @@ if {[info exists spare_group_cells] && $stage in {floorplan stitched}} {
     set band [expr {$y < $south_top ? "south" : $y < $band_bottom ? "middle" : "north"}]
     set column [expr {$x < $band_west ? "west" : $x < $band_east ? "middle" : "east"}]
     incr region_count($band,$column)
+    if {[is_used $inst]} {
+      incr used
+      dict incr used_type_count $master_name
+      incr used_region_count($band,$column)
+    }
     if {[$box xMax] > $band_west && [$box xMin] < $band_east && [$box yMax] > $band_bottom} {
       lappend in_band [$inst getName]
     }
@@ -558,7 +653,7 @@ if {[info exists spare_group_cells] && $stage in {floorplan stitched}} {
     }
     if {$master_name == $spare_flop_master} {
       incr flops
-      if {[info exists on_chain([$inst getName])]} {
+      if {[info exists on_chain([$inst getName])] && ![is_used $inst]} {
         lappend chained [$inst getName]
       }
       if {[clock_port [[$inst findITerm CLK] getNet]] != $spare_clock_port} {
@@ -566,6 +661,17 @@ if {[info exists spare_group_cells] && $stage in {floorplan stitched}} {
       }
     } elseif {![$inst isDoNotTouch]} {
       lappend loose [$inst getName]
+    }
+
+    # Check the inputs of a used spare are driven, in place of the tie
+    if {[is_used $inst]} {
+      foreach iterm [signal_inputs $inst] {
+        set net [$iterm getNet]
+        if {$net == "NULL" || ([driver_term $net] == "NULL" && [clock_port $net] == "")} {
+          lappend undriven [$inst getName]/[[$iterm getMTerm] getName]
+        }
+      }
+      continue
     }
     foreach iterm [signal_inputs $inst] {
       if {[[$iterm getMTerm] getSigType] == "CLOCK"} {
@@ -587,9 +693,24 @@ if {[info exists spare_group_cells] && $stage in {floorplan stitched}} {
     }
     puts [format "check:   %-6s band %8d %8d %8d" $band {*}$counts]
   }
+  if {[dict size $used_spares] > 0} {
+    puts [format "check: used spares %8s %8s %8s" west middle east]
+    foreach band {north middle south} {
+      set counts {}
+      foreach column {west middle east} {
+        lappend counts [expr {[info exists used_region_count($band,$column)] ? $used_region_count($band,$column) : 0}]
+      }
+      puts [format "check:   %-6s band %8d %8d %8d" $band {*}$counts]
+    }
+  }
   set types {}
   dict for {master_name count} $type_count {
-    lappend types "$count $master_name"
+    if {[dict size $used_spares] > 0} {
+      set in_use [expr {[dict exists $used_type_count $master_name] ? [dict get $used_type_count $master_name] : 0}]
+      lappend types "$count $master_name ($in_use used, [expr {$count - $in_use}] unused)"
+    } else {
+      lappend types "$count $master_name"
+    }
   }
   puts "check: spare cells by type: [join $types {, }]"
 
@@ -615,11 +736,17 @@ if {[info exists spare_group_cells] && $stage in {floorplan stitched}} {
     miss "[llength $untied] spare inputs not tied low, such as [lindex $untied 0]"
     incr spare_faults
   }
+  if {[llength $undriven] > 0} {
+    miss "[llength $undriven] inputs of used spares with no driver, such as [lindex $undriven 0]"
+    incr spare_faults
+  }
   if {[llength $loose] > 0} {
     miss "[llength $loose] spare gates or ties without dont_touch, such as [lindex $loose 0]"
     incr spare_faults
   }
-  if {$spare_faults == 0} {
+  if {$spare_faults == 0 && [dict size $used_spares] > 0} {
+    pass "$spares spare cells of about $expected with $used in use, none in the bank row's band, $flops flops on $spare_clock_port, the unused on no chain"
+  } elseif {$spare_faults == 0} {
     pass "$spares spare cells of about $expected, none in the bank row's band, $flops flops on $spare_clock_port and on no chain"
   }
 }

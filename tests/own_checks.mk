@@ -16,6 +16,13 @@
 #   RELEASE_CHECK_SOURCES        the links, and RELEASE_CHECK_LAYOUT the layout files, that the checks need; the
 #                                checks' own makes take both empty
 #   RELEASE_SCAN_FLAGS           further options of the scan shift check, such as the spare flops to leave out
+#   RELEASE_SPARES_USED          the list of spares that the release's ECO put to use, if it used any. The layout
+#                                and scan shift checks then hold the used spare flops to the chains, and the layout
+#                                check must also fail with one of them off its chain.
+#   RELEASE_PERIOD_NS            core period of the release's functional constraints in ns, at which the TE latency
+#                                bench runs; empty runs it at 1.111
+#   RELEASE_EQUIV_NETLIST        the netlist that the equivalence proves, where it is not the final one, such as a
+#                                copy with the used spare flops under their registers' names that the layout writes
 #   RELEASE_CHECK_THREADS        threads of the layout check and the equivalence
 #   RELEASE_CHECK_LOGS           folder of the layout check's logs
 #   RELEASE_LAYOUT_CHECK_ENV     limits and settings of the layout check
@@ -53,13 +60,16 @@ $($(own_checks_release)_CHECKS)/links: $($(own_checks_release)_SRC)/applied.sum
 	@for name in constraints signoff scripts tools; do ln -sfn $(abspath $$name) $($(own)_CHECKS)/$$name; done
 	@touch $@
 
-# Shift a pattern through every chain of the final netlist, then see a broken link fail
+# Shift a pattern through every chain of the final netlist, then see a broken link fail. With used spares the broken
+# link is the one past a used spare flop.
+own_checks_scan = $($(own)_CHECKS)/tests/scan/run.sh --netlist $(abspath $($(own)_FINAL).v) \
+  --chains $(abspath $($(own)_LAYOUT)/scan_chains.txt)$(if $($(own)_SCAN_FLAGS), $($(own)_SCAN_FLAGS)) \
+  $(if $($(own)_SPARES_USED),--used-spares $(abspath $($(own)_SPARES_USED)))
+
 $(own_checks_targets)-scan-shift: $($(own_checks_release)_CHECK_SOURCES) $($(own_checks_release)_CHECK_LAYOUT)
 	@echo "$(own_name): scan shift through the chains of $($(own)_FINAL).v"
-	$($(own)_CHECKS)/tests/scan/run.sh --netlist $(abspath $($(own)_FINAL).v) \
-	  --chains $(abspath $($(own)_LAYOUT)/scan_chains.txt)$(if $($(own)_SCAN_FLAGS), $($(own)_SCAN_FLAGS))
-	$($(own)_CHECKS)/tests/scan/run.sh --netlist $(abspath $($(own)_FINAL).v) \
-	  --chains $(abspath $($(own)_LAYOUT)/scan_chains.txt)$(if $($(own)_SCAN_FLAGS), $($(own)_SCAN_FLAGS)) --fault
+	$(own_checks_scan)
+	$(own_checks_scan) --fault
 
 # Reset the patched RTL from an unknown state, then see a missing core reset fail
 $(own_checks_targets)-reset-x: $($(own_checks_release)_CHECK_SOURCES)
@@ -67,11 +77,15 @@ $(own_checks_targets)-reset-x: $($(own_checks_release)_CHECK_SOURCES)
 	$($(own)_CHECKS)/tests/reset_x/run.sh
 	$($(own)_CHECKS)/tests/reset_x/run.sh --fault
 
-# Time both TE edges of both links on the final netlist, then see a limit of 3 cycles fail
+# Time both TE edges of both links on the final netlist at the release's core period, then see a limit of 3 cycles
+# fail
+own_checks_te_latency = $($(own)_CHECKS)/tests/te_latency/run.sh --netlist $(abspath $($(own)_FINAL).v) \
+  $(if $($(own)_PERIOD_NS),--period $($(own)_PERIOD_NS))
+
 $(own_checks_targets)-te-latency: $($(own_checks_release)_CHECK_SOURCES) $($(own_checks_release)_CHECK_LAYOUT)
-	@echo "$(own_name): TE pin to decision latency on $($(own)_FINAL).v"
-	$($(own)_CHECKS)/tests/te_latency/run.sh --netlist $(abspath $($(own)_FINAL).v)
-	$($(own)_CHECKS)/tests/te_latency/run.sh --netlist $(abspath $($(own)_FINAL).v) --fault
+	@echo "$(own_name): TE pin to decision latency on $($(own)_FINAL).v at a core period of $(or $($(own)_PERIOD_NS),1.111) ns"
+	$(own_checks_te_latency)
+	$(own_checks_te_latency) --fault
 
 # Hold SLVT to its share of the final layout's cells, then see a generated placement over the limit fail
 $(own_checks_targets)-slvt-share: $($(own_checks_release)_CHECK_SOURCES) $($(own_checks_release)_CHECK_LAYOUT)
@@ -82,7 +96,10 @@ $(own_checks_targets)-slvt-share: $($(own_checks_release)_CHECK_SOURCES) $($(own
 # Hold the routed database to the floorplan and scan targets, then see a turned bank fail. Every stage but the
 # floorplan walks the chains and leaves the utilization, which fill cells raise, unchecked.
 own_checks_layout = FLOW_DIR=$(abspath flow) LAYOUT_DIR=$(abspath $($(own)_LAYOUT)) $($(own)_LAYOUT_CHECK_ENV) \
+  $(if $($(own)_SPARES_USED),SPARES_USED=$(abspath $($(own)_SPARES_USED))) \
   CHECK_DB=$($(own)_FINAL).odb CHECK_STAGE=placed $(PNR) flow/check_floorplan.tcl
+own_checks_layout_faults = $($(own)_LAYOUT_FAULTS) \
+  $(if $($(own)_SPARES_USED),tests/cases/layout_used_spare_off_chain.tcl)
 
 $(own_checks_targets)-layout-check: private THREADS = $($(own)_CHECK_THREADS)
 $(own_checks_targets)-layout-check: $($(own_checks_release)_CHECK_LAYOUT)
@@ -98,7 +115,7 @@ $(own_checks_targets)-layout-check: $($(own_checks_release)_CHECK_LAYOUT)
 	fi
 	@grep -E "^MISS" $($(own)_CHECK_LOGS)/check_final_fault.log || { tail -n 20 $($(own)_CHECK_LOGS)/check_final_fault.log; exit 1; }
 	@echo "$(own_name): the check failed on the fault, as it must"
-	@for case in $($(own)_LAYOUT_FAULTS); do \
+	@for case in $(own_checks_layout_faults); do \
 	  echo "$(own_name): the same check with the fault of $$case, which must fail"; \
 	  log=$($(own)_CHECK_LOGS)/check_final_$$(basename $$case .tcl).log; \
 	  if CHECK_CASE=$(abspath .)/$$case $(own_checks_layout) > $$log 2>&1; then \
@@ -108,10 +125,12 @@ $(own_checks_targets)-layout-check: $($(own_checks_release)_CHECK_LAYOUT)
 	done
 
 # Prove the final netlist equal to the patched RTL, with the hints of the patched RTL's synthesis
+own_checks_equiv_netlist = $(or $($(own)_EQUIV_NETLIST),$($(own)_FINAL).v)
+
 $(own_checks_targets)-equivalence: private THREADS = $($(own)_CHECK_THREADS)
 $(own_checks_targets)-equivalence: $($(own_checks_release)_CHECK_LAYOUT)
-	@echo "$(own_name): equivalence of $($(own)_FINAL).v with the patched RTL"
-	$(EQUIV) -top $(TOP) -netlist $(abspath $($(own)_FINAL).v) -hints $(abspath $($(own)_SYNTH_DIR)/stages) \
+	@echo "$(own_name): equivalence of $(own_checks_equiv_netlist) with the patched RTL"
+	$(EQUIV) -top $(TOP) -netlist $(abspath $(own_checks_equiv_netlist)) -hints $(abspath $($(own)_SYNTH_DIR)/stages) \
 	  -work $($(own)_DIR)/eq_final $$(cat $($(own)_SRC)/rtl.list)
 
 # Hold the patched bench's virus to 1.3 times its workload on the final layout, then see the workload against

@@ -4,6 +4,8 @@
 # tests/scan/run.sh [--netlist FILE] [--chains FILE]   shift a pattern through every chain
 # tests/scan/run.sh --fault                             the same on a copy with one link broken, which must fail
 # tests/scan/run.sh --spares PREFIX                     leave the spare flops named PREFIX* off the chain check
+# tests/scan/run.sh --spares PREFIX --used-spares FILE  but hold the spare flops that FILE lists to the chains; with
+#                                                       --fault a used spare flop is the one taken off its chain
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -12,12 +14,14 @@ NETLIST=build/layout/3_stitch.v
 CHAINS=build/layout/scan_chains.txt
 MODE=normal
 SPARES=""
+USED_SPARES=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) NETLIST=${2:?}; shift 2 ;;
     --chains) CHAINS=${2:?}; shift 2 ;;
     --fault) MODE=fault; shift ;;
     --spares) SPARES=${2:?}; shift 2 ;;
+    --used-spares) USED_SPARES=${2:?}; shift 2 ;;
     *) echo "unknown argument $1"; echo "0 passed, 1 failed"; exit 1 ;;
   esac
 done
@@ -48,13 +52,9 @@ echo "netlist $NETLIST, chains $CHAINS"
 ARGS=(--netlist "$NETLIST" --chains "$CHAINS" --out "$BUILD")
 [ $MODE = fault ] && ARGS+=(--fault)
 [ -n "$SPARES" ] && ARGS+=(--spares "$SPARES")
+[ -n "$USED_SPARES" ] && ARGS+=(--used-spares "$USED_SPARES")
 python3 tests/scan/prepare.py "${ARGS[@]}" || exit 1
 mapfile -t PLUSARGS < "$BUILD/plusargs"
-
-# Run only the broken chain in the fault run, which takes a fraction of the time
-if [ $MODE = fault ]; then
-  PLUSARGS+=(+active=1)
-fi
 
 # Compile
 echo "compiling with Icarus in $BUILD"
