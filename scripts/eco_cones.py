@@ -64,15 +64,16 @@ def read_lef_outputs(paths):
 class Netlist:
     """A flat gate-level netlist: ports, instances and their pin connections."""
 
-    def __init__(self, path, outputs):
+    def __init__(self, path, outputs, skip=()):
         self.path = path
+        self.skipped = 0
         self.cells = {}
         self.pins = {}
         self.inputs = set()
         self.outputs = set()
         self.driver = {}
         self.loads = defaultdict(list)
-        self.parse(path, outputs)
+        self.parse(path, outputs, skip)
 
     @staticmethod
     def bits(text):
@@ -91,7 +92,7 @@ class Netlist:
                 result.append(name)
         return kind, result
 
-    def parse(self, path, outputs):
+    def parse(self, path, outputs, skip=()):
         with open(path) as handle:
             text = handle.read()
         text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
@@ -114,6 +115,9 @@ class Netlist:
             if not head:
                 fail(f"{path}: unparsed statement {statement[:80]}")
             cell, name = head.group(1), head.group(2).lstrip("\\")
+            if any(fnmatch.fnmatch(name, pattern) for pattern in skip):
+                self.skipped += 1
+                continue
             connections = {}
             for pin, net in pin_pattern.findall(statement[head.end() - 1:]):
                 if net.startswith("{"):
@@ -135,7 +139,8 @@ class Netlist:
                     self.loads[net].append((name, pin))
         for port in self.inputs:
             self.driver[port] = ("", port)
-        print(f"eco cones: {path}: {len(self.cells)} instances, {len(self.driver)} driven nets")
+        print(f"eco cones: {path}: {len(self.cells)} instances, {len(self.driver)} driven nets"
+              + (f", {self.skipped} cells left out" if skip else ""))
 
 
 def function_of(cell):
@@ -508,6 +513,8 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--max-cells", type=int, default=2000)
     parser.add_argument("--solver", default="z3", help="SMT solver that reads SMT-LIB 2 on its command line")
+    parser.add_argument("--skip-cells", nargs="*", default=[],
+                        help="patterns of cells of the old netlist to leave out, such as unused spare cells")
     parser.add_argument("--scan-ports", nargs="*", default=[],
                         help="patterns of ports that scan insertion added or rewired, left out of the comparison")
     args = parser.parse_args()
@@ -515,7 +522,7 @@ def main():
     outputs = read_lef_outputs(args.lef)
     if not outputs:
         fail("no output pins read from the LEF files")
-    old = Netlist(args.old, outputs)
+    old = Netlist(args.old, outputs, args.skip_cells)
     new = Netlist(args.new, outputs)
     functions = read_lib_functions(args.lib)
     if not functions:
