@@ -18,13 +18,15 @@ include tests/checks.mk
 include tests/power.mk
 include eco/te_edge/te_edge.mk
 include grades/1ghz/grade.mk
+include eco/update_done/update_done.mk
+include tests/top/top.mk
 
 .PHONY: all ci lint bumps te-latency layout equivalence-final bench unit model-test synth place-global place check-floorplan equivalence \
   signoff-function signoff-early signoff released-check signoff-run own-checks clean always
 
 .DEFAULT_GOAL := all
 
-all: layout te-edge-layout grade-layout
+all: layout te-edge-layout grade-layout update-done-layout
 
 ci:
 	scripts/ci.sh
@@ -102,14 +104,15 @@ signoff-function:
 signoff-early: $(LAYOUT_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out build/signoff_early
 
-# The whole sign-off runs of release 1.0, of its TE edge ECO and of the 1 GHz grade, and the project's own checks on
-# the three final layouts, which make -j2 runs side by side. Both releases' rebuilt databases must first equal the
-# signed-off ones.
+# The whole sign-off runs of release 1.0, of its TE edge ECO, of the 1 GHz grade and of its update-done ECO, and the
+# project's own checks on the four final layouts, which make -j2 runs side by side. The released databases must first
+# equal the signed-off ones.
 SIGNOFF_FLAGS ?=
 
-signoff: released-check signoff-run own-checks te-edge-signoff-run te-edge-own-checks grade-signoff-run grade-own-checks
+signoff: released-check signoff-run own-checks te-edge-signoff-run te-edge-own-checks grade-signoff-run grade-own-checks \
+  update-done-signoff-run update-done-own-checks update-done-top
 
-released-check: layout te-edge-layout
+released-check: layout te-edge-layout grade-layout
 	scripts/released_check.sh
 	scripts/released_check.sh --fault
 
