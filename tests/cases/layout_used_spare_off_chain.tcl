@@ -52,5 +52,7 @@ if {$low == "NULL"} {
 $next disconnect
 $next connect $scan_net
 [$flop findITerm SI] disconnect
+$low setDoNotTouch 0
 [$flop findITerm SI] connect $low
+$low setDoNotTouch 1
 puts "case: [[$next getInst] getName] now shifts from [$scan_net getName], [$flop getName] is off its chain"
