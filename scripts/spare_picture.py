@@ -21,11 +21,13 @@ def fail(text):
 
 
 def routed_segments(path, wanted):
-    """Straight wire segments of the wanted nets, from the NETS section of a DEF."""
+    """Straight wire segments of the wanted nets, and their pin counts, from the NETS section of a DEF."""
     segments = {}
+    pins = {}
     with open(path) as handle:
         inside = False
         name = None
+        wiring = False
         for line in handle:
             if line.startswith("NETS"):
                 inside = True
@@ -34,13 +36,17 @@ def routed_segments(path, wanted):
                 break
             if not inside:
                 continue
-            match = re.match(r"\s*-\s+(\S+)", line)
+            match = re.match(r"\s*-\s+(\S+)(.*)", line)
             if match:
                 name = match.group(1).replace("\\", "")
-                continue
+                wiring = False
+                line = match.group(2)
             if name not in wanted:
                 continue
-            if "ROUTED" not in line and "NEW" not in line:
+            if "ROUTED" in line or "NEW" in line:
+                wiring = True
+            if not wiring:
+                pins[name] = pins.get(name, 0) + len(re.findall(r"\(\s*\S+\s+\S+\s*\)", line))
                 continue
             points = []
             for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", line):
@@ -48,7 +54,7 @@ def routed_segments(path, wanted):
                 points.append((int(last[0]) if x == "*" else int(x), int(last[1]) if y == "*" else int(y)))
             for start, end in zip(points, points[1:]):
                 segments.setdefault(name, []).append((start, end))
-    return segments
+    return segments, pins
 
 
 def main():
@@ -70,10 +76,13 @@ def main():
         fail(f"{len(missing)} used spares are not in the DEF, such as {missing[0]}")
     with open(args.nets) as handle:
         nets = {line.strip() for line in handle if line.strip()}
-    segments = routed_segments(getattr(args, "def"), nets)
-    unrouted = sorted(nets - set(segments))
+    segments, pins = routed_segments(getattr(args, "def"), nets)
+    unrouted = sorted(name for name in nets - set(segments) if pins.get(name, 0) > 1)
     if unrouted:
-        fail(f"{len(unrouted)} listed nets have no wiring in the DEF, such as {unrouted[0]}")
+        fail(f"{len(unrouted)} listed nets of two or more pins have no wiring in the DEF, such as {unrouted[0]}")
+    single = sorted(nets - set(segments))
+    if single:
+        print(f"spare picture: {len(single)} listed nets have a single pin and no wiring, such as {single[0]}")
 
     unit = 1000.0
     lines = [f"die {die[0] / unit:.3f} {die[1] / unit:.3f} {die[2] / unit:.3f} {die[3] / unit:.3f}",
