@@ -163,6 +163,11 @@ $(UPDATE_DONE_LAYOUT)/6_final.odb: $(UPDATE_DONE_LAYOUT)/sums/final.sum
 
 $(addprefix $(UPDATE_DONE_LAYOUT)/,6_final.def 6_final.v 6_final.spef): $(UPDATE_DONE_LAYOUT)/6_final.odb ;
 
+# Keep release 2.0's bumps, which feed the unchanged grid
+$(UPDATE_DONE_LAYOUT)/$(LAYOUT_TOP).bumps.csv: $(GRADE_LAYOUT)/$(LAYOUT_TOP).bumps.csv
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Name each used spare flop of the final netlist as synthesis named its register, so that the own equivalence check
 # pairs them by name
 $(UPDATE_DONE_LAYOUT)/6_final_named.v: scripts/spare_rename.py $(UPDATE_DONE_LAYOUT)/6_final.odb \
@@ -209,7 +214,7 @@ $(UPDATE_DONE_DIR)/reports/spares.png: scripts/spare_picture.py scripts/draw_lay
 	@DRAW_TABLE=$(@D)/spares.txt DRAW_PNG=$@ $(DRAW_TOOL) scripts/draw_layout.py
 
 UPDATE_DONE_LAYOUT_FILES = $(addprefix $(UPDATE_DONE_LAYOUT)/,count.txt 6_final.odb 6_final.gds 6_final.png timing_slow.txt \
-  timing_fast.txt 6_final_named.v)
+  timing_fast.txt 6_final_named.v $(LAYOUT_TOP).bumps.csv)
 
 # The grade's files come from its own sub-make, which update-done-layout runs first
 update-done-layout: grade-layout update-done-synth
