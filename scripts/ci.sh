@@ -26,7 +26,6 @@ step() {
 }
 
 step function make signoff-function
-step te_edge_function make te-edge-function
 step model make model-test
 step flow make place-global
 step floorplan make check-floorplan
@@ -42,6 +41,8 @@ step grade_floorplan make grade-check-floorplan
 step grade_equivalence make grade-equivalence-stitch
 step grade_early make grade-early
 step grade_placed make grade-check-placed
+step update_done_function make update-done-function
+step update_done_map make update-done-map-equivalence
 
 echo
 if [ $failed -gt 0 ]; then
