@@ -29,6 +29,21 @@ cocoara_dsi_1ghz,setup_slack_ns,0.036648
 cocoara_dsi_1ghz,synth_cells,40541
 cocoara_dsi_1ghz,timed_endpoints,47448
 cocoara_dsi_1ghz,wire_length_um,610169
+cocoara_dsi_1ghz_update_done,bench_cycles,87296
+cocoara_dsi_1ghz_update_done,bench_ppi_word_rate_pct,100
+cocoara_dsi_1ghz_update_done,cell_area_um2,7814.41
+cocoara_dsi_1ghz_update_done,core_area_um2,35321.6
+cocoara_dsi_1ghz_update_done,die_area_um2,37062.8
+cocoara_dsi_1ghz_update_done,excepted_endpoints,6202
+cocoara_dsi_1ghz_update_done,exceptions,29
+cocoara_dsi_1ghz_update_done,hold_slack_ns,0.005061
+cocoara_dsi_1ghz_update_done,max_delays_ns,1
+cocoara_dsi_1ghz_update_done,period_ns,1
+cocoara_dsi_1ghz_update_done,power_mw,105.187
+cocoara_dsi_1ghz_update_done,setup_slack_ns,0.036675
+cocoara_dsi_1ghz_update_done,synth_cells,40353
+cocoara_dsi_1ghz_update_done,timed_endpoints,47472
+cocoara_dsi_1ghz_update_done,wire_length_um,612460
 cocoara_dsi_te_edge,bench_cycles,78574
 cocoara_dsi_te_edge,bench_ppi_word_rate_pct,100
 cocoara_dsi_te_edge,cell_area_um2,7824.97
