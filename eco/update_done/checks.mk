@@ -41,12 +41,12 @@ UPDATE_DONE_VIEWS = VIEWS_LAYOUT_DIR=$(UPDATE_DONE_LAYOUT) VIEWS_DIR=$(UPDATE_DO
 
 update-done-views: update-done-layout
 	@echo "update_done: hand-off views of $(UPDATE_DONE_FINAL).odb in $(UPDATE_DONE_VIEWS_DIR)"
-	@$(MAKE) --no-print-directory views $(UPDATE_DONE_VIEWS) GRADE_LAYOUT_READY=1
+	@$(MAKE) --no-print-directory views $(UPDATE_DONE_VIEWS) GRADE_LAYOUT_READY=1 UPDATE_DONE_BUILD=1
 	python3 scripts/lef_pins.py views/$(LAYOUT_TOP).lef $(UPDATE_DONE_VIEWS_DIR)/$(LAYOUT_TOP).lef
 	python3 scripts/lef_pins.py views/$(LAYOUT_TOP).lef $(UPDATE_DONE_VIEWS_DIR)/$(LAYOUT_TOP).lef --fault \
 	  --out $(UPDATE_DONE_VIEWS_DIR)/lef_pins
 
 update-done-views-commit: update-done-views
-	@$(MAKE) --no-print-directory views-commit $(UPDATE_DONE_VIEWS) GRADE_LAYOUT_READY=1
+	@$(MAKE) --no-print-directory views-commit $(UPDATE_DONE_VIEWS) GRADE_LAYOUT_READY=1 UPDATE_DONE_BUILD=1
 
 .DEFAULT_GOAL := $(update_done_checks_default_goal)

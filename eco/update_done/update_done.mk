@@ -92,9 +92,8 @@ $(eval $(call update_done_sum,final_timing,flow/final_timing.tcl $(UPDATE_DONE_C
 $(eval $(call update_done_sum,gds,flow/gds_merge.py $(UPDATE_DONE_LAYOUT)/6_final.def))
 $(eval $(call update_done_sum,picture,flow/picture.tcl $(UPDATE_DONE_LAYOUT)/6_final.def))
 
+ifeq ($(UPDATE_DONE_BUILD),1)
 # Count the change from the patched netlist against the grade's final one, its unused spare cells left out
-update-done-count: $(UPDATE_DONE_LAYOUT)/count.txt
-
 $(UPDATE_DONE_LAYOUT)/count.txt: $(UPDATE_DONE_LAYOUT)/sums/count.sum
 	@echo "update_done: the change in the patched netlist"
 	@python3 scripts/eco_cones.py --old $(GRADE_LAYOUT)/6_final.v --new $(UPDATE_DONE_NETLIST) \
@@ -106,8 +105,6 @@ $(UPDATE_DONE_LAYOUT)/count.txt: $(UPDATE_DONE_LAYOUT)/sums/count.sum
 
 # Find the existing nets that carry the functions the change reads, then map the change onto spare cells, route the
 # changed nets with every other net held, and splice their wiring back
-update-done-map: $(UPDATE_DONE_LAYOUT)/7_1_map.odb
-
 $(UPDATE_DONE_LAYOUT)/taps.tcl: $(UPDATE_DONE_LAYOUT)/sums/taps.sum
 	@mkdir -p $(UPDATE_DONE_LAYOUT)/logs
 	@echo "update_done: existing nets for the functions of eco/update_done/functions.txt"
@@ -125,9 +122,6 @@ $(addprefix $(UPDATE_DONE_LAYOUT)/,7_1_map.def 7_1_map.v changed_nets.txt spares
 
 # Prove the mapped netlist equal to the patched RTL, with each used spare flop under its register's name, before
 # any wire is drawn. The route waits for the proof.
-update-done-map-equivalence: grade-layout update-done-synth
-	@$(MAKE) --no-print-directory GRADE_LAYOUT_READY=1 $(UPDATE_DONE_LAYOUT)/7_1_map.proved
-
 $(UPDATE_DONE_LAYOUT)/7_1_map_named.v: scripts/spare_rename.py $(UPDATE_DONE_LAYOUT)/7_1_map.odb \
   $(UPDATE_DONE_SYNTH_DIR)/registers.tsv
 	@python3 scripts/spare_rename.py --netlist $(UPDATE_DONE_LAYOUT)/7_1_map.v --used $(UPDATE_DONE_LAYOUT)/spares_used.txt \
@@ -202,8 +196,6 @@ $(UPDATE_DONE_LAYOUT)/6_final.png: $(UPDATE_DONE_LAYOUT)/sums/picture.sum
 	  || { tail -n 20 $(UPDATE_DONE_LAYOUT)/logs/final_picture.log; exit 1; }
 
 # Draw the used spares and the rerouted nets over the layout
-update-done-picture: $(UPDATE_DONE_DIR)/reports/spares.png
-
 $(UPDATE_DONE_DIR)/reports/spares.png: scripts/spare_picture.py scripts/draw_layout.py $(UPDATE_DONE_LAYOUT)/6_final.def \
   $(UPDATE_DONE_LAYOUT)/spares_used.txt $(UPDATE_DONE_LAYOUT)/changed_nets.txt
 	@mkdir -p $(@D)
@@ -213,12 +205,35 @@ $(UPDATE_DONE_DIR)/reports/spares.png: scripts/spare_picture.py scripts/draw_lay
 	  --title "Release 2.1: spare cells and rerouted nets on the release 2.0 layout" --out $(@D)/spares.txt
 	@DRAW_TABLE=$(@D)/spares.txt DRAW_PNG=$@ $(DRAW_TOOL) scripts/draw_layout.py
 
+else
+UPDATE_DONE_BUILT = $(addprefix $(UPDATE_DONE_LAYOUT)/,count.txt taps.tcl 7_1_map.odb 7_1_map.def 7_1_map.v changed_nets.txt \
+  spares_used.txt scan_chains.txt 7_1_map_named.v 7_1_map.proved 7_2_route.def 5_2_eco.odb 6_final.odb 6_final.def \
+  6_final.v 6_final.spef 6_final_named.v $(LAYOUT_TOP).bumps.csv timing_slow.txt timing_fast.txt 6_final.gds 6_final.png)
+
+$(UPDATE_DONE_BUILT): update-done-layout ;
+endif
+
 UPDATE_DONE_LAYOUT_FILES = $(addprefix $(UPDATE_DONE_LAYOUT)/,count.txt 6_final.odb 6_final.gds 6_final.png timing_slow.txt \
   timing_fast.txt 6_final_named.v $(LAYOUT_TOP).bumps.csv)
 
-# The grade's files come from its own sub-make, which update-done-layout runs first
+# The ECO's files come from a sub-make of their own, which starts once the grade's layout and the patched synthesis
+# are built, so that no second make builds them beside the first
+UPDATE_DONE_MAKE = $(MAKE) --no-print-directory GRADE_LAYOUT_READY=1 UPDATE_DONE_BUILD=1
+
 update-done-layout: grade-layout update-done-synth
-	@$(MAKE) --no-print-directory GRADE_LAYOUT_READY=1 $(UPDATE_DONE_LAYOUT_FILES)
+	@$(UPDATE_DONE_MAKE) $(UPDATE_DONE_LAYOUT_FILES)
+
+update-done-count: grade-layout update-done-synth
+	@$(UPDATE_DONE_MAKE) $(UPDATE_DONE_LAYOUT)/count.txt
+
+update-done-map: grade-layout update-done-synth
+	@$(UPDATE_DONE_MAKE) $(UPDATE_DONE_LAYOUT)/7_1_map.odb
+
+update-done-map-equivalence: grade-layout update-done-synth
+	@$(UPDATE_DONE_MAKE) $(UPDATE_DONE_LAYOUT)/7_1_map.proved
+
+update-done-picture: update-done-layout
+	@$(UPDATE_DONE_MAKE) $(UPDATE_DONE_DIR)/reports/spares.png
 
 # Sign-off runs of release 2.1, each with its own output folder
 update-done-function: update-done-src
