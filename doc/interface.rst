@@ -532,6 +532,12 @@ that alternate between the links                   loader, so no bit is set befo
                                                    is sent.
 =================================================  ==============================================
 
+An event that lands before your write of 1 is cleared with it, and an idle
+link raises no further event. Clear ``UPDATE_DONEn`` while the link is idle
+and before the first ``RECT_HI`` write of a batch, never after you have
+queued it. A bit that is set while you are still queuing a batch can stand for
+the rectangles that went before it.
+
 No reset sets either bit. The resets act on them as follows.
 
 ================  ==================================================================
@@ -540,10 +546,16 @@ Reset             Effect on ``UPDATE_DONE0`` and ``UPDATE_DONE1``
 ``core_rst_n``    Clears both bits, both enables and the busy state. The slots and
                   queues are cleared with them, so the rectangles that were
                   queued are dropped without an event. After the release both
-                  links are idle and no bit is set.
+                  links are idle and no bit is set. A register access that was
+                  waiting in the core is carried out after the release, so a
+                  ``RECT_HI`` write makes its link busy again and an
+                  ``IRQ_ENABLE`` write sets the enables again.
 ``ppi_rst_n``     Keeps the bits, the enables and the busy state. The slots are
                   kept and their rows are sent again, so the bit is set once
-                  the rows that were kept have been sent.
+                  the rows that were kept have been sent. A row whose report was
+                  crossing at the reset can be sent twice, and when it is the
+                  last row of a link, the bit can be set before its second copy
+                  has left.
 ``reg_rst_n``     Keeps the bits, the enables and the busy state. ``csr_irq`` is 0
                   from the assertion, and follows the bits again once the reset
                   has ended.
@@ -552,8 +564,10 @@ Reset             Effect on ``UPDATE_DONE0`` and ``UPDATE_DONE1``
 
 Releases 1.0 to 2.0 read 0 from ``IRQ_STATUS`` and ``IRQ_ENABLE`` bits 10 and 11,
 and ignore writes to them. ``ID`` is the same in every release, so to tell
-release 2.1 apart, write 1 to ``IRQ_ENABLE`` bit 10 and read it back: it reads 1
-only in release 2.1.
+release 2.1 apart, read ``IRQ_ENABLE``, write it back with bit 10 set and read
+it again: bit 10 reads 1 only in release 2.1. Write the first value back
+afterwards. If ``UPDATE_DONE0`` is already set, ``csr_irq`` can rise while bit
+10 is enabled.
 
 Requests that meet
 ------------------
