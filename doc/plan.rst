@@ -960,3 +960,123 @@ tied low, and they join no scan chain. The spares add about 0.15 points of
 utilization. The floorplan check counts them by region, and fails on a spare
 in the bank row's band, a spare flop on a chain, an untied input or a missing
 ``dont_touch``.
+
+Release 2.1: update-done interrupt as a metal-only ECO
+------------------------------------------------------
+
+Release 2.1 adds ``UPDATE_DONE0`` and ``UPDATE_DONE1`` to ``IRQ_STATUS``, with
+their enables, as specified in `interface.rst <interface.rst>`_. It is made on
+the routed database of release 2.0 in metal only, so that the 2.0 base layers
+serve both releases. Every 2.0 cell keeps its master, name, place and
+orientation, fill included, and the new logic is built from the spare cells.
+
+Function
+~~~~~~~~
+
+Each link's busy term is the OR of existing registered nets: the register
+file's push stage (``rect_push_pulse`` with ``rect_push_side``), the queue
+level, the pop in flight (``pop_busy``), the loader holding the link's
+descriptor (``load_state[1]`` with ``load_link``) and the link's slot count.
+The loader is judged from ``load_state[1]`` because ``load_link`` is written
+only when the descriptor arrives. Until then the pop in flight holds the link
+busy, and the two terms overlap by no gap. One ``update_busy`` flop a link
+holds the last cycle's busy term, and the event is ``update_busy`` and not
+busy. The flops clear to idle, so no reset sets a bit. The six new registers
+clear synchronously from the register file's reset, because the spare flops
+have no reset pin, and ``update_enable`` takes a data mux in place of a clock
+gate, because a spare flop's clock is already a tree leaf.
+
+The RTL, model and testbench changes stand in one patch,
+``eco/update_done/update_done.patch``, applied after the TE-edge patch to a
+copy in ``build/update_done/src``. The patched RTL is synthesized at 1.000 ns
+with the grade's script and effort. That netlist is ``files.synth`` of the
+level and the reference of its proofs.
+
+Change count
+~~~~~~~~~~~~
+
+``make update-done-count`` compares the patched netlist with the 2.0 final
+netlist by simulated function (``scripts/eco_cones.py``, with the unused
+spares left out). The change is 6 new registers, 3 changed register inputs
+(``irq_level`` and ``read_data`` bits 10 and 11) and 56 new cells. Synthesis
+builds these from complex gates such as ``OA331`` and ``AO32``. Written in the
+spare types, which have two inputs or an AND-OR of three, the same function
+took 84 gates and 168 changed nets in a first trial, where every decode and
+every OR was built from scratch. Most of that was avoidable: the 2.0 netlist
+already carries the register decodes of ``IRQ_STATUS`` and ``IRQ_ENABLE``,
+the write decode of ``IRQ_STATUS`` and each queue's level above 0.
+``scripts/eco_taps.py`` finds the existing nets of these five functions by the
+same simulation, and the mapping taps them. The change is then 51 gates, 4
+inverters that give a tap the other polarity, and the 6 flops.
+
+Spare mapping
+~~~~~~~~~~~~~
+
+``flow/eco_map.tcl`` reads the gate table ``eco/update_done/gates.tcl`` and
+works on the 2.0 final database by query alone: registers by instance name,
+the enable of ``IRQ_ENABLE``'s clock gate by its pin, the reset from the
+synchronizer's flop, and the functions from the nets that ``eco_taps.py``
+named. It then:
+
+#. takes for each new register the nearest free spare flop to the registers
+   it serves,
+#. finds a place for each gate between the cells that it joins, with the
+   registers and sink pins fixed, and takes the nearest free spare of its
+   type there. An ``AOI21`` or ``OAI21`` with two inputs joined or one left on
+   its tie may stand for a ``NAND2`` or ``NOR2``, which the groups have only
+   two of each,
+#. moves and swaps gates between spares that can serve them while the wires
+   get shorter,
+#. reconnects the spare pins from their tie nets to the signals, and the three
+   register inputs to the new logic, and keeps the used gates ``dont_touch``,
+#. stitches each used flop into the nearest ``core_clk`` chain through its
+   ``SI`` and ``SE``, ahead of a chain flop, with a spare buffer on the link
+   into that flop for hold, and only into chains within one flop of the
+   shortest,
+#. writes the used spares, the chain list and the changed nets, and takes
+   the wiring off the changed nets.
+
+The first mapping took the gates in the table's order, each on the spare
+nearest its inputs. The gates mapped late found the near spares taken and
+went up to 130 um out, and placement-based timing put the status flops
+713 ps short of 1.000 ns at SS. Placing the gates between their ends and
+then moving them while the wires shortened took the wires from 2,565 to
+1,934 um, and the change met timing with the taps.
+
+Routing
+~~~~~~~
+
+The router's incremental run also moves neighbouring wires and clock trunks.
+``flow/eco_route.tcl`` therefore routes the changed nets in a session of its
+own from the DEF, in which every other signal net is made a special net with
+its wiring as special wires, so that the router sees it as fixed. It fails on
+a router marker, an unrouted net, a wiring fault or any held net that
+changed. ``scripts/eco_splice.py`` then puts the changed nets' wiring into the
+mapped DEF and fails on any other difference. The routed database is read
+back from that DEF, extracted, and timed at each corner in both modes on
+every endpoint.
+
+The trial mapping changed 123 nets: the 67 output nets of the used spares,
+the existing nets that the gates and chain links tap, the three register
+inputs' old nets and the tie nets of the 12 groups used. The sign-off bound on
+rerouted nets is 140, the trial's count with about 15% for a later mapping
+that takes other spares. The route stage fails rather than reroute a held
+net, so a neighbour that blocks a pin has to join the list by hand and counts
+against the same bound.
+
+Timing and hold
+~~~~~~~~~~~~~~~
+
+No base-layer change is allowed, so setup and hold close only by the choice
+of spares, by spare buffers and inverter pairs and by rerouting. After
+routing the worst path through the new logic has +90.5 ps at func SS (into
+``read_data[11]``), and sign-off's worst setup is still release 2.0's path
+from ``fab_ready`` into the skid buffer's clock-gate enable. The taps lengthen
+some existing nets: the enable of ``IRQ_ENABLE``'s clock gate grows from about
+3 to 64 um, and the output of ``load_state[1]`` from 4 to 57 um, which costs
+the slot registers that it feeds about 80 ps of their ample slack. The only
+hold miss of the first routed run was the scan link from a new flop into its
+chain neighbour, -1.0 ps at FF, so every link from a used flop goes through a
+spare buffer beside the flop, which keeps the flop's own output net short.
+That uses 6 of the 40 buffers, and the worst hold through the new logic is
+then +10.0 ps at FF.
