@@ -238,6 +238,34 @@ them in your own constraints. Exceptions with ``-through`` or ``-to`` (the
 ``set_max_delay`` to the scan outputs) are left out, which can make the model
 tighter than the block.
 
+Time the models with propagated clocks. Each model carries the block's
+clock-tree insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs, and with ideal clocks the timer subtracts that insertion from arcs that
+already hold it, which moved slacks by up to 281 ps in the one-instance top.
+The block's own budgets count from its mean register arrival at each corner:
+
+=============  ===========  ===========
+Clock          SS           FF
+=============  ===========  ===========
+``core_clk``   246.9 ps     152.2 ps
+``ppi_clk``    168.4 ps     102.9 ps
+``reg_clk``    89.2 ps      56.5 ps
+=============  ===========  ===========
+
+``make update-done-top`` builds a top with one instance of the block from
+the LEF alone, routes every pin out to a top port, and times nine port paths
+at SS and FF on each model against the block's own netlist and parasitics,
+one corner a session. On release 2.1's views every path agrees within 6.2 ps
+at SS and 2.3 ps at FF once four known terms are taken out: the budgets'
+origin (the block counts from a reference register's derated arrival, the
+top from the mean, 20.5 ps on ``core_clk`` at SS), the driving cell that the
+block's constraints put on inputs and on the clock ports and the views leave
+out (up to 12.5 ps), and the reconvergence credit of the block's own timing
+(10 to 14 ps at SS on outputs). The table, with each term, is written to
+``build/update_done/top/table.txt``, and the check fails on a path that is
+missing or off by more than 10 ps after the terms. It also fails on a buried
+pin and on a model with one arc removed.
+
 The SRAM macros come with typical Liberty views only (0.70 V, 25 C). The
 block's paths through them carry a 10% derate at both corners instead of a
 real SS or FF characterization, so every arc of the views that passes
@@ -488,6 +516,82 @@ times takes the SRAMs at 6.667 and 2.222 mW, their 900 MHz energy per access
 at 1 GHz. Sign-off's drop at 1.0 times takes them at their Liberty power,
 91.4 mW at the virus run, which leaves 0.11% of the locked 2.4% on VDD.
 
+Release 2.1: update done
+------------------------
+
+Release 2.1 is release 2.0 with ``UPDATE_DONE0`` and ``UPDATE_DONE1``
+(``IRQ_STATUS`` and ``IRQ_ENABLE`` bits 10 and 11), made in metal only on the
+2.0 layout. A bit is set once every rectangle that its link has taken has left
+on the PPI, so your driver can reuse the composer's buffers and queue the next
+update without polling ``STATUS``. The interface specification gives the
+cases where the bit meets a register write or a reset.
+
+Releases 1.0 to 2.0 read 0 from ``IRQ_ENABLE`` bits 10 and 11 and ignore
+writes to them, and ``ID`` is the same in every release. To find the bits,
+read ``IRQ_ENABLE``, write it back with bit 10 set and read it again: bit 10
+reads 1 in release 2.1 only. Then write the first value back.
+
+The cells, places, clock tree, pins, outline, grid and bumps are release
+2.0's, so 2.1 drops into the same place and uses the same masks below the
+first metal. Use its netlist, timing models and GDS together, and never mix
+them with 2.0's. ``make update-done-views`` writes the views into
+``build/update_done/views/``, and ``views/1ghz_update_done/`` holds the LEF
+and both timing models. The LEF pins equal release 1.0's.
+
+The change took 67 of the 480 spares, from 12 groups on the east side of
+the core around the register file:
+
+=========================  ======  =====  ==========
+Cell                       Before  Used   Left
+=========================  ======  =====  ==========
+``INVx2_ASAP7_75t_R``      120     7      113
+``NAND2x1_ASAP7_75t_R``    80      14     66
+``NOR2x1_ASAP7_75t_R``     80      18     62
+``AOI21x1_ASAP7_75t_R``    40      9      31
+``OAI21x1_ASAP7_75t_R``    40      7      33
+``BUFx2_ASAP7_75t_R``      40      6      34
+``SDFHx1_ASAP7_75t_R``     40      6      34
+``TIELOx1_ASAP7_75t_R``    40      0      40
+=========================  ======  =====  ==========
+
+The two groups beside the register file have one cell left each and four
+more have three, so the next ECO there will have to reach about 40 um out.
+The used spares are listed in ``build/update_done/layout/spares_used.txt``,
+which the layout and scan checks read. The used flops are scan flops on the
+``core_clk`` chains, which now hold 1,764 or 1,765 flops each, so the chain
+files and test patterns of release 2.0 do not apply to 2.1.
+
+For the next base layout, the spare plan should change in two ways. The
+groups hold two ``NAND2`` and two ``NOR2`` each, while 41 of the 51 gates of
+this change are two-input gates even after it tapped the existing decodes. The
+groups near the register file ran out of them first, and 9 of those gates had
+to stand in ``AOI21`` and ``OAI21`` cells. Groups of four ``NAND2`` and four
+``NOR2``, and twice the groups in the north-east corner, would have held the
+whole change within 20 um. The first mapping, without taps and with each gate
+on the spare nearest its inputs, put ``x1`` gates up to 130 um out and missed
+1.000 ns by 713 ps, so the grid must not grow coarser where the register file
+is.
+
+=====================================  ===========================  ================================================
+Figure, release 2.1                    Value                        Run
+=====================================  ===========================  ================================================
+Cells added, removed, resized, moved   0, 0, 0, 0                   sign-off ``frozen`` and ``goals``, sign-off run
+                                                                    of commit 652a565
+Nets rerouted                          123 (bound 140)              sign-off ``frozen`` and ``goals``, the same run
+Spares used                            67 of 480                    ``make update-done-layout``, the same run
+Worst setup slack                      +36.7 ps at func SS, a 2.0   sign-off ``slack``, the same run
+                                       path
+Worst hold slack                       +5.1 ps at FF, a 2.0 path    sign-off ``slack``, the same run
+Worst setup through the new logic      +90.5 ps at func SS          the layout's final timing, the same run
+Worst hold through the new logic       +10.0 ps at FF               the layout's final timing, the same run
+Power of the virus run, TT             105.19 mW                    sign-off ``power``, the same run
+Virus against sustained                1.546 x                      ``make update-done-power-ratio``, the same run
+Block drop at 1.25 x virus (estimate)  2.24% VDD, 1.78% VSS         ``make update-done-ir-map``, the same run
+Block drop at virus power (estimate)   2.29% VDD, 1.81% VSS         sign-off ``ir``, the same run
+TE pin to decision, both edges         5 core cycles at most        ``make update-done-te-latency``, the same run
+Scan chains 1 to 6 (core_clk)          1,764 or 1,765 flops each    ``build/update_done/layout/scan_chains.txt``
+=====================================  ===========================  ================================================
+
 Known limitations
 -----------------
 
@@ -517,7 +621,10 @@ Known limitations
 - The worst hold slack, +6.0 ps at FF, is on an input port path
   (``csr_addr[10]``), and the minimum external delay is 0 ps. In the grade it
   is +5.1 ps on ``csr_wdata[4]``.
-- No top level has read the views yet, so the LEF's pin access and the
-  models have not been tried in placement, routing or timing.
+- ``make update-done-top`` and ``make grade-top`` route the views of
+  releases 2.1 and 2.0 in a one-instance top and time them there, but no real
+  chip top has read them. OpenROAD's own router, as opposed to the project's,
+  stops at the ``ppi_clk`` pin of the abstract, where the M6 obstruction
+  reaches to 64 nm from the south edge.
 - Sign-off times the functional and shift modes only. Scan capture with
   ``test_mode`` at 1 and ``scan_en`` at 0 has no constraints of its own.
