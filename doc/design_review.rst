@@ -460,3 +460,148 @@ first whole sign-off run (rows G6 on).
      - low
      - Measured on a clean clone, and given in the README.
      - ``make ci``
+
+Release 2.1
+-----------
+
+The plan of the update-done ECO was reviewed before it was built (rows H1 to
+H4), and its scripts, make rules and checks after the first routed run (rows
+H5 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - Idle judged from the queue level, the slots in use and the loader's
+       link fires before anything is sent. For the first link 1 push after a
+       core reset, ``load_link`` still reads 0, the pop empties queue 1 and
+       ``load_link`` is written two cycles later, so link 1 reads idle between
+       them. The same happens whenever the other link loaded last. A push is
+       taken one cycle before the queue level rises, so a last slot freed in
+       that cycle reads idle with a descriptor taken.
+     - high
+     - Busy is the OR of the register file's push stage, the queue level, the
+       pop in flight, the loader holding the link's descriptor
+       (``load_state[1]`` with ``load_link``) and the slots in use, all
+       existing registered nets.
+     - bench run ``regs`` (update-done cases): first link 1 push after reset,
+       alternating links, ``RECT_HI`` written at every offset around the last
+       slot's release, the other link's descriptor in the loader
+   * - H2
+     - The router's incremental run also moves neighbours and clock trunks,
+       so more nets are rerouted than were touched, and moved trunks shift
+       the clock at 2.0 flops whose hold margin is +5.1 ps at FF.
+     - medium
+     - The changed nets are routed in a session of their own from the DEF
+       with every other net held as special wiring, and spliced back. The
+       route stage fails on any held net that changed. The bound of 140
+       rerouted nets comes from the trial's 125. Setup and hold are timed on
+       every endpoint after routing.
+     - sign-off ``frozen`` (125 nets rerouted, clock tree kept) and ``slack``
+       on the 2.1 level, ``runs/eco_update_done.rst``
+   * - H3
+     - The own checks fail by construction on used spares: the floorplan
+       check counts spare flops out of the scan flops and reports a spare
+       flop on a chain and a spare input not driven by its tie, and the scan
+       preparation reports spare flops on a chain.
+     - medium
+     - The mapping stage writes ``spares_used.txt``, and both checks read it:
+       a used flop is a scan flop on its chain, a used gate is exempt from the
+       tie rule, and unused spares keep every rule of release 2.0.
+     - ``make update-done-layout-check`` (with
+       ``tests/cases/layout_used_spare_off_chain.tcl``, which must fail) and
+       ``make update-done-scan-shift``
+   * - H4
+     - An idle-history flop that clears to "not idle" sets both bits after
+       every core reset, so a driver that enables them after init is
+       interrupted before its first update.
+     - low
+     - The flop holds "busy" and clears to idle, and the specification says
+       that no reset sets either bit.
+     - bench run ``regs`` (update-done cases): each reset alone in
+       mid-update, no bit after any reset
+   * - H5
+     - The routed database is read back from the spliced DEF, which carries
+       neither ``dont_touch`` nor the design's routing layers, so the final
+       2.1 database had no ``dont_touch`` on its 440 spare gates and ties, and
+       the layout check failed on a correct change.
+     - high
+     - ``flow/eco_load.tcl`` sets the routing layers as the flow does and puts
+       ``dont_touch`` back on every spare gate, tie and tie net.
+     - ``make update-done-layout-check``
+   * - H6
+     - The rule that finds the tapped nets wrote its log into a folder that no
+       earlier rule made, so ``make`` and CI stopped on a clean checkout.
+     - high
+     - The rule makes its log folder.
+     - ``make update-done-map-equivalence`` in CI on a clean clone,
+       ``make signoff``
+   * - H7
+     - Taps lengthen weakly driven nets (the clock-gate enable of
+       ``IRQ_ENABLE`` from about 3 to 64 um, ``load_state[1]`` from 4 to 57 um),
+       and each new flop's output ran to a scan buffer beside its chain
+       neighbour, up to 56 um away.
+     - medium
+     - The scan buffer stands beside the new flop. The tapped nets stay: the
+       worst paths that they feed keep more than 80 ps, and sign-off's worst
+       setup and hold are release 2.0's own paths.
+     - sign-off ``slack`` and ``electrical`` on the 2.1 level,
+       ``runs/eco_update_done.rst``
+   * - H8
+     - A held net without wiring was only counted, so a DEF feature that the
+       reader dropped would have left the router a free track through it, and
+       no check of the spliced wiring ran inside the flow.
+     - medium
+     - A held net without wiring stops the route stage. The spliced layout
+       is judged by sign-off's routing, antenna, DRC and LVS checks.
+     - sign-off ``routing``, ``antenna``, ``drc`` and ``lvs`` on the 2.1 level
+   * - H9
+     - The specification did not say how a driver clears the bit without
+       losing an event: a clear after queuing can land after the event, and
+       an idle link raises no second one.
+     - medium
+     - The specification says to clear the bit while the link is idle and
+       before the first ``RECT_HI`` of a batch, and that a bit set while a
+       batch is queued can stand for earlier rectangles.
+     - bench run ``regs``: a write of 1 from two cycles after the event to
+       one cycle before it
+   * - H10
+     - The reset table missed the cases of release 2.0: a row reported at
+       ``ppi_rst_n`` can be sent twice, after the bit is set, an access
+       replayed after ``core_rst_n`` can make a link busy or set the enables
+       again, and the release probe also writes enable bits 0 to 9.
+     - low
+     - The reset table and the probe text say so, and the probe is a
+       read-modify-write.
+     - bench runs ``rst_core`` and ``rst_ppi`` for the replay and the second
+       copy. No case combines them with the update-done bits.
+   * - H11
+     - The own equivalence check's make could rebuild the grade's layout
+       beside another make of the same sign-off run.
+     - low
+     - The netlist with the spare flops under their registers' names is
+       written by the layout's rules, which run before the checks.
+     - ``make -j2 signoff``
+   * - H12
+     - The final timing rule passed on an empty report, its two corners
+       wrote one constraint log together, the stages' hashes left out the
+       grade's settings, the picture target had no rule and the mapping named
+       the spare prefix itself.
+     - low
+     - Each is fixed. The layout check's fault runs still accept any miss
+       line, as the earlier releases' do.
+     - ``make update-done-layout``
+   * - H13
+     - The reset tap takes the output of the gate after the reset
+       synchronizer and assumes its polarity, which is right only in
+       functional mode.
+     - low
+     - The mapped netlist is proved equal to the patched RTL before any wire
+       is drawn, and the route stage waits for the proof.
+     - ``make update-done-map-equivalence``, in CI
