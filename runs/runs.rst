@@ -217,3 +217,43 @@ give the causes and fixes.
      - 0
      - 47,758
      - 7,814
+   * - `Update-done ECO <eco_update_done.rst>`_, first mapping: decodes from scratch, nearest spare to the inputs
+     - none
+     - spare mapping, timing with placement wires
+     - -713.6 (through the spares)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 47,758, 84 spares used
+     - 7,814
+   * - `Update-done ECO <eco_update_done.rst>`_, complex gates as two-input gates
+     - none
+     - spare mapping, timing with placement wires
+     - -156.9 (through the spares)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 47,758, 84 spares used
+     - 7,814
+   * - `Update-done ECO <eco_update_done.rst>`_, existing nets for five functions, moves and swaps
+     - none
+     - routed with every other net held, flow timing: hold -1.0 at FF on a scan link
+     - 0 (+27.0 flow)
+     - 0
+     - -1.0 flow
+     - not rerun
+     - 0
+     - 47,758, 61 spares used
+     - 7,814
+   * - `Update-done ECO <eco_update_done.rst>`_, a spare buffer on each new scan link
+     - 652a565
+     - GDS, whole sign-off of the four levels and own checks from a clean checkout, SIGNOFF PASS at all four
+     - 0 (+36.7)
+     - 0
+     - +5.1
+     - not rerun (2.0: 1,116 gcells)
+     - 0
+     - 47,758, 67 spares used
+     - 7,814
