@@ -216,6 +216,20 @@ the final netlist (used flops under their registers' names) with the patched
 RTL, virus against sustained power 1.546 and the IR map. The mapped netlist is
 proved equal to the patched RTL before routing.
 
+The testbench's DCS run now writes packets to a queue while a long packet is
+read out of it, so that a write and a read meet in one cycle four to eight
+times a run. With the DCS queue's read grant mutated (``!push_taken`` stuck at
+1), the run that the release 2.0 testbench passed fails::
+
+    81561.586 ns BENCH ERROR link 0 queued DCS packet byte 360 is 0x05, expected 0xec
+    96976.846 ns BENCH ERROR link 1 queued DCS packet byte 212 is 0x00, expected 0xbf
+
+The update-done cases run inside the ``regs`` run, since sign-off takes at
+most twelve runs, after a full reset of the design and the testbench. They
+fail on each of eleven faulty copies of the RTL, among them the busy term
+without the loader, a loader that takes a stale ``load_link``, a reset that
+sets the busy flops and a bit set one cycle late.
+
 Not checked: the ECO reroutes a tapped net whole, so the 2.0 wires of those
 nets are not kept, and no check bounds the slack that a 2.0 endpoint may lose
 beyond sign-off's own slack check.
