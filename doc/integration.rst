@@ -576,7 +576,7 @@ is.
 Figure, release 2.1                    Value                        Run
 =====================================  ===========================  ================================================
 Cells added, removed, resized, moved   0, 0, 0, 0                   sign-off ``frozen`` and ``goals``, sign-off run
-                                                                    of commit 652a565
+                                                                    of commit 55bf1aa
 Nets rerouted                          123 (bound 140)              sign-off ``frozen`` and ``goals``, the same run
 Spares used                            67 of 480                    ``make update-done-layout``, the same run
 Worst setup slack                      +36.7 ps at func SS, a 2.0   sign-off ``slack``, the same run
@@ -586,7 +586,7 @@ Worst setup through the new logic      +90.5 ps at func SS          the layout's
 Worst hold through the new logic       +10.0 ps at FF               the layout's final timing, the same run
 Power of the virus run, TT             105.19 mW                    sign-off ``power``, the same run
 Virus against sustained                1.546 x                      ``make update-done-power-ratio``, the same run
-Block drop at 1.25 x virus (estimate)  2.24% VDD, 1.78% VSS         ``make update-done-ir-map``, the same run
+Block drop at 1.25 x virus (estimate)  2.24% VDD, 1.79% VSS         ``make update-done-ir-map``, the same run
 Block drop at virus power (estimate)   2.29% VDD, 1.81% VSS         sign-off ``ir``, the same run
 TE pin to decision, both edges         5 core cycles at most        ``make update-done-te-latency``, the same run
 Scan chains 1 to 6 (core_clk)          1,764 or 1,765 flops each    ``build/update_done/layout/scan_chains.txt``

@@ -4,7 +4,7 @@ Update-done ECO
 Release 2.1 adds ``UPDATE_DONE0`` and ``UPDATE_DONE1`` in metal only on the
 routed database of release 2.0, with its spare cells. The method is in the
 `plan <../doc/plan.rst>`_. This record follows the change from the count to
-the layout that the sign-off run of commit 652a565 judged. Each ECO run takes
+the layout that the sign-off run of commit 55bf1aa judged. Each ECO run takes
 about three minutes from the patched netlist to the final timing, and was
 judged first on timing with wires estimated from placement, then on the
 flow's own timing of the routed database at each corner, and then by
@@ -162,7 +162,7 @@ shift hold, FF    +5.1         +5.1
 ================  ===========  ===========
 
 Both columns are sign-off's, release 2.0's from the clean run of commit
-47f9ed7 and release 2.1's from the clean run of commit 652a565. The worst
+47f9ed7 and release 2.1's from the clean run of commit 55bf1aa. The worst
 paths of every mode and corner are release 2.0's own, but the shift mode's
 setup at SS, which now runs from ``core_rst_n`` through the test mode's reset
 bypass and the reset tap into the new ``update_enable[1]`` flop, with
@@ -181,7 +181,7 @@ Drop and power
 Figure                                 Release 2.0      Release 2.1
 =====================================  ===============  ===============
 Drop at virus power, VDD and VSS       2.29%, 1.81%     2.29%, 1.81%
-Drop at 1.25 x virus, VDD and VSS      2.24%, 1.79%     2.24%, 1.78%
+Drop at 1.25 x virus, VDD and VSS      2.24%, 1.79%     2.24%, 1.79%
 Power of the virus run, TT             105.18 mW        105.19 mW
 Virus against sustained                1.545 x          1.546 x
 =====================================  ===============  ===============
@@ -194,16 +194,32 @@ draw too little to move either.
 Sign-off
 --------
 
-The frozen check, from the sign-off run::
+A clean ``make -j2 signoff SIGNOFF_FLAGS=--record`` of commit 55bf1aa rebuilt
+releases 1.0, 1.1 and 2.0 to their pinned hashes, built release 2.1 from the
+grade's database, and ended SIGNOFF PASS at all four levels with the own
+checks passing on each final layout, in 92 minutes. From release 2.1's run::
 
-    PASS  frozen       5 of 5 items passed
-    base_layers 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes, clock_tree 0 changes
-    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 123
-
-and the goals, which hold the first four to 0 and the rerouted nets to 140::
-
-    PASS  goals        6 of 6 items passed
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  slack        42 of 42 items passed, 230 s
+    PASS  equiv        6 of 6 items passed, 238 s
+    PASS  frozen       5 of 5 items passed, 265 s
+    PASS  routing      6 of 6 items passed, 485 s
+    PASS  mutants      2 of 2 items passed, 527 s
+    PASS  gatesim      24 of 24 items passed, 621 s
+    PASS  drc          3 of 3 items passed, 704 s
+    PASS  ir           2 of 2 items passed, 723 s
+    PASS  rtl          7 of 7 items passed, 798 s
+    PASS  goals        6 of 6 items passed, 0 s
+    figures: ... cell_area_um2=7814.4 wire_length_um=6.1246e+05 power_mw=105.19 period_ns=1 setup_slack_ns=0.036675 hold_slack_ns=0.005061 ...
     SIGNOFF PASS cocoara_dsi_1ghz_update_done: 30 passed; not applicable: antenna, levels, faults, record
+
+The frozen check kept base layers, pins, pin order, outline and clock tree
+with 0 changes each, and gave 0 cells added, removed, resized and moved and
+123 nets rerouted, which the goals hold to 0 and to 140. The mutant check
+caught 93% of all mutants and 100% of the control ones. The two survivors are
+release 2.0's (``limit[9]`` of slot 8 and bit 70 of a packetizer's FIFO
+read). Release 2.0's third, the inverted reset of ``pop_busy``, is now caught
+by the ``regs`` run, since ``pop_busy`` reaches the update-done bits.
 
 Checks
 ------

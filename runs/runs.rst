@@ -248,7 +248,7 @@ give the causes and fixes.
      - 47,758, 61 spares used
      - 7,814
    * - `Update-done ECO <eco_update_done.rst>`_, a spare buffer on each new scan link
-     - 652a565
+     - 55bf1aa
      - GDS, whole sign-off of the four levels and own checks from a clean checkout, SIGNOFF PASS at all four
      - 0 (+36.7)
      - 0
