@@ -1,4 +1,4 @@
-include = ["signoff/cocoara_dsi.limits.toml", "signoff/cocoara_dsi.common.toml"]
+include = ["signoff/cocoara_dsi.limits.toml", "signoff/cocoara_dsi.common.toml", "signoff/cocoara_dsi.bumps.toml"]
 design = "design.json"
 
 # modes

@@ -1,4 +1,4 @@
-include = ["signoff/cocoara_dsi_1ghz.limits.toml", "signoff/cocoara_dsi.common.toml"]
+include = ["signoff/cocoara_dsi_1ghz.limits.toml", "signoff/cocoara_dsi.common.toml", "signoff/cocoara_dsi.bumps.toml"]
 design = "grades/1ghz/design.json"
 
 # modes: release 1.0's constraints, with every bound of one core period at the grade's 1.000 ns

@@ -1,4 +1,4 @@
-include = ["signoff/cocoara_dsi_1ghz_update_done.limits.toml", "signoff/cocoara_dsi.common.toml"]
+include = ["signoff/cocoara_dsi_1ghz_update_done.limits.toml", "signoff/cocoara_dsi.common.toml", "signoff/cocoara_dsi.bumps.toml"]
 design = "eco/update_done/design.json"
 
 # modes: the grade's constraints

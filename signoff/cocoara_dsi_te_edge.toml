@@ -1,4 +1,4 @@
-include = ["signoff/cocoara_dsi.limits.toml", "signoff/cocoara_dsi.common.toml", "signoff/cocoara_dsi_te_edge.frozen.toml"]
+include = ["signoff/cocoara_dsi.limits.toml", "signoff/cocoara_dsi.common.toml", "signoff/cocoara_dsi.bumps.toml", "signoff/cocoara_dsi_te_edge.frozen.toml"]
 design = "eco/te_edge/design.json"
 
 # modes
