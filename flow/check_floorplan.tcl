@@ -7,6 +7,10 @@ if {[info exists ::env(LAYOUT_SETTINGS)]} {
 
 # Targets
 set target_utilization 53.0
+# A level laid out at another utilization names it in its make rules, never in the settings that the check judges
+if {[info exists ::env(CHECK_TARGET_UTILIZATION)]} {
+  set target_utilization $::env(CHECK_TARGET_UTILIZATION)
+}
 set utilization_tolerance 0.5
 set target_aspect 2.0
 set allowed_orientations {R0 MY MX R180}
@@ -320,6 +324,94 @@ foreach bterm [$block getBTerms] {
 }
 if {$pin_faults == 0} {
   pass "[llength [$block getBTerms]] ports on their planned edges"
+}
+
+# Check each edge's pins keep the order of a released abstract, where the make rules name one
+proc edge_order_of_lef {path} {
+  set channel [open $path]
+  set width ""
+  set height ""
+  set pin ""
+  set supply 0
+  set found {}
+  while {[gets $channel line] >= 0} {
+    if {$width == "" && [regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+      continue
+    }
+    if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> name]} {
+      set pin $name
+      set supply 0
+    } elseif {$pin != "" && [regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} {
+      set supply 1
+    } elseif {$pin != "" && !$supply && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      lappend found [list $pin [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+      set pin ""
+    }
+  }
+  close $channel
+  if {$width == "" || [llength $found] == 0} {
+    return {}
+  }
+  set edges [dict create left {} right {} bottom {} top {}]
+  foreach entry $found {
+    lassign $entry name x y
+    if {$x < 0.5} {
+      dict lappend edges left [list $name $y]
+    } elseif {$x > $width - 0.5} {
+      dict lappend edges right [list $name $y]
+    } elseif {$y < 0.5} {
+      dict lappend edges bottom [list $name $x]
+    } else {
+      dict lappend edges top [list $name $x]
+    }
+  }
+  set orders [dict create]
+  dict for {edge entries} $edges {
+    dict set orders $edge [lmap entry [lsort -real -index 1 $entries] {lindex $entry 0}]
+  }
+  return $orders
+}
+
+if {[info exists ::env(CHECK_PIN_ORDER_LEF)]} {
+  set released_orders [edge_order_of_lef $::env(CHECK_PIN_ORDER_LEF)]
+  if {$released_orders == {}} {
+    miss "cannot read the pins of $::env(CHECK_PIN_ORDER_LEF)"
+  } else {
+    set edges [dict create left {} right {} bottom {} top {}]
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0} {
+        continue
+      }
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box xMin] <= [$die xMin]} {
+        dict lappend edges left [list [$bterm getName] $y]
+      } elseif {[$box xMax] >= [$die xMax]} {
+        dict lappend edges right [list [$bterm getName] $y]
+      } elseif {[$box yMin] <= [$die yMin]} {
+        dict lappend edges bottom [list [$bterm getName] $x]
+      } else {
+        dict lappend edges top [list [$bterm getName] $x]
+      }
+    }
+    set order_faults 0
+    foreach edge {left right bottom top} {
+      set now [lmap entry [lsort -integer -index 1 [dict get $edges $edge]] {lindex $entry 0}]
+      set then [dict get $released_orders $edge]
+      if {$now != $then} {
+        set first 0
+        while {[lindex $now $first] == [lindex $then $first]} {
+          incr first
+        }
+        miss "the $edge edge's [llength $now] pins leave the order of $::env(CHECK_PIN_ORDER_LEF) ([llength $then] pins) at place $first: [lindex $now $first] for [lindex $then $first]"
+        incr order_faults
+      }
+    }
+    if {$order_faults == 0} {
+      pass "every edge's pins in the order of [file tail $::env(CHECK_PIN_ORDER_LEF)]"
+    }
+  }
 }
 
 # Check the supply pins are all joined to VDD and VSS

@@ -176,7 +176,9 @@ $(LAYOUT_DIR)/3_place.png: $(LAYOUT_SUMS)/picture.sum
 	  $(PICTURE_TOOL) flow/picture.tcl > $(LAYOUT_LOGS)/picture.log 2>&1 || { tail -n 20 $(LAYOUT_LOGS)/picture.log; exit 1; }
 
 # Hold the floorplan and the stitched design to the floorplan and scan targets
-LAYOUT_CHECK = $(LAYOUT_ENV) LIMITS_FILE=$(abspath $(LIMITS_FILE)) $(PNR) flow/check_floorplan.tcl
+# A level may give the check its own targets, such as CHECK_TARGET_UTILIZATION and CHECK_PIN_ORDER_LEF
+LAYOUT_CHECK_ENV ?=
+LAYOUT_CHECK = $(LAYOUT_ENV) LIMITS_FILE=$(abspath $(LIMITS_FILE)) $(LAYOUT_CHECK_ENV) $(PNR) flow/check_floorplan.tcl
 
 layout-check: $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_DIR)/3_stitch.odb
 	@echo "layout: check of the floorplan"

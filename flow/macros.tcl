@@ -89,6 +89,10 @@ if {[llength $banks] != 8 || [llength $dcs_queues] != 2 || [llength $rect_queues
 lassign [master_size $bank_master] bank_width bank_height
 set pair_pitch [expr {round($bank_row_span / 4.0 / $site_width) * $site_width}]
 set row_left [snap_down [expr {($core_left + $core_right - 4 * $pair_pitch) / 2.0}] $site_width $core_left]
+# A layout may start the row at a set distance from the core's west edge instead of centring it
+if {[info exists bank_row_left]} {
+  set row_left [snap_down [expr {$core_left + $bank_row_left}] $site_width $core_left]
+}
 set bank_y [snap_down [expr {$core_top - $bank_height}] $y_step 0.0]
 
 # Keep the back-to-back banks of neighbouring pairs at least the M4 spacing apart, because a narrower sliver between
@@ -123,7 +127,15 @@ lassign [master_size $dcs_queue_master] dcs_width dcs_height
 place_one_macro $link0_queue $core_left $core_bottom MY
 place_one_macro $link1_queue [snap_down [expr {$core_right - $dcs_width}] $site_width $core_left] $core_bottom R0
 
-# Place the rectangle queue at the east end of the bank row, beside the register file
+# Place the rectangle queue at the east end of the bank row, beside the register file: in the north-east corner, or,
+# where a layout sets a gap, that far east of the bank row with its pins facing east, so that the east edge keeps its
+# whole height for pins
 lassign [master_size $rect_queue_master] rect_width rect_height
-place_one_macro [lindex $rect_queues 0] [snap_down [expr {$core_right - $rect_width}] $site_width $core_left] \
-  [snap_down [expr {$core_top - $rect_height}] $y_step 0.0] R0
+if {[info exists rect_queue_gap]} {
+  set last_bank_east [expr {$row_left + 3 * $pair_pitch + $east_offset + $bank_width}]
+  set rect_x [expr {$core_left + ceil(($last_bank_east + $rect_queue_gap - $core_left) / $site_width - 1e-6) * $site_width}]
+  place_one_macro [lindex $rect_queues 0] $rect_x [snap_down [expr {$core_top - $rect_height}] $y_step 0.0] MY
+} else {
+  place_one_macro [lindex $rect_queues 0] [snap_down [expr {$core_right - $rect_width}] $site_width $core_left] \
+    [snap_down [expr {$core_top - $rect_height}] $y_step 0.0] R0
+}

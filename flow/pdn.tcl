@@ -28,7 +28,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Cover the bank row with dense straps, because its eight banks draw most of the current in a small area
 define_pdn_grid -name banks -macro -cells $bank_master -voltage_domains CORE -halo 0.5 -grid_over_boundary
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -pitch 2.16 -offset 0.54
-add_pdn_stripe -grid banks -layer M6 -width 0.288 -pitch 2.7 -offset 0.675
+# A layout whose signals need more of M6 over the banks than release 1.0's may set a coarser M6 pitch there
+if {![info exists bank_m6_pitch]} {
+  set bank_m6_pitch 2.7
+}
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -pitch $bank_m6_pitch -offset 0.675
 add_pdn_stripe -grid banks -layer M7 -width 0.544 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
@@ -59,6 +63,13 @@ set columns [expr {int(floor(($die_width - $bump_size) / $bump_pitch)) + 1}]
 set bump_rows [expr {int(floor(($die_height - $bump_size) / $bump_pitch)) + 1}]
 set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
 set first_y [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
+# A layout may set the first column, so that the columns fall over its bank row, as long as every pad stays on the die
+if {[info exists bump_first_x]} {
+  set first_x $bump_first_x
+  if {$first_x < $bump_size / 2.0 || $first_x + ($columns - 1) * $bump_pitch + $bump_size / 2.0 > $die_width} {
+    error [format "bumps: %d columns from %.3f um leave the die of %.3f um" $columns $first_x $die_width]
+  }
+}
 set bumps {}
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $bump_rows} {incr row} {

@@ -80,6 +80,21 @@ set unit_boxes [dict create \
   link1 [list $middle_x [$core yMin] [$core xMax] $south_top] \
   pass [list $pass_west $south_top $pass_east $band_top]]
 
+# A layout may hold the pass-through registers in one of the bank row's pin channels instead, numbered from the west,
+# so that the bus crosses the die over the banks
+if {[info exists pass_box_channel]} {
+  set bank_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] == $bank_master} {
+      set box [$inst getBBox]
+      lappend bank_boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  set bank_boxes [lsort -integer -index 0 $bank_boxes]
+  dict set unit_boxes pass [list [lindex $bank_boxes [expr {2 * $pass_box_channel}] 1] [lindex $bank_boxes 0 2] \
+    [lindex $bank_boxes [expr {2 * $pass_box_channel + 1}] 0] [lindex $bank_boxes 0 3]]
+}
+
 # Fence the units in their bands, and report each one's share of its box
 set labels [label_units $unit_patterns $unit_label_rounds]
 set unit_area [dict create]

@@ -84,14 +84,93 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 set open_points [llength $points]
-if {$open_points < $spare_group_count} {
+if {![info exists spare_dense_patterns] && $open_points < $spare_group_count} {
   error "spares: $open_points open points on a $columns x $rows grid for $spare_group_count groups, lower spare_pitch"
 }
 
-# Take an even share of the open points where there are more than groups
+# Where a layout names the cells of a unit that ECOs reach most, such as the register file, the grid is twice as dense
+# over the box that holds the middle nine tenths of them: each open point there gains a second one at the middle of
+# its cell of the grid, and every point in the box is taken before the rest share what remains
+set dense_points {}
+if {[info exists spare_dense_patterns]} {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    foreach pattern $spare_dense_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        break
+      }
+    }
+  }
+  if {[llength $xs] < 20} {
+    error "spares: [llength $xs] cells match $spare_dense_patterns, too few to place the dense groups by"
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set low [expr {[llength $xs] / 20}]
+  set high [expr {[llength $xs] - 1 - [llength $xs] / 20}]
+  set dense_box [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
+  lassign $dense_box dense_x0 dense_y0 dense_x1 dense_y1
+  set step_x [expr {[$core dx] / $columns}]
+  set step_y [expr {[$core dy] / $rows}]
+  set base_points {}
+  foreach point $points {
+    lassign $point row column x y
+    if {$x >= $dense_x0 - $step_x / 2 && $x <= $dense_x1 + $step_x / 2 && $y >= $dense_y0 - $step_y / 2 && $y <= $dense_y1 + $step_y / 2} {
+      lappend dense_points $point
+    } else {
+      lappend base_points $point
+    }
+  }
+  # The second points, on the same keep-outs
+  set extra {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {[$core xMin] + round(($column + 1.0) * $step_x)}]
+      set y [expr {[$core yMin] + round(($row + 1.0) * $step_y)}]
+      if {$x < $dense_x0 - $step_x / 2 || $x > $dense_x1 + $step_x / 2 || $y < $dense_y0 - $step_y / 2 || $y > $dense_y1 + $step_y / 2} {
+        continue
+      }
+      set open [expr {$x - $reach_x > [$core xMin] && $x + $reach_x < [$core xMax] && $y + $reach_y < [$core yMax]}]
+      foreach box $keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x + $reach_x > $x0 && $x - $reach_x < $x1 && $y + $reach_y > $y0 && $y - $reach_y < $y1} {
+          set open 0
+          break
+        }
+      }
+      if {$open} {
+        lappend extra [list ${row}d ${column}d $x $y]
+      }
+    }
+  }
+  set dense_points [concat $dense_points $extra]
+  set points $base_points
+  set open_points [llength $points]
+  puts [format "spares: dense box %.1f %.1f to %.1f %.1f um around %d cells of %s, %d points in it" \
+    [microns $dense_x0] [microns $dense_y0] [microns $dense_x1] [microns $dense_y1] [llength $xs] $spare_dense_patterns \
+    [llength $dense_points]]
+}
+
+# Take an even share of the open points where there are more than groups; with a dense box, the same share of its
+# points and of the others, so that the box stays twice as dense
 set chosen {}
-for {set index 0} {$index < $spare_group_count} {incr index} {
-  lappend chosen [lindex $points [expr {$index * $open_points / $spare_group_count}]]
+set remaining $spare_group_count
+if {[llength $dense_points] > 0} {
+  set dense_count [expr {round(double($spare_group_count) * [llength $dense_points] / ([llength $dense_points] + $open_points))}]
+  for {set index 0} {$index < $dense_count} {incr index} {
+    lappend chosen [lindex $dense_points [expr {$index * [llength $dense_points] / $dense_count}]]
+  }
+  set remaining [expr {$spare_group_count - $dense_count}]
+}
+if {$remaining > $open_points} {
+  error "spares: $open_points open points for $remaining groups, lower spare_pitch"
+}
+for {set index 0} {$index < $remaining} {incr index} {
+  lappend chosen [lindex $points [expr {$index * $open_points / $remaining}]]
 }
 
 # Build each group on a tie-low cell of its own. The gates and the tie cell are dont_touch, so that repair neither
