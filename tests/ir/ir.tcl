@@ -1,14 +1,13 @@
-# Static IR drop of the final grid
+# Static IR drop of the grid
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set layout_dir $::env(LAYOUT_DIR)
 set output_dir $::env(IR_OUTPUT)
 set scale $::env(IR_SCALE)
 set supply $::env(IR_SUPPLY)
 set feed_step 2.0
 set macros {fakeram_256x128 fakeram7_128x64 fakeram7_256x32}
 
-# Read the routed layout. No Liberty is read, because with the cell libraries linked the solver's
+# Read the routed or placed layout. No Liberty is read, because with the cell libraries linked the solver's
 # drop no longer follows the instance power set below (a hundredth of it still gave 77% on VDD).
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -17,7 +16,7 @@ foreach vt {R L SL} {
 foreach macro $macros {
   read_lef $platform_dir/lef/$macro.lef
 }
-read_def $layout_dir/6_final.def
+read_def $::env(IR_DEF)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 

@@ -1,4 +1,4 @@
-# Power of one run on the final layout
+# Power of one run on a layout
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set layout_dir $::env(LAYOUT_DIR)
@@ -18,7 +18,7 @@ foreach macro $macros {
   read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
 
-# Read the routed layout and its parasitics
+# Read the routed layout and its parasitics, or a placed layout alone
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -26,14 +26,27 @@ foreach vt {R L SL} {
 foreach macro $macros {
   read_lef $platform_dir/lef/$macro.lef
 }
-read_def $layout_dir/6_final.def
-read_spef $layout_dir/6_final.spef
+set placed_def [expr {[info exists ::env(POWER_PLACED_DEF)] ? $::env(POWER_PLACED_DEF) : ""}]
+if {$placed_def != ""} {
+  read_def $placed_def
+} else {
+  read_def $layout_dir/6_final.def
+  read_spef $layout_dir/6_final.spef
+}
 puts "power: layout read"
 
-# Read the functional constraints with the built tree
-set ::clock_tree_built 1
+# Read the functional constraints, with the built tree on a routed layout. A placed layout has no tree yet, so its
+# clocks stay ideal.
+set ::clock_tree_built [expr {$placed_def == ""}]
 read_sdc $::env(POWER_SDC)
 puts "power: constraints read"
+
+# Estimate the wires of a placed layout from the platform's layer values, once the clocks are known
+if {$placed_def != ""} {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  puts "power: wire parasitics estimated from the placement"
+}
 
 # Annotate the ports from the simulation. The flat netlist has none of the RTL's
 # hierarchy, so the SAIF reader finds only the ports under the scope.

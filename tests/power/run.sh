@@ -4,15 +4,23 @@
 # tests/power/run.sh           simulate the workload and the virus, and hold their standard-cell power ratio to 1.3
 # tests/power/run.sh --fault   take the workload in place of the virus, which must fail
 # tests/power/run.sh --virus   simulate the virus alone and write its SAIF and a VCD of the ports to build/virus
+# tests/power/run.sh --virus-power
+#                              simulate the virus alone and measure its instance power on the layout, for an IR map
 #
 # POWER_PERIOD_NS sets the core clock of the simulations (1.111 by default) and POWER_SDC_FILE the constraints of
 # the power analysis (constraints/func.sdc by default), so that a speed grade is measured at its own clock.
+# PLACED_DEF names the DEF of a placed layout to measure in place of the final DEF and SPEF, with wire parasitics
+# estimated from its placement. Its results go to build/power_place, and the simulations are shared with the final
+# layout's.
 
 set -u
 cd "$(dirname "$0")/../.."
 
 BUILD=build/power
 LAYOUT_DIR=${LAYOUT_DIR:-build/layout}
+PLACED_DEF=${PLACED_DEF:-}
+RESULTS=$BUILD
+[ -n "$PLACED_DEF" ] && RESULTS=build/power_place
 PERIOD=${POWER_PERIOD_NS:-1.111}
 SDC=${POWER_SDC_FILE:-constraints/func.sdc}
 MIN_RATIO=1.3
@@ -24,8 +32,9 @@ MODE=normal
 case "${1:-}" in
   --fault) MODE=fault ;;
   --virus) MODE=virus ;;
+  --virus-power) MODE=virus_power ;;
   "") ;;
-  *) echo "usage: tests/power/run.sh [--fault | --virus]"; exit 2 ;;
+  *) echo "usage: tests/power/run.sh [--fault | --virus | --virus-power]"; exit 2 ;;
 esac
 
 # report a failed check
@@ -35,7 +44,7 @@ give_up() {
   exit 1
 }
 
-mkdir -p "$BUILD" || give_up "cannot create $BUILD"
+mkdir -p "$BUILD" "$RESULTS" || give_up "cannot create $BUILD or $RESULTS"
 awk -v period="$PERIOD" 'BEGIN { exit !(period ~ /^[0-9]+(\.[0-9]+)?$/ && period > 0) }' \
   || give_up "core period '$PERIOD' is not a positive number of ns"
 # The bench notes its core period with four decimals, which tells a run at this period from one at another
@@ -45,13 +54,17 @@ DUT_FILES=(rtl/*.v)
 SIM_FILES=(sim/*.v)
 [ -e "${DUT_FILES[0]}" ] || give_up "no design files found (rtl/*.v)"
 
-# The power analysis needs the tool, the kit and the final layout
+# The power analysis needs the tool, the kit and the final or placed layout
 if [ $MODE != virus ]; then
   command -v "${TOOL%% *}" > /dev/null || give_up "${TOOL%% *} not found"
   [ -n "${FLOW_HOME:-}" ] || give_up "FLOW_HOME is not set"
-  for FILE in 6_final.def 6_final.spef; do
-    [ -s "$LAYOUT_DIR/$FILE" ] || give_up "missing $LAYOUT_DIR/$FILE"
-  done
+  if [ -n "$PLACED_DEF" ]; then
+    [ -s "$PLACED_DEF" ] || give_up "missing $PLACED_DEF"
+  else
+    for FILE in 6_final.def 6_final.spef; do
+      [ -s "$LAYOUT_DIR/$FILE" ] || give_up "missing $LAYOUT_DIR/$FILE"
+    done
+  fi
   [ -s "$SDC" ] || give_up "missing $SDC"
 fi
 
@@ -107,19 +120,21 @@ simulate() {
 measure() {
   local name=$1
   local key
+  local layout=("$LAYOUT_DIR/6_final.def" "$LAYOUT_DIR/6_final.spef")
+  [ -n "$PLACED_DEF" ] && layout=("$PLACED_DEF" "$FLOW_HOME/platforms/asap7/setRC.tcl")
   # Constraints other than the default enter the key by name and content, with every constraints file that they
   # may source
-  key=$( { cat "$BUILD/$name.saif" "$LAYOUT_DIR/6_final.def" "$LAYOUT_DIR/6_final.spef" tests/power/power.tcl \
+  key=$( { cat "$BUILD/$name.saif" "${layout[@]}" tests/power/power.tcl \
     tests/power/saif_table.py; [ "$SDC" = constraints/func.sdc ] || { echo "$SDC"; cat "$SDC" constraints/*.sdc; }; } \
     | sha256sum | cut -c 1-12)
-  local result="$BUILD/power_$key"
+  local result="$RESULTS/power_$key"
   if [ -s "$result.txt" ]; then
     echo "$name: power of this activity already measured ($result.txt)"
   else
     local start=$SECONDS
     python3 tests/power/saif_table.py "$BUILD/$name.saif" "$result.activity" --scope "$SCOPE" || return 1
-    if ! LAYOUT_DIR="$LAYOUT_DIR" POWER_SAIF="$BUILD/$name.saif" POWER_SCOPE="$SCOPE" POWER_TABLE="$result.activity" \
-        POWER_OUTPUT="$result" \
+    if ! LAYOUT_DIR="$LAYOUT_DIR" POWER_PLACED_DEF="$PLACED_DEF" POWER_SAIF="$BUILD/$name.saif" POWER_SCOPE="$SCOPE" \
+        POWER_TABLE="$result.activity" POWER_OUTPUT="$result" \
         POWER_SDC="$SDC" $TOOL tests/power/power.tcl > "$result.log" 2>&1 || [ ! -s "$result.txt" ]; then
       grep -E "Error|ERROR" "$result.log" | head -n 5
       echo "$name: power analysis failed, see $result.log"
@@ -129,9 +144,20 @@ measure() {
     grep "^power:" "$result.log" | sed "s/^power:/$name:/"
     echo "$name: power measured in $((SECONDS - start)) s"
   fi
-  ln -sf "$(basename "$result").txt" "$BUILD/$name.power.txt"
-  ln -sf "$(basename "$result").instances.tsv" "$BUILD/$name.instances.tsv"
-  ln -sf "$(basename "$result").power.rpt" "$BUILD/$name.power.rpt"
+  ln -sf "$(basename "$result").txt" "$RESULTS/$name.power.txt"
+  ln -sf "$(basename "$result").instances.tsv" "$RESULTS/$name.instances.tsv"
+  ln -sf "$(basename "$result").power.rpt" "$RESULTS/$name.power.rpt"
+}
+
+# Print one run's standard-cell and macro power
+print_power() {
+  printf '%-9s standard cells %8.3f mW, macros %7.3f mW, %s of %s pins annotated\n' "$1" \
+    "$(figure "$1" cell_power_mw)" "$(figure "$1" macro_power_mw)" "$(figure "$1" annotated_pins)" "$(figure "$1" pins)"
+}
+
+# Read one figure of a run
+figure() {
+  awk -v key="$2" '$1 == key { print $2 }' "$RESULTS/$1.power.txt"
 }
 
 # Hand over the virus activity once the run has passed, with a VCD of the design's ports from a second build
@@ -159,6 +185,17 @@ if [ $MODE = virus ]; then
   exit 0
 fi
 
+# Measure the virus alone for an IR map
+if [ $MODE = virus_power ]; then
+  simulate virus || give_up "the virus run failed"
+  measure virus || give_up "no power for the virus"
+  [ -n "$(figure virus cell_power_mw)" ] || give_up "power figures missing"
+  print_power virus
+  echo "virus: instance power in $RESULTS/virus.instances.tsv"
+  echo "1 passed, 0 failed"
+  exit 0
+fi
+
 simulate workload & WORKLOAD_JOB=$!
 simulate virus & VIRUS_JOB=$!
 wait $WORKLOAD_JOB || give_up "the workload run failed"
@@ -178,15 +215,11 @@ else
 fi
 
 # Compare the standard-cell power of the two runs
-figure() {
-  awk -v key="$2" '$1 == key { print $2 }' "$BUILD/$1.power.txt"
-}
 LOW_POWER=$(figure workload cell_power_mw)
 HIGH_POWER=$(figure $HIGH cell_power_mw)
 [ -n "$LOW_POWER" ] && [ -n "$HIGH_POWER" ] || give_up "power figures missing"
 for NAME in $(printf '%s\n' workload $HIGH | uniq); do
-  printf '%-9s standard cells %8.3f mW, macros %7.3f mW, %s of %s pins annotated\n' "$NAME" \
-    "$(figure $NAME cell_power_mw)" "$(figure $NAME macro_power_mw)" "$(figure $NAME annotated_pins)" "$(figure $NAME pins)"
+  print_power $NAME
 done
 RATIO=$(awk -v high="$HIGH_POWER" -v low="$LOW_POWER" 'BEGIN { if (low > 0) printf "%.3f", high / low }')
 [ -n "$RATIO" ] || give_up "the workload draws no power"
