@@ -156,66 +156,71 @@ foreach pin $sram_pins {
   $buffer setPlacementStatus PLACED
 }
 
-# Find the pass-through band: the fewest rows that hold nine in ten of the pass-through cells
-set band_rows {}
-foreach inst [$block getInsts] {
-  if {[string match $pass_band_pattern [$inst getName]]} {
-    lappend band_rows [lindex [$inst getLocation] 1]
-  }
-}
-set band_rows [lsort -integer $band_rows]
-set band_count [llength $band_rows]
-if {$band_count == 0} {
-  error "cts: no cells match $pass_band_pattern"
-}
-set band_span [expr {int(ceil(0.9 * $band_count)) - 1}]
-set band_low [lindex $band_rows 0]
-set band_high [lindex $band_rows $band_span]
-for {set first 0} {$first + $band_span < $band_count} {incr first} {
-  set low [lindex $band_rows $first]
-  set high [lindex $band_rows [expr {$first + $band_span}]]
-  if {$high - $low < $band_high - $band_low} {
-    set band_low $low
-    set band_high $high
-  }
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set band_high [expr {$band_high + $row_height}]
-
-# List the clock buffers that stand in the band
-proc band_clock_buffers {low high} {
-  set found {}
-  foreach inst [[design_block] getInsts] {
-    set output [$inst findITerm Y]
-    if {$output == "NULL" || [$output getNet] == "NULL" || [[$output getNet] getSigType] != "CLOCK"} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {[is_repeater_master [$inst getMaster]] && $y + [[$inst getMaster] getHeight] > $low && $y < $high} {
-      lappend found $inst
+# Find the pass-through band: the fewest rows that hold nine in ten of the pass-through cells. A layout that holds
+# the pass-through in a pin channel has no such band, and its settings leave the pattern empty.
+if {$pass_band_pattern == ""} {
+  puts "cts: no pass-through band, no clock buffer moved"
+} else {
+  set band_rows {}
+  foreach inst [$block getInsts] {
+    if {[string match $pass_band_pattern [$inst getName]]} {
+      lappend band_rows [lindex [$inst getLocation] 1]
     }
   }
-  return $found
-}
+  set band_rows [lsort -integer $band_rows]
+  set band_count [llength $band_rows]
+  if {$band_count == 0} {
+    error "cts: no cells match $pass_band_pattern"
+  }
+  set band_span [expr {int(ceil(0.9 * $band_count)) - 1}]
+  set band_low [lindex $band_rows 0]
+  set band_high [lindex $band_rows $band_span]
+  for {set first 0} {$first + $band_span < $band_count} {incr first} {
+    set low [lindex $band_rows $first]
+    set high [lindex $band_rows [expr {$first + $band_span}]]
+    if {$high - $low < $band_high - $band_low} {
+      set band_low $low
+      set band_high $high
+    }
+  }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set band_high [expr {$band_high + $row_height}]
 
-# Move the clock buffers out of the band to the rows below it, because the bus and the read ports there carry the
-# virus current and need the tracks, and the bank row's halo lies just above it. They keep a few rows clear of the
-# band, since the pass-through cells shift by a row in later legalization, and a buffer that legalization puts back
-# goes one row further down in the next round.
-set moved [llength [band_clock_buffers $band_low $band_high]]
-for {set round 1} {$round <= 4} {incr round} {
-  set inside [band_clock_buffers $band_low $band_high]
-  if {[llength $inside] == 0} {
-    break
+  # List the clock buffers that stand in the band
+  proc band_clock_buffers {low high} {
+    set found {}
+    foreach inst [[design_block] getInsts] {
+      set output [$inst findITerm Y]
+      if {$output == "NULL" || [$output getNet] == "NULL" || [[$output getNet] getSigType] != "CLOCK"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {[is_repeater_master [$inst getMaster]] && $y + [[$inst getMaster] getHeight] > $low && $y < $high} {
+        lappend found $inst
+      }
+    }
+    return $found
   }
-  foreach inst $inside {
-    lassign [$inst getLocation] x y
-    $inst setLocation $x [expr {$band_low - ($round + $band_clearance_rows) * $row_height}]
+
+  # Move the clock buffers out of the band to the rows below it, because the bus and the read ports there carry the
+  # virus current and need the tracks, and the bank row's halo lies just above it. They keep a few rows clear of the
+  # band, since the pass-through cells shift by a row in later legalization, and a buffer that legalization puts back
+  # goes one row further down in the next round.
+  set moved [llength [band_clock_buffers $band_low $band_high]]
+  for {set round 1} {$round <= 4} {incr round} {
+    set inside [band_clock_buffers $band_low $band_high]
+    if {[llength $inside] == 0} {
+      break
+    }
+    foreach inst $inside {
+      lassign [$inst getLocation] x y
+      $inst setLocation $x [expr {$band_low - ($round + $band_clearance_rows) * $row_height}]
+    }
+    detailed_placement
   }
-  detailed_placement
+  puts [format "cts: pass-through band from %.2f to %.2f um, %d clock buffers moved out of it, %d left in it" \
+    [microns $band_low] [microns $band_high] $moved [llength [band_clock_buffers $band_low $band_high]]]
 }
-puts [format "cts: pass-through band from %.2f to %.2f um, %d clock buffers moved out of it, %d left in it" \
-  [microns $band_low] [microns $band_high] $moved [llength [band_clock_buffers $band_low $band_high]]]
 estimate_parasitics -placement
 
 # Read the constraints again, so that the port budgets count from the built tree

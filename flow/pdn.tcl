@@ -18,6 +18,27 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 8.0 -offset 2.0
+# A layout may add M5 straps over the bank row's pin channels, whose short rows hold the bus registers and the
+# repeaters of the bank outputs, at a finer pitch than the core grid's
+if {[info exists channel_m5_pitch]} {
+  set banks {}
+  foreach inst [[design_block] getInsts] {
+    if {[[$inst getMaster] getName] == $bank_master} {
+      set box [$inst getBBox]
+      lappend banks [list [microns [$box xMin]] [microns [$box xMax]]]
+    }
+  }
+  set banks [lsort -real -index 0 $banks]
+  set core_left [microns [[[design_block] getCoreArea] xMin]]
+  for {set pair 0} {$pair < [llength $banks] / 2} {incr pair} {
+    set west [expr {[lindex $banks [expr {2 * $pair}] 1] + $macro_halo}]
+    set east [expr {[lindex $banks [expr {2 * $pair + 1}] 0] - $macro_halo}]
+    set count [expr {int(floor(($east - $west) / $channel_m5_pitch))}]
+    set offset [expr {$west - $core_left + ($east - $west - ($count - 1) * $channel_m5_pitch) / 2.0 - $channel_m5_pitch / 4.0}]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $channel_m5_pitch -offset $offset -number_of_straps $count
+    puts [format "power grid: %d M5 straps of each rail over the channel from %.3f to %.3f um" $count $west $east]
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
