@@ -19,6 +19,7 @@ include tests/power.mk
 include eco/te_edge/te_edge.mk
 include grades/1ghz/grade.mk
 include eco/update_done/update_done.mk
+include derivatives/compact/compact.mk
 include tests/top/top.mk
 
 .PHONY: all ci lint bumps te-latency layout equivalence-final bench unit model-test synth place-global place check-floorplan equivalence \
@@ -26,7 +27,7 @@ include tests/top/top.mk
 
 .DEFAULT_GOAL := all
 
-all: layout te-edge-layout grade-layout update-done-layout
+all: layout te-edge-layout grade-layout update-done-layout compact-layout
 
 ci:
 	scripts/ci.sh
@@ -104,15 +105,15 @@ signoff-function:
 signoff-early: $(LAYOUT_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out build/signoff_early
 
-# The whole sign-off runs of release 1.0, of its TE edge ECO, of the 1 GHz grade and of its update-done ECO, and the
-# project's own checks on the four final layouts, which make -j2 runs side by side. The released databases must first
-# equal the signed-off ones.
+# The whole sign-off runs of release 1.0, of its TE edge ECO, of the 1 GHz grade, of its update-done ECO and of the
+# compact derivative, and the project's own checks on the five final layouts, which make -j2 runs side by side. The
+# released databases must first equal the signed-off ones.
 SIGNOFF_FLAGS ?=
 
 signoff: released-check signoff-run own-checks te-edge-signoff-run te-edge-own-checks grade-signoff-run grade-own-checks \
-  update-done-signoff-run update-done-own-checks update-done-top
+  update-done-signoff-run update-done-own-checks update-done-top compact-signoff-run compact-own-checks compact-top
 
-released-check: layout te-edge-layout grade-layout
+released-check: layout te-edge-layout grade-layout update-done-layout
 	scripts/released_check.sh
 	scripts/released_check.sh --fault
 

@@ -1080,3 +1080,205 @@ chain neighbour, -1.0 ps at FF, so every link from a used flop goes through a
 spare buffer beside the flop, which keeps the flop's own output net short.
 That uses 6 of the 40 buffers, and the worst hold through the new logic is
 then +10.0 ps at FF.
+
+Release 3.0: the compact derivative
+-----------------------------------
+
+Release 3.0 is the function of release 2.1 laid out afresh at release 1.0's
+900 MHz in an outline about 17% smaller, for a cost-reduced chip of the same
+family that gives the main-panel pipe a smaller slot. It is a new base
+layout and a level of its own, ``cocoara_dsi_compact``, beside the four
+released levels, which keep building byte for byte. Its targets are release
+1.0's, with the die held to at most 31,000 um2.
+
+The derivative's sources are release 2.1's patched copy in
+``build/update_done/src`` (the 1.0 RTL with the TE-edge and update-done
+patches). ``derivatives/compact/compact.mk`` runs the release's synthesis and
+layout rules on that copy with release 1.0's constraints, its own settings
+file ``derivatives/compact/settings.tcl`` and its build folder
+``build/compact``. The released levels read none of these. The flow scripts
+are shared, and every option that the derivative takes from them leaves the
+released levels' results as they were, which ``make released-check`` holds
+to the pinned hashes.
+
+Outline
+~~~~~~~
+
+The outline is counted as release 1.0 counted its 53%: cells, taps and macros
+over the core at the floorplan of the first netlist, with the same 2.16 um
+margin, before the spare cells are placed. The first netlist of release 2.1's
+sources at 1.111 ns has 41,594 cells of 6,433.8 um2 beside 12,299.2 um2 of
+SRAMs. At 65% and 2:1 the floorplan stage settles on 446 rows of 4,464 sites
+with 4,672 taps of 135.2 um2:
+
+==============================  ==================  ==================
+Figure                          Release 1.0         Release 3.0
+==============================  ==================  ==================
+Cells, taps and macros          18,880 um2          18,868 um2
+Rows and sites                  492 x 4,924         446 x 4,464
+Core                            265.896 x 132.840   241.056 x 120.420
+Die                             270.216 x 137.160   245.376 x 124.740
+Die area                        37,063 um2          30,608 um2
+Utilization at the floorplan    53.45%              65.00%
+==============================  ==================  ==================
+
+The die is 17.4% smaller than release 1.0's and 392 um2 under the limit,
+which is left for netlist growth during closure. The first placement held
+the outline, so the settings freeze it.
+
+Floorplan
+~~~~~~~~~
+
+The banks keep their height of 84 um, so the room under the bank row
+shrinks. The row stands on the 2.16 um grid of rows and M4 tracks at
+y = 36.72 um, 1.86 um below the core's top, which leaves 32.56 um of core
+under its halo (release 1.0: 45.52 um). The DCS queues are 42 um high, taller
+than that band, so they stay in the south corners and the row starts east of
+the west queue, at x = 14.53 um. The row keeps release 1.0's 190.08 um with
+channels of 14.0 um, because the channels carry the write data down to every
+bank and the bank outputs up to the read muxes.
+
+The cells of each unit decide what fits in the band. At placement they take:
+
+=============================================  ==========
+Unit                                           Area (um2)
+=============================================  ==========
+Link 0 (``u_packetizer0``)                     2,155
+Link 1 (``u_packetizer1``)                     2,149
+Scheduler, trackers and read ports             1,700
+Register file, bridge and rectangle queue      527
+Line fill                                      409
+Pass-through                                   275
+=============================================  ==========
+
+The band holds 7,174 um2 of rows beside the DCS queues, so the two links alone
+fill 60% of it, against 58% in release 1.0's 28 um fences. The links
+therefore take the whole band, in fences 30.5 um high, and the pass-through
+cannot stand above them as it did in release 1.0. The wires that cross the
+middle of the die decide where it goes instead. About 800 signals cross a
+north-south line through the middle: the 288 bus wires, the 128 write-data
+wires from the line fill to the banks of the other half, the bank outputs on
+their way to the read muxes of the other link, and the scheduler's slot
+fields. Over the banks only M5 to M7 are free (the SRAMs block M1 to M4), and
+M6 is the only horizontal layer there. With the pass-through in the band
+(attempt 1 in `runs/compact.rst <../runs/compact.rst>`_) the band's M2 and M4
+overflowed. The pass-through registers therefore stand in the second pin
+channel from the west (x = 126.3 to 140.3 um), level with the bus pins, so
+that the bus crosses the die straight over the banks on M6. Release 1.0's
+bank grid puts 31 M6 straps of each rail, 0.288 um wide, across each bank,
+which takes about 28% of the 1,312 M6 tracks over the 84 um of the row. At
+twice that pitch the straps take 14%, and the global router's overflow fell
+from 4,692 to 2,024 tracks (attempts 2 and 3).
+
+The rectangle queue leaves the north-east corner. It follows the bank row's
+east end 2 um from the last bank, mirrored so that its pins face east, where
+the register file stands between it and the east edge. The east edge then
+keeps its whole height for pins.
+
+Pins
+~~~~
+
+Each interface keeps its edge and its order along the edge, so that the
+chip's channels keep their order. Neither released pin stage can do this on
+a new outline, since copying release 1.0's shapes puts them off the die and
+the pin placer reorders pins within a region. ``flow/pins_order.tcl`` reads
+release 1.0's abstract, sorts each edge's pins by their place on it, and lays
+each group of pins evenly over a stretch of the new edge on the nearest free
+track of the same layer, at least two tracks apart. It fails if a group is
+not the next run of pins on its edge or if the result leaves release 1.0's
+order, and the floorplan check compares every edge's order with the
+abstract's again.
+
+=====  =====  ===================================================================
+Edge   Pins   Stretches on the new die (um)
+=====  =====  ===================================================================
+north  135    lower half of ``cmp_*`` over the second channel (78.8 to 92.8),
+              ``core_clk`` and ``core_rst_n`` at the row's middle (109.5), upper
+              half over the third channel (126.3 to 140.3)
+south  154    ``ppi0_*`` over 41.3 to 81.3, ``te0``, ``ppi_clk``, ``ppi_rst_n`` and
+              ``te1`` at the middle, ``ppi1_*`` over 164.0 to 204.0
+west   309    ``isp_*`` over 46.2 to 87.9, test pins and ``pt_rst_n`` over 89.9 to 120.7
+east   372    ``fab_*`` over 46.2 to 87.9, register port over 89.9 to 120.7
+=====  =====  ===================================================================
+
+The east edge is the tight one. Its 290 bus pins take 41.8 um at one and a
+half pin pitches each, as in release 1.0, and with the rectangle queue in
+the north-east corner the register port's 82 pins would have had 7.4 um,
+fewer than the 78 two-track slots they need. With the queue moved off the
+edge they have 30.8 um (release 1.0: 20.4 um).
+
+Bumps and IR drop
+~~~~~~~~~~~~~~~~~
+
+The checkerboard keeps its 50 um pitch and 16 um pads. On a die of 245.4 x
+124.7 um it has 5 columns and 3 rows. Centred, its columns would stand at
+22.7, 72.7, 122.7, 172.7 and 222.7 um, so that only three lie over the bank
+row (x = 14.5 to 204.5 um). The first column is therefore set at 30 um:
+
+======  ============  ============  ============
+Column  y = 12.37 um  y = 62.37 um  y = 112.37 um
+======  ============  ============  ============
+30      VDD           VSS           VDD
+80      VSS           VDD           VSS
+130     VDD           VSS           VDD
+180     VSS           VDD           VSS
+230     VDD           VSS           VDD
+======  ============  ============  ============
+
+Four columns and two rows, eight bumps with four of each rail, lie over the
+bank row, as in release 1.0, which feeds the same eight banks at the same
+pitch. The bank row's drop should therefore stay near release 1.0's 2.06% at
+the virus power, with the halved M6 straps adding about 0.7 mV (0.1%) on the
+M5 straps between M6 crossings, for about 2.2% against the locked 2.4%. The
+logic outside the row draws the same current from 7 bumps instead of 10,
+which raises its drop by about 40%, from about 1% to about 1.4%. The
+rectangle queue, release 1.0's worst VDD spot with its nearest VDD bump 50 um
+away, now has a VDD bump 7 um from its east edge.
+
+The IR map of the first placement at the virus power (``make
+compact-ir-place``, with wires estimated from the placement and ideal
+clocks) read 1.57% on VDD and 2.50% on VSS, over the locked 2.4%. The worst
+drop lay on the short rows of the pin channels, under the pass-through's
+output repeaters at the foot of the second channel, where the core grid's M5
+straps stand 5.4 um apart. The channels therefore get M5 straps at the banks'
+2.16 um, and the placed map then read 1.08% and 1.86% (``runs/compact.rst``).
+
+Spare cells
+~~~~~~~~~~~
+
+As a new base, the derivative carries about 1% spare cells, with four
+``NAND2`` and four ``NOR2`` a group, so that a change such as release 2.1's
+finds its two-input gates without standing in for them with complex gates:
+
+==========================  =======
+Cell                        Count
+==========================  =======
+``INVx2_ASAP7_75t_R``       3
+``NAND2x1_ASAP7_75t_R``     4
+``NOR2x1_ASAP7_75t_R``      4
+``AOI21x1_ASAP7_75t_R``     1
+``OAI21x1_ASAP7_75t_R``     1
+``BUFx2_ASAP7_75t_R``       1
+``SDFHx1_ASAP7_75t_R``      1
+``TIELOx1_ASAP7_75t_R``     1
+==========================  =======
+
+A group is 16 cells, and 1% of about 48,000 cells is 30 groups. They are placed
+after the utilization count, on a grid of 12 um, because a grid at the 17 um
+that the open area gives would put a single row of points in the 24.5 um of
+the south band below the spares' keep-out. Over the box that holds the middle
+nine tenths of the register file's and the bridge's cells, each grid cell
+gains a second point at its middle, and the groups take the same share of
+the points inside the box as outside it, so the box stays twice as dense.
+The floorplan check counts them and fails on a spare in the bank row's band.
+
+Scan and clocks
+~~~~~~~~~~~~~~~
+
+Scan keeps release 1.0's eight chains by domain: six on ``core_clk``, one on
+``ppi_clk`` and one on ``reg_clk``. The clock trees are built as in release
+1.0, with the SRAM clocks ahead of their registers. Release 1.0 moves the
+clock buffers out of the pass-through band below the bank row. The derivative
+has no such band, and applied to the rows of the second channel the same move
+stacked 330 clock buffers and the SRAM branch on one row, which read 3.57% of
+drop on VSS at 1.25 times the virus power, so it is left out.

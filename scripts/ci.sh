@@ -39,10 +39,14 @@ step grade_function make grade-function
 step grade_flow make grade-place-global
 step grade_floorplan make grade-check-floorplan
 step grade_equivalence make grade-equivalence-stitch
-step grade_early make grade-early
 step grade_placed make grade-check-placed
 step update_done_function make update-done-function
 step update_done_map make update-done-map-equivalence
+step compact_lock make compact-lock
+step compact_flow make compact-place-global
+step compact_floorplan make compact-check-floorplan
+step compact_placed make compact-check-placed
+step compact_early make compact-early
 
 echo
 if [ $failed -gt 0 ]; then
