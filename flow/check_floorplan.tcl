@@ -341,6 +341,8 @@ proc edge_order_of_lef {path} {
     if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> name]} {
       set pin $name
       set supply 0
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name == $pin} {
+      set pin ""
     } elseif {$pin != "" && [regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} {
       set supply 1
     } elseif {$pin != "" && !$supply && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
@@ -361,8 +363,10 @@ proc edge_order_of_lef {path} {
       dict lappend edges right [list $name $y]
     } elseif {$y < 0.5} {
       dict lappend edges bottom [list $name $x]
-    } else {
+    } elseif {$y > $height - 0.5} {
       dict lappend edges top [list $name $x]
+    } else {
+      return {}
     }
   }
   set orders [dict create]
@@ -375,7 +379,7 @@ proc edge_order_of_lef {path} {
 if {[info exists ::env(CHECK_PIN_ORDER_LEF)]} {
   set released_orders [edge_order_of_lef $::env(CHECK_PIN_ORDER_LEF)]
   if {$released_orders == {}} {
-    miss "cannot read the pins of $::env(CHECK_PIN_ORDER_LEF)"
+    miss "cannot read the pins of $::env(CHECK_PIN_ORDER_LEF), or one lies on no edge"
   } else {
     set edges [dict create left {} right {} bottom {} top {}]
     foreach bterm [$block getBTerms] {
@@ -391,11 +395,17 @@ if {[info exists ::env(CHECK_PIN_ORDER_LEF)]} {
         dict lappend edges right [list [$bterm getName] $y]
       } elseif {[$box yMin] <= [$die yMin]} {
         dict lappend edges bottom [list [$bterm getName] $x]
-      } else {
+      } elseif {[$box yMax] >= [$die yMax]} {
         dict lappend edges top [list [$bterm getName] $x]
+      } else {
+        dict lappend edges none [list [$bterm getName] $x]
       }
     }
     set order_faults 0
+    if {[dict exists $edges none]} {
+      miss "[llength [dict get $edges none]] pins on no edge, such as [lindex [dict get $edges none] 0 0]"
+      incr order_faults
+    }
     foreach edge {left right bottom top} {
       set now [lmap entry [lsort -integer -index 1 [dict get $edges $edge]] {lindex $entry 0}]
       set then [dict get $released_orders $edge]
@@ -836,6 +846,100 @@ if {[info exists spare_group_cells] && $stage in {floorplan stitched}} {
     miss "[llength $loose] spare gates or ties without dont_touch, such as [lindex $loose 0]"
     incr spare_faults
   }
+
+  # Check every spare's name has the form that an ECO's mapping takes spares by: group row, group column, kind, number
+  set misnamed {}
+  foreach inst [$block getInsts] {
+    if {[is_spare $inst] && ![regexp "^${spare_prefix}\\d+_\\d+_(\[a-z0-9\]+_\\d+|tie)\$" [$inst getName]]} {
+      lappend misnamed [$inst getName]
+    }
+  }
+  if {[llength $misnamed] > 0} {
+    miss "[llength $misnamed] spare cells named out of the mapping's form, such as [lindex $misnamed 0]"
+    incr spare_faults
+  }
+
+  # Check the groups stand at least twice as dense over the unit that the settings name as they do elsewhere, by open
+  # area on a 1 um lattice outside the macros' halos and the bank row's band. Legalization may move a group by a few
+  # microns across the box's edge, so 1.8 times passes.
+  if {[info exists spare_dense_patterns]} {
+    set xs {}
+    set ys {}
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+          [expr {[$box yMax] + $halo}]]
+        continue
+      }
+      foreach pattern $spare_dense_patterns {
+        if {[string match $pattern [$inst getName]]} {
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+          break
+        }
+      }
+    }
+    if {[llength $xs] < 20} {
+      miss "[llength $xs] cells match $spare_dense_patterns, too few to find the dense box by"
+      incr spare_faults
+    } else {
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      set low [expr {[llength $xs] / 20}]
+      set high [expr {[llength $xs] - 1 - [llength $xs] / 20}]
+      set step_x [expr {[$core dx] / max(1, round([um [$core dx]] / $spare_pitch)) / 2}]
+      set step_y [expr {[$core dy] / max(1, round([um [$core dy]] / $spare_pitch)) / 2}]
+      set dense_box [list [expr {[lindex $xs $low] - $step_x}] [expr {[lindex $ys $low] - $step_y}] \
+        [expr {[lindex $xs $high] + $step_x}] [expr {[lindex $ys $high] + $step_y}]]
+      lassign $dense_box dense_x0 dense_y0 dense_x1 dense_y1
+      set keepouts [concat $macro_boxes [list [list $band_west $band_bottom $band_east [$core yMax]]]]
+      set dense_area 0
+      set other_area 0
+      set lattice $units
+      for {set x [expr {[$core xMin] + $lattice / 2}]} {$x < [$core xMax]} {incr x $lattice} {
+        for {set y [expr {[$core yMin] + $lattice / 2}]} {$y < [$core yMax]} {incr y $lattice} {
+          set open 1
+          foreach box $keepouts {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+              set open 0
+              break
+            }
+          }
+          if {$open && $x >= $dense_x0 && $x <= $dense_x1 && $y >= $dense_y0 && $y <= $dense_y1} {
+            incr dense_area
+          } elseif {$open} {
+            incr other_area
+          }
+        }
+      }
+      set dense_groups 0
+      set other_groups 0
+      foreach inst [$block getInsts] {
+        if {[is_spare $inst] && [[$inst getMaster] getName] == $spare_tie_master} {
+          lassign [$inst getLocation] x y
+          if {$x >= $dense_x0 && $x <= $dense_x1 && $y >= $dense_y0 && $y <= $dense_y1} {
+            incr dense_groups
+          } else {
+            incr other_groups
+          }
+        }
+      }
+      set ratio [expr {$dense_area == 0 || $other_groups == 0 ? 0.0 :
+        (double($dense_groups) / $dense_area) / (double($other_groups) / $other_area)}]
+      set text [format "%d spare groups in %d um2 open over %s, %d in %d um2 elsewhere, %.2f times as dense" \
+        $dense_groups $dense_area $spare_dense_patterns $other_groups $other_area $ratio]
+      if {$ratio < 1.8} {
+        miss $text
+        incr spare_faults
+      } else {
+        pass $text
+      }
+    }
+  }
+
   if {$spare_faults == 0 && [dict size $used_spares] > 0} {
     pass "$spares spare cells of about $expected with $used in use, none in the bank row's band, $flops flops on $spare_clock_port, the unused on no chain"
   } elseif {$spare_faults == 0} {

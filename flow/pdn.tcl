@@ -18,8 +18,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 8.0 -offset 2.0
-# A layout may add M5 straps over the bank row's pin channels, whose short rows hold the bus registers and the
-# repeaters of the bank outputs, at a finer pitch than the core grid's
+# A layout may add M5 straps at a finer pitch than the core grid's over the x-range of each of the bank row's pin
+# channels, whose short rows hold the bus registers and the repeaters of the bank outputs. Like every core strap they
+# run the core's whole height, so they cross the band below the row too.
 if {[info exists channel_m5_pitch]} {
   set banks {}
   foreach inst [[design_block] getInsts] {
@@ -34,6 +35,9 @@ if {[info exists channel_m5_pitch]} {
     set west [expr {[lindex $banks [expr {2 * $pair}] 1] + $macro_halo}]
     set east [expr {[lindex $banks [expr {2 * $pair + 1}] 0] - $macro_halo}]
     set count [expr {int(floor(($east - $west) / $channel_m5_pitch))}]
+    if {$count < 1} {
+      error [format "power grid: the channel from %.3f to %.3f um is narrower than the M5 pitch" $west $east]
+    }
     set offset [expr {$west - $core_left + ($east - $west - ($count - 1) * $channel_m5_pitch) / 2.0 - $channel_m5_pitch / 4.0}]
     add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $channel_m5_pitch -offset $offset -number_of_straps $count
     puts [format "power grid: %d M5 straps of each rail over the channel from %.3f to %.3f um" $count $west $east]

@@ -182,6 +182,11 @@ foreach edge {left right bottom top} {
     }
     incr index $count
     set layer_name [lindex $next 0 2]
+    foreach entry $next {
+      if {[lindex $entry 2] != $layer_name} {
+        error "pins: [lindex $entry 0] is on [lindex $entry 2], where its stretch of $patterns is on $layer_name"
+      }
+    }
     set along [expr {$edge in {left right} ? "y" : "x"}]
     set tracks [track_positions $layer_name $along]
     set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]

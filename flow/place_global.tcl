@@ -80,9 +80,12 @@ set unit_boxes [dict create \
   link1 [list $middle_x [$core yMin] [$core xMax] $south_top] \
   pass [list $pass_west $south_top $pass_east $band_top]]
 
-# A layout may hold the pass-through registers in one of the bank row's pin channels instead, numbered from the west,
-# so that the bus crosses the die over the banks
+# A layout may hold the pass-through registers in one of the bank row's pin channels instead, numbered from 0 at the
+# west, so that the bus crosses the die over the banks
 if {[info exists pass_box_channel]} {
+  if {$pass_box_channel < 0 || $pass_box_channel > 3} {
+    error "place: pass_box_channel $pass_box_channel names no channel of the four between the bank pairs"
+  }
   set bank_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] == $bank_master} {

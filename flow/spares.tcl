@@ -90,7 +90,8 @@ if {![info exists spare_dense_patterns] && $open_points < $spare_group_count} {
 
 # Where a layout names the cells of a unit that ECOs reach most, such as the register file, the grid is twice as dense
 # over the box that holds the middle nine tenths of them: each open point there gains a second one at the middle of
-# its cell of the grid, and every point in the box is taken before the rest share what remains
+# its cell of the grid, numbered past the grid's own rows and columns so that group names keep their form, and the
+# groups there are counted by open area
 set dense_points {}
 if {[info exists spare_dense_patterns]} {
   set xs {}
@@ -143,24 +144,55 @@ if {[info exists spare_dense_patterns]} {
         }
       }
       if {$open} {
-        lappend extra [list ${row}d ${column}d $x $y]
+        lappend extra [list [expr {$rows + $row}] [expr {$columns + $column}] $x $y]
       }
     }
   }
   set dense_points [concat $dense_points $extra]
+  if {[llength $dense_points] == 0} {
+    error "spares: no open point in the dense box of $spare_dense_patterns"
+  }
   set points $base_points
   set open_points [llength $points]
-  puts [format "spares: dense box %.1f %.1f to %.1f %.1f um around %d cells of %s, %d points in it" \
+
+  # Measure the open area in the box, grown by half a grid step, and outside it on a 1 um lattice
+  set dense_area 0
+  set other_area 0
+  set lattice [dbu 1.0]
+  for {set x [expr {[$core xMin] + $lattice / 2}]} {$x < [$core xMax]} {incr x $lattice} {
+    for {set y [expr {[$core yMin] + $lattice / 2}]} {$y < [$core yMax]} {incr y $lattice} {
+      set open 1
+      foreach box $keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set open 0
+          break
+        }
+      }
+      if {!$open} {
+        continue
+      }
+      if {$x >= $dense_x0 - $step_x / 2 && $x <= $dense_x1 + $step_x / 2 && $y >= $dense_y0 - $step_y / 2 && $y <= $dense_y1 + $step_y / 2} {
+        incr dense_area
+      } else {
+        incr other_area
+      }
+    }
+  }
+  puts [format "spares: dense box %.1f %.1f to %.1f %.1f um around %d cells of %s, %d points and %d um2 open in it, %d um2 outside" \
     [microns $dense_x0] [microns $dense_y0] [microns $dense_x1] [microns $dense_y1] [llength $xs] $spare_dense_patterns \
-    [llength $dense_points]]
+    [llength $dense_points] $dense_area $other_area]
 }
 
-# Take an even share of the open points where there are more than groups; with a dense box, the same share of its
-# points and of the others, so that the box stays twice as dense
+# Take an even share of the open points where there are more than groups. With a dense box, the box takes at least
+# twice the groups that its open area would take at the density outside.
 set chosen {}
 set remaining $spare_group_count
 if {[llength $dense_points] > 0} {
-  set dense_count [expr {round(double($spare_group_count) * [llength $dense_points] / ([llength $dense_points] + $open_points))}]
+  set dense_count [expr {int(ceil(2.0 * $spare_group_count * $dense_area / ($other_area + 2.0 * $dense_area)))}]
+  if {$dense_count > [llength $dense_points]} {
+    error "spares: $dense_count groups for the dense box and [llength $dense_points] points in it, lower spare_pitch"
+  }
   for {set index 0} {$index < $dense_count} {incr index} {
     lappend chosen [lindex $dense_points [expr {$index * [llength $dense_points] / $dense_count}]]
   }
