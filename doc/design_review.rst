@@ -605,3 +605,142 @@ H5 on).
      - The mapped netlist is proved equal to the patched RTL before any wire
        is drawn, and the route stage waits for the proof.
      - ``make update-done-map-equivalence``, in CI
+
+Release 3.0
+-----------
+
+The plan of the compact derivative was reviewed before it was built (rows J1
+to J6), and its scripts, make rules and checks after the first routed
+layout (rows K1 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - J1
+     - The outline was scaled from the whole die (37,063 x 53/65 = 30,220
+       um2), but the 2.16 um margin does not shrink with it, so rows and sites
+       sized for 30,200 um2 give about 65.9%. The spares and the update-done
+       logic were said to need room under the ceiling, but the logic is in
+       the first netlist and the spares come after the count.
+     - high
+     - The floorplan stage sizes the core from the derivative's first
+       netlist at 65% before the spares: 446 rows of 4,464 sites, 18,868 um2
+       over 29,028 um2, a die of 30,608 um2. The 392 um2 under the ceiling
+       are for netlist growth.
+     - sign-off ``goals`` (``die_area_um2``); the floorplan check's
+       utilization at the derivative's floorplan (65.0%, target from the
+       make rules)
+   * - J2
+     - The common configuration included release 1.0's bump list, so a
+       derivative that includes the common tables is fed at 1.0's points,
+       three of whose pads lie off the new die, or declares its sources twice.
+     - high
+     - Each level's configuration includes its own bump list, and the
+       derivative's is ``views/compact/cocoara_dsi.bumps.toml``, rebuilt by
+       its grid step.
+     - sign-off ``ir``, ``grid`` and ``rebuilt`` on the derivative
+   * - J3
+     - Neither released pin stage keeps the pin order on a new outline, and
+       the register port's stretch between the DCS queue and the rectangle
+       queue shrinks to about 7.4 um for 82 pins.
+     - medium
+     - ``flow/pins_order.tcl`` places each edge's pins by query in release
+       1.0's order, and the rectangle queue moves off the east edge, which
+       gives the register port 30.8 um.
+     - sign-off ``frozen`` (``pin_order`` against release 1.0's final DEF);
+       the floorplan check's pin sides and order, which fails on two east
+       pins that trade places
+   * - J4
+     - The GDS was listed under ``[[rebuilt]]``, though committed GDS is out
+       of scope and a rebuilt GDS that records its write time never equals a
+       committed one.
+     - medium
+     - ``[[rebuilt]]`` holds the abstract LEF, both timing models and the
+       bump list and centres. The GDS is tied to the database by sign-off's
+       DRC.
+     - sign-off ``rebuilt`` on the derivative
+   * - J5
+     - A centred checkerboard has three of each rail's bumps over the bank
+       row instead of four, which raises the row's drop at virus power to
+       about 2.5%.
+     - medium
+     - The first column stands at 30 um, so four columns and two rows, 8
+       bumps, lie over the row. The plan estimates 2.2% there, and the IR map
+       of the first placement set the channels' M5 straps.
+     - ``make compact-ir-place``; sign-off ``ir``; ``make compact-ir-map``
+   * - J6
+     - The plan called for eight ``core_clk`` chains, where releases 1.0 to
+       2.1 have six on ``core_clk``, one on ``ppi_clk`` and one on
+       ``reg_clk``.
+     - low
+     - Release 1.0's eight chains by domain.
+     - ``make compact-scan-shift``
+   * - K1
+     - The groups added over the register file were named with a ``d``
+       after their row and column (``spare_5d_17d_nand2_1``), which the ECO
+       mapping and the spare picture do not read, so 48 spares over the
+       register file could never be used, and the check, which matches
+       ``spare_*``, passed.
+     - high
+     - The added points are numbered past the grid's own rows and columns,
+       and the floorplan check fails on a spare whose name the mapping cannot
+       read.
+     - ``make compact-layout-check``
+   * - K2
+     - The M5 straps over the pin channels run the core's whole height, as
+       every core strap does, while the plan said they stood over the
+       channels, and a channel narrower than the pitch would have asked the
+       grid step for no limit on the number of straps.
+     - medium
+     - The plan says the straps cross the band too, their cost is in the
+       attempt's congestion count, and the grid step fails on a channel
+       narrower than the pitch.
+     - ``runs/compact.rst`` attempt 5
+   * - K3
+     - Nothing held the groups over the register file to twice the density
+       elsewhere: by open area the first placement had 1.68 times, and a box
+       with no open point would have spread every group evenly without a
+       word.
+     - medium
+     - The box takes at least twice the groups that its open area holds at
+       the density outside, the spare stage fails with no open point in it,
+       and the floorplan check holds the box to 1.8 times.
+     - ``make compact-layout-check`` with
+       ``tests/cases/layout_spares_off_registers.tcl``
+   * - K4
+     - The pass-through's channel option counts from 0, while the settings
+       and the plan called channel 2 the second channel. Set to 1 after the
+       comment, it would have chosen 78.8 to 92.8 um.
+     - medium
+     - The settings and the plan name it the third channel from the west,
+       the option says it counts from 0, and the placement fails on a number
+       outside 0 to 3.
+     - ``make compact-place``
+   * - K5
+     - The floorplan check's order test took every pin that is not on the
+       west, east or south edge as a north pin, and its abstract reader did
+       not end a pin at its ``END`` line.
+     - low
+     - A pin on no edge is a miss, and the reader ends each pin.
+     - ``make compact-check-placed``
+   * - K6
+     - The pin stage took the first pin's layer for a whole stretch.
+     - low
+     - It fails on a stretch whose pins lie on two layers.
+     - ``make compact-floorplan``
+   * - K7
+     - Release 1.0's clock stage moves every clock buffer out of the rows
+       that hold the pass-through, across the whole width. With the
+       pass-through in a channel those rows span 48 to 116 um, and 330 clock
+       buffers and the SRAM branch were stacked on one row, where the drop
+       reached 3.57% of VSS at 1.25 times the virus power.
+     - high
+     - The derivative leaves the move out, as its settings have no
+       pass-through band.
+     - ``make compact-ir-map``; ``runs/compact.rst`` attempts 3 and 4

@@ -1162,7 +1162,7 @@ their way to the read muxes of the other link, and the scheduler's slot
 fields. Over the banks only M5 to M7 are free (the SRAMs block M1 to M4), and
 M6 is the only horizontal layer there. With the pass-through in the band
 (attempt 1 in `runs/compact.rst <../runs/compact.rst>`_) the band's M2 and M4
-overflowed. The pass-through registers therefore stand in the second pin
+overflowed. The pass-through registers therefore stand in the third pin
 channel from the west (x = 126.3 to 140.3 um), level with the bus pins, so
 that the bus crosses the die straight over the banks on M6. Release 1.0's
 bank grid puts 31 M6 straps of each rail, 0.288 um wide, across each bank,
@@ -1239,9 +1239,11 @@ The IR map of the first placement at the virus power (``make
 compact-ir-place``, with wires estimated from the placement and ideal
 clocks) read 1.57% on VDD and 2.50% on VSS, over the locked 2.4%. The worst
 drop lay on the short rows of the pin channels, under the pass-through's
-output repeaters at the foot of the second channel, where the core grid's M5
+output repeaters at the foot of the third channel, where the core grid's M5
 straps stand 5.4 um apart. The channels therefore get M5 straps at the banks'
-2.16 um, and the placed map then read 1.08% and 1.86% (``runs/compact.rst``).
+2.16 um over their width. Like every core strap they run the core's whole
+height, so the band below the channels gets them too. The placed map then
+read 1.08% and 1.86% (``runs/compact.rst``).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1267,10 +1269,13 @@ A group is 16 cells, and 1% of about 48,000 cells is 30 groups. They are placed
 after the utilization count, on a grid of 12 um, because a grid at the 17 um
 that the open area gives would put a single row of points in the 24.5 um of
 the south band below the spares' keep-out. Over the box that holds the middle
-nine tenths of the register file's and the bridge's cells, each grid cell
-gains a second point at its middle, and the groups take the same share of
-the points inside the box as outside it, so the box stays twice as dense.
-The floorplan check counts them and fails on a spare in the bank row's band.
+nine tenths of the register file's and the bridge's cells, grown by half a
+grid step, each grid cell gains a second point at its middle. The box takes
+at least twice the groups that its open area would hold at the density
+outside it. The floorplan check counts the groups, holds the box to at least
+1.8 times the density outside (legalization may move a group across its
+edge), and fails on a spare in the bank row's band or a spare whose name the
+ECO mapping cannot read.
 
 Scan and clocks
 ~~~~~~~~~~~~~~~
@@ -1279,6 +1284,6 @@ Scan keeps release 1.0's eight chains by domain: six on ``core_clk``, one on
 ``ppi_clk`` and one on ``reg_clk``. The clock trees are built as in release
 1.0, with the SRAM clocks ahead of their registers. Release 1.0 moves the
 clock buffers out of the pass-through band below the bank row. The derivative
-has no such band, and applied to the rows of the second channel the same move
+has no such band, and applied to the rows of the third channel the same move
 stacked 330 clock buffers and the SRAM branch on one row, which read 3.57% of
 drop on VSS at 1.25 times the virus power, so it is left out.

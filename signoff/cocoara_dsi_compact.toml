@@ -41,3 +41,8 @@ built = "build/compact/views/cocoara_dsi_ss.lib"
 [[rebuilt]]
 committed = "views/compact/cocoara_dsi_ff.lib"
 built = "build/compact/views/cocoara_dsi_ff.lib"
+
+# The bump centres beside the list, for the chip's bump map
+[[rebuilt]]
+committed = "views/compact/cocoara_dsi.bumps.csv"
+built = "build/compact/layout/cocoara_dsi.bumps.csv"

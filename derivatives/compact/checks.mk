@@ -17,7 +17,8 @@ COMPACT_CHECK_SOURCE_DIRS = $(TE_EDGE_BASE_DIRS)
 # The spare flops that the derivative's settings name stay off the chains
 COMPACT_SCAN_FLAGS = --spares $(shell sed -n 's/^set spare_prefix \([A-Za-z0-9_]*\)$$/\1/p' $(COMPACT_SETTINGS) 2> /dev/null)
 COMPACT_CHECK_LOGS = $(COMPACT_CHECKS)/logs
-COMPACT_LAYOUT_FAULTS = tests/cases/layout_spare_in_band.tcl tests/cases/layout_pins_swapped.tcl
+COMPACT_LAYOUT_FAULTS = tests/cases/layout_spare_in_band.tcl tests/cases/layout_pins_swapped.tcl \
+  tests/cases/layout_spares_off_registers.tcl
 COMPACT_LAYOUT_CHECK_ENV = LAYOUT_SETTINGS=$(abspath $(COMPACT_SETTINGS)) LIMITS_FILE=$(abspath $(COMPACT_LIMITS)) \
   $(COMPACT_CHECK_TARGETS)
 COMPACT_CHECK_ENV = LAYOUT_DIR=$(abspath $(COMPACT_LAYOUT)) POWER_PERIOD_NS=$(COMPACT_PERIOD_NS) \

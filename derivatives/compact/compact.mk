@@ -55,11 +55,12 @@ $(COMPACT_LAYOUT_FILES): compact-layout ;
 endif
 
 # Hold the derivative's detailed placement and its spare cells to the floorplan targets, then see a spare in the
-# bank row's band and two pins that trade places on their edge fail
+# bank row's band, two pins that trade places on their edge and the register file's spares moved away fail
 compact-check-placed: update-done-src
 	@$(COMPACT_MAKE) layout-check-placed
-	@$(COMPACT_MAKE) layout-check-placed-fault CHECK_FAULT_CASE=tests/cases/layout_spare_in_band.tcl
-	@$(COMPACT_MAKE) layout-check-placed-fault CHECK_FAULT_CASE=tests/cases/layout_pins_swapped.tcl
+	@for case in layout_spare_in_band layout_pins_swapped layout_spares_off_registers; do \
+	  $(COMPACT_MAKE) layout-check-placed-fault CHECK_FAULT_CASE=tests/cases/$$case.tcl || exit 1; \
+	done
 
 # Prove the stitched netlist equal to release 2.1's RTL
 compact-equivalence-stitch: update-done-src

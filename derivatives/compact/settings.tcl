@@ -28,8 +28,8 @@ set bank_m6_pitch 5.4
 set channel_m5_pitch 2.16
 
 # Placement
-# The links take the whole band under the bank row, and the pass-through registers stand in the second pin channel,
-# so that the bus crosses the die over the banks on M6
+# The links take the whole band under the bank row, and the pass-through registers stand in the third pin channel
+# from the west (channels count from 0), so that the bus crosses the die over the banks on M6
 set south_band_height 30.5
 set pass_box_channel 2
 
