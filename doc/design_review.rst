@@ -744,3 +744,14 @@ layout (rows K1 on).
      - The derivative leaves the move out, as its settings have no
        pass-through band.
      - ``make compact-ir-map``; ``runs/compact.rst`` attempts 3 and 4
+   * - K8
+     - In the derivative's first abstract the writer grew each pin's own
+       wiring at the edge into the obstructions, inside the spacing of six
+       pins (four ``cmp_data`` bits on the north edge, two ``isp_data`` bits on
+       the west edge), and the one-instance top's router found no access to
+       them (DRT-0073).
+     - medium
+     - The derivative's views grow shapes by a factor of 1 where the writer's
+       default is 10, and every pin is then reached with no marker. The
+       released levels keep their views.
+     - ``make compact-top``

@@ -132,7 +132,10 @@ proc check_abstract {file} {
 # Write the abstract, closing each layer but for 2 um along the edge, where the top's wires reach the pins
 set lef_file $views_dir/$design_name.lef
 set raw_file $lef_file.raw
-write_abstract_lef -edge_detail 2.0 $raw_file
+# A layout may set how far the writer grows shapes to merge them, where the default grows a pin's own wiring at the
+# edge into the spacing of its neighbours
+set bloat [expr {[info exists views_bloat_factor] ? [list -bloat_factor $views_bloat_factor] : {}}]
+write_abstract_lef -edge_detail 2.0 {*}$bloat $raw_file
 
 # Collect the supply straps of the top layers from the special wires
 set straps {}

@@ -58,3 +58,8 @@ set spare_band_depth 8.0
 # A grid at the 17 um that the open area gives for 30 groups puts one row in the 24.5 um of the south band below
 # the spares' keep-out, and a grid at 12 um puts two
 set spare_pitch 12.0
+
+# Hand-off views
+# The abstract writer's default growth merged the pins' own wiring at the north and west edges into obstructions
+# inside the spacing of six pins, and a top's router found no access to them
+set views_bloat_factor 1
