@@ -1,10 +1,10 @@
 Design review
 =============
 
-Reviewers who took no part in the plan worked concrete cases through it in
-three rounds (rows 14 to 18 are from the second, and rows 19 to 25 from the
-third, which took the clock, floorplan and size changes of the closure work)
-and reported the faults they could show. Each row gives the failing case, its severity, the fix now in the
+The plan was worked through on concrete cases in three rounds of review,
+apart from its writing (rows 14 to 18 are from the second, and rows 19 to 25
+from the third, which took the clock, floorplan and size changes of the
+closure work), and each fault that a case could show is a row. Each row gives the failing case, its severity, the fix now in the
 `plan <plan.rst>`_ or the reason for none, and the bench or layout run that
 covers it.
 
@@ -609,9 +609,9 @@ H5 on).
 Release 3.0
 -----------
 
-The plan of the compact derivative was reviewed before it was built (rows J1
-to J6), and its scripts, make rules and checks after the first routed
-layout (rows K1 on).
+Rows J1 to J6 are the review of the compact derivative's plan before it was
+built, and rows K1 on come from a reading of its new scripts, make rules and
+checks after the first routed layout.
 
 .. list-table::
    :header-rows: 1

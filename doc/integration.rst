@@ -592,6 +592,133 @@ TE pin to decision, both edges         5 core cycles at most        ``make updat
 Scan chains 1 to 6 (core_clk)          1,764 or 1,765 flops each    ``build/update_done/layout/scan_chains.txt``
 =====================================  ===========================  ================================================
 
+Release 3.0: the compact derivative
+-----------------------------------
+
+Release 3.0 is release 2.1's function, with both links' update-done bits and
+the TE edge select, at release 1.0's 900 MHz in a smaller block of 245.376 x
+124.740 um (30,608 um2, against 37,063 um2). Use it in the cost-reduced chip
+whose slot is sized for it. Its registers, ports, clocks, budgets and resets
+are release 2.1's at release 1.0's periods, so the interface specification,
+the software and the constraints outside the block are the same, and the
+``ID`` register reads as in every release.
+
+Each interface keeps its edge and its pins keep release 1.0's order along
+it, on the same layers, so the chip's channels keep their order. The places
+along each edge are new:
+
+==================  ====  =====  =====  ==============
+Port                Bits  Side   Layer  Position (um)
+==================  ====  =====  =====  ==============
+``cmp_data``        128   north  M5     78.9-140.2
+``cmp_link``        1     north  M5     92.7
+``cmp_valid``       1     north  M5     92.5
+``core_clk``        1     north  M5     109.5
+``core_rst_n``      1     north  M5     112.0
+``cmp_last``        1     north  M5     136.6
+``cmp_ready``       2     north  M5     139.5-139.8
+``ppi0_*``          75    south  M5     41.6-81.1
+``te0``             1     south  M5     116.7
+``ppi_clk``         1     south  M5     122.7
+``ppi_rst_n``       1     south  M5     125.2
+``te1``             1     south  M5     128.7
+``ppi1_*``          75    south  M5     164.3-203.8
+``isp_*``           290   west   M4     46.2-87.9
+``pt_rst_n``        1     west   M4     90.7
+``scan_en``         1     west   M4     92.4
+``scan_out``        8     west   M4     94.0-105.3
+``test_mode``       1     west   M4     107.0
+``scan_in``         8     west   M4     108.6-119.9
+``fab_*``           290   east   M4     46.2-87.9
+``csr_*``           80    east   M4     90.1-120.5
+``reg_clk``         1     east   M4     119.4
+``reg_rst_n``       1     east   M4     119.8
+==================  ====  =====  =====  ==============
+
+The table was read from the final DEF of the sign-off run of commit
+4b5e783. ``views/compact/cocoara_dsi.lef`` holds every shape. The
+``core_clk`` pin stands in the middle of the bank row, above the gap between
+the fourth and fifth banks, where the SRAM clock branch starts, so your clock
+tree must reach it there. The rectangle queue no longer stands in the
+north-east corner, and the register port runs up the east edge to 4 um below
+the corner.
+
+The bumps keep the 50 um checkerboard of 16 um pads on M9, laid afresh over
+the new die with the first column at 30 um, so that four columns stand over
+the bank row. Their centres are in ``views/compact/cocoara_dsi.bumps.csv``
+and the feed points under the pads in ``views/compact/cocoara_dsi.bumps.toml``:
+
+======  ============  ============  ============
+x (um)  y = 12.37 um  y = 62.37 um  y = 112.37 um
+======  ============  ============  ============
+30      VDD           VSS           VDD
+80      VSS           VDD           VSS
+130     VDD           VSS           VDD
+180     VSS           VDD           VSS
+230     VDD           VSS           VDD
+======  ============  ============  ============
+
+The grid is release 1.0's with three changes: the M6 straps over the banks
+stand every 5.4 um for each rail instead of 2.7 um, M5 straps of 0.12 um
+stand every 2.16 um for each rail over the x-range of each of the four pin
+channels, across the core's whole height, and the checkerboard moves as
+above. M8 and M9 are unchanged and carry no signals. ``make compact-views``
+writes the views into ``build/compact/views/`` with the same files and names
+as release 1.0's, and ``views/compact/`` holds the LEF, both timing models and
+the bump list and centres. Use the derivative's netlist, models and GDS
+together, and never mix them with another release's.
+
+The layout holds 480 spare cells in 30 groups of 16, with four ``NAND2`` and
+four ``NOR2`` each, as release 2.1's notes asked of the next base:
+
+=========================  =====  =================================================
+Cell                       Count  Connection
+=========================  =====  =================================================
+``INVx2_ASAP7_75t_R``      3      input tied low, output open
+``NAND2x1_ASAP7_75t_R``    4      inputs tied low, output open
+``NOR2x1_ASAP7_75t_R``     4      inputs tied low, output open
+``AOI21x1_ASAP7_75t_R``    1      inputs tied low, output open
+``OAI21x1_ASAP7_75t_R``    1      inputs tied low, output open
+``BUFx2_ASAP7_75t_R``      1      input tied low, output open
+``SDFHx1_ASAP7_75t_R``     1      clock on a ``core_clk`` leaf, D, SI and SE tied
+                                  low, on no scan chain
+``TIELOx1_ASAP7_75t_R``    1      drives the group's tied inputs
+=========================  =====  =================================================
+
+Eight groups stand over the register file and the bridge, in the north-east
+corner beside the register port, at twice the density by open area of the
+22 elsewhere: 16 in the south band under the bank row and 6 more on the east
+side. The names begin with ``spare_`` and the grid point's row and column, as
+in release 2.0, so the ECO mapping of release 2.1 reads them.
+
+Scan keeps release 1.0's eight chains by domain: chain 0 on ``reg_clk`` with
+81 flops, chain 4 on ``ppi_clk`` with 276 and chains 1 to 3 and 5 to 7 on
+``core_clk`` with 1,764 or 1,765, so a load takes 1,765 shift cycles.
+
+=====================================  ===========================  ================================================
+Figure, release 3.0                    Value                        Run
+=====================================  ===========================  ================================================
+Die                                    245.376 x 124.740 um,        sign-off ``goals``, sign-off run of commit
+                                       30,608 um2                   4b5e783
+Placed cells                           49,681, 480 of them spares   sign-off ``placement``, the same run
+Worst setup slack                      +77.1 ps at func SS          sign-off ``slack``, the same run
+Worst hold slack                       +4.8 ps at FF                sign-off ``slack``, the same run
+core_clk insertion delay, SS           259.6 ps                     sign-off ``clocks``, the same run
+Power of the virus run, TT             95.17 mW                     sign-off ``power``, the same run
+Virus against sustained                1.558 x (at least 1.3)       ``make compact-power-ratio``, the same run
+Block drop at 1.25 x virus (estimate)  1.21% VDD, 1.49% VSS         ``make compact-ir-map``, the same run
+Block drop at virus power (estimate)   1.29% VDD, 2.00% VSS         sign-off ``ir``, the same run
+Minimum core_clk period of the model   1,052.9 ps at SS, 632.8 ps   ``make compact-views``, the same run
+                                       at FF
+TE pin to decision, both edges         5 core cycles at most        ``make compact-te-latency``, the same run
+Port paths in a one-instance top       within 6.8 ps at SS and 2.6  ``make compact-top``, the same run
+                                       ps at FF of the netlist,
+                                       known terms out
+=====================================  ===========================  ================================================
+
+The block drop at virus power is worst on VSS at the rectangle queue (14.0
+mV), which leaves 0.40% of the locked 2.4% for your grid and bumps.
+
 Known limitations
 -----------------
 

@@ -1155,12 +1155,14 @@ The band holds 7,174 um2 of rows beside the DCS queues, so the two links alone
 fill 60% of it, against 58% in release 1.0's 28 um fences. The links
 therefore take the whole band, in fences 30.5 um high, and the pass-through
 cannot stand above them as it did in release 1.0. The wires that cross the
-middle of the die decide where it goes instead. About 800 signals cross a
-north-south line through the middle: the 288 bus wires, the 128 write-data
-wires from the line fill to the banks of the other half, the bank outputs on
-their way to the read muxes of the other link, and the scheduler's slot
-fields. Over the banks only M5 to M7 are free (the SRAMs block M1 to M4), and
-M6 is the only horizontal layer there. With the pass-through in the band
+middle of the die decide where it goes instead: the 288 bus wires, the 128
+write-data wires from the line fill to the banks of the other half, the bank
+outputs on their way to the read muxes of the other link, and the
+scheduler's slot fields. Over the banks only M5 to M7 are free (the SRAMs
+block M1 to M4), and M6 is the only horizontal layer there. In attempt 2 the
+global router took 652 nets across x = 110 um over the banks alone, and in
+attempt 3 it ran 791 nets along the band's middle (x = 100 to 120 um), 348
+of them bank outputs. With the pass-through in the band
 (attempt 1 in `runs/compact.rst <../runs/compact.rst>`_) the band's M2 and M4
 overflowed. The pass-through registers therefore stand in the third pin
 channel from the west (x = 126.3 to 140.3 um), level with the bus pins, so

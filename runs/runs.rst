@@ -257,3 +257,83 @@ give the causes and fixes.
      - 0
      - 47,758, 67 spares used
      - 7,814
+   * - `Compact derivative <compact.rst>`_, attempt 1: release 1.0's arrangement in the smaller band, 1.0's grid
+     - none
+     - detailed routing stopped at 6,428 markers after three passes
+     - -67.4 at global route
+     - -292.2 at global route
+     - not read
+     - 3,457 gcells
+     - not routed
+     - 46,523 placed
+     - 7,610 placed
+   * - `Compact derivative <compact.rst>`_, attempt 2: links in the whole band, pass-through in the third channel
+     - none
+     - global route
+     - -26.0
+     - -296.5
+     - not read
+     - 3,947 gcells
+     - not routed
+     - 47,310 placed
+     - 7,680 placed
+   * - `Compact derivative <compact.rst>`_, attempt 2b: pass-through in the fourth channel
+     - none
+     - global route
+     - -96.4
+     - -2,858.0
+     - not read
+     - 6,451 gcells
+     - not routed
+     - 47,315 placed
+     - 7,684 placed
+   * - `Compact derivative <compact.rst>`_, attempt 3: banks' M6 straps at 5.4 um
+     - none
+     - routed, flow timing, IR map at 1.25 x: 3.57% VSS
+     - 0 (+26.9 flow)
+     - 0
+     - +5.9 flow
+     - 1,795 gcells
+     - 0
+     - 50,444
+     - 8,016
+   * - `Compact derivative <compact.rst>`_, attempt 3b: banks' M6 straps at 8.1 um
+     - none
+     - global route
+     - -6.8
+     - -22.2
+     - not read
+     - 2,014 gcells
+     - not routed
+     - 47,304 placed
+     - 7,671 placed
+   * - `Compact derivative <compact.rst>`_, attempt 4: no clock buffer move out of a pass-through band
+     - none
+     - routed, flow timing, placed IR map 2.50% VSS
+     - 0 (+76.5 flow)
+     - 0
+     - +5.1 flow
+     - 2,215 gcells
+     - 0
+     - 50,413
+     - 7,986
+   * - `Compact derivative <compact.rst>`_, attempt 5: M5 straps at 2.16 um over the pin channels
+     - none
+     - routed, flow timing, placed IR map 1.86% VSS
+     - 0 (+44.1 flow)
+     - 0
+     - +5.2 flow
+     - 2,390 gcells
+     - 0
+     - 49,716
+     - 7,932
+   * - `Compact derivative <compact.rst>`_, spare groups renamed and counted by open area, abstract growth at 1
+     - 4b5e783
+     - GDS, whole sign-off of the five levels and own checks from a clean checkout, SIGNOFF PASS at all five
+     - 0 (+77.1)
+     - 0
+     - +4.8
+     - 2,221 gcells
+     - 0
+     - 49,681
+     - 7,918

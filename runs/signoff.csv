@@ -44,6 +44,21 @@ cocoara_dsi_1ghz_update_done,setup_slack_ns,0.036675
 cocoara_dsi_1ghz_update_done,synth_cells,40353
 cocoara_dsi_1ghz_update_done,timed_endpoints,47472
 cocoara_dsi_1ghz_update_done,wire_length_um,612460
+cocoara_dsi_compact,bench_cycles,78574
+cocoara_dsi_compact,bench_ppi_word_rate_pct,100
+cocoara_dsi_compact,cell_area_um2,7918.08
+cocoara_dsi_compact,core_area_um2,29028
+cocoara_dsi_compact,die_area_um2,30608.2
+cocoara_dsi_compact,excepted_endpoints,6202
+cocoara_dsi_compact,exceptions,29
+cocoara_dsi_compact,hold_slack_ns,0.004818
+cocoara_dsi_compact,max_delays_ns,1.111
+cocoara_dsi_compact,period_ns,1.111
+cocoara_dsi_compact,power_mw,95.1702
+cocoara_dsi_compact,setup_slack_ns,0.077144
+cocoara_dsi_compact,synth_cells,41594
+cocoara_dsi_compact,timed_endpoints,47472
+cocoara_dsi_compact,wire_length_um,673920
 cocoara_dsi_te_edge,bench_cycles,78574
 cocoara_dsi_te_edge,bench_ppi_word_rate_pct,100
 cocoara_dsi_te_edge,cell_area_um2,7824.97
