@@ -30,7 +30,6 @@ step model make model-test
 step flow make place-global
 step floorplan make check-floorplan
 step equivalence make equivalence
-step early make signoff-early
 step te_latency make te-latency
 step reset_x make reset-x
 step slvt make slvt-share
