@@ -1,5 +1,5 @@
-# Cocoara-DSI sign-off tables shared by release 1.0, its ECOs, the 1 GHz grade and the compact derivative. Each
-# level includes its own bump list, since included files cannot override each other and the derivative's die differs.
+# Cocoara-DSI sign-off tables shared by release 1.0, its ECOs, the 1 GHz grade and the compact derivatives. Each
+# level includes its own bump list and names its own power workload, since included files cannot override each other.
 
 # Shift-mode port delays, at a fifth of the 10 ns shift period
 [[timing.port]]
@@ -18,12 +18,6 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
-
-# Power-virus activity, fed at the bumps of each level's own list: 16 um pads on M9 in a 50 um checkerboard of VDD
-# and VSS, with feed points every 2 um along the M9 straps under each pad, as the power grid step of the layout flow
-# writes them
-[power]
-workload = "test=virus"
 
 # scan
 [[inserted]]

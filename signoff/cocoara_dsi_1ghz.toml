@@ -1,6 +1,14 @@
 include = ["signoff/cocoara_dsi_1ghz.limits.toml", "signoff/cocoara_dsi.common.toml", "signoff/cocoara_dsi.bumps.toml"]
 design = "grades/1ghz/design.json"
 
+# Power-virus activity for the sign-off power and drop. A run of its own takes the sustained workload with
+# -D power_workload=test=workload.
+[vars]
+power_workload = "test=virus"
+
+[power]
+workload = "$power_workload"
+
 # modes: release 1.0's constraints, with every bound of one core period at the grade's 1.000 ns
 [[mode]]
 name = "func"

@@ -1,6 +1,14 @@
 include = ["signoff/cocoara_dsi_1ghz_update_done.limits.toml", "signoff/cocoara_dsi.common.toml", "signoff/cocoara_dsi.bumps.toml"]
 design = "eco/update_done/design.json"
 
+# Power-virus activity for the sign-off power and drop. A run of its own takes the sustained workload with
+# -D power_workload=test=workload.
+[vars]
+power_workload = "test=virus"
+
+[power]
+workload = "$power_workload"
+
 # modes: the grade's constraints
 [[mode]]
 name = "func"

@@ -1,6 +1,14 @@
 include = ["signoff/cocoara_dsi_compact.limits.toml", "signoff/cocoara_dsi.common.toml", "views/compact/cocoara_dsi.bumps.toml"]
 design = "derivatives/compact/design.json"
 
+# Power-virus activity for the sign-off power and drop. A run of its own takes the sustained workload with
+# -D power_workload=test=workload.
+[vars]
+power_workload = "test=virus"
+
+[power]
+workload = "$power_workload"
+
 # modes: release 1.0's constraints
 [[mode]]
 name = "func"

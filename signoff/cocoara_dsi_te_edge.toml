@@ -1,6 +1,14 @@
 include = ["signoff/cocoara_dsi.limits.toml", "signoff/cocoara_dsi.common.toml", "signoff/cocoara_dsi.bumps.toml", "signoff/cocoara_dsi_te_edge.frozen.toml"]
 design = "eco/te_edge/design.json"
 
+# Power-virus activity for the sign-off power and drop. A run of its own takes the sustained workload with
+# -D power_workload=test=workload.
+[vars]
+power_workload = "test=virus"
+
+[power]
+workload = "$power_workload"
+
 # modes
 [[mode]]
 name = "func"

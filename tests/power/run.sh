@@ -6,9 +6,14 @@
 # tests/power/run.sh --virus   simulate the virus alone and write its SAIF and a VCD of the ports to build/virus
 # tests/power/run.sh --virus-power
 #                              simulate the virus alone and measure its instance power on the layout, for an IR map
+# tests/power/run.sh --idle    simulate the idle block (tests/power/idle_top.sv) and measure its power on the layout
+# tests/power/run.sh --idle-fault
+#                              the same with a rectangle pushed inside the idle window, whose run must fail
 #
 # POWER_PERIOD_NS sets the core clock of the simulations (1.111 by default) and POWER_SDC_FILE the constraints of
 # the power analysis (constraints/func.sdc by default), so that a speed grade is measured at its own clock.
+# POWER_BUILD names the folder of the simulations and results in place of build/power, so that a second
+# measurement of the same layout can run beside the own checks.
 # PLACED_DEF names the DEF of a placed layout to measure in place of the final DEF and SPEF, with wire parasitics
 # estimated from its placement. Its results go to build/power_place, and the simulations are shared with the final
 # layout's.
@@ -16,7 +21,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-BUILD=build/power
+BUILD=${POWER_BUILD:-build/power}
 LAYOUT_DIR=${LAYOUT_DIR:-build/layout}
 PLACED_DEF=${PLACED_DEF:-}
 RESULTS=$BUILD
@@ -33,8 +38,10 @@ case "${1:-}" in
   --fault) MODE=fault ;;
   --virus) MODE=virus ;;
   --virus-power) MODE=virus_power ;;
+  --idle) MODE=idle ;;
+  --idle-fault) MODE=idle_fault ;;
   "") ;;
-  *) echo "usage: tests/power/run.sh [--fault | --virus | --virus-power]"; exit 2 ;;
+  *) echo "usage: tests/power/run.sh [--fault | --virus | --virus-power | --idle | --idle-fault]"; exit 2 ;;
 esac
 
 # report a failed check
@@ -90,7 +97,9 @@ build_bench() {
 }
 
 BINARY="$BUILD/obj/power_top"
-build_bench "$BUILD" --trace-saif || give_up "build failed, see $BUILD/build.log"
+if [ $MODE != idle ] && [ $MODE != idle_fault ]; then
+  build_bench "$BUILD" --trace-saif || give_up "build failed, see $BUILD/build.log"
+fi
 
 # Simulate each run unless its activity is newer than the binary
 simulate() {
@@ -132,7 +141,8 @@ measure() {
     echo "$name: power of this activity already measured ($result.txt)"
   else
     local start=$SECONDS
-    python3 tests/power/saif_table.py "$BUILD/$name.saif" "$result.activity" --scope "$SCOPE" || return 1
+    python3 tests/power/saif_table.py "$BUILD/$name.saif" "$result.activity" --scope "$SCOPE" \
+      --from-ps "${SAIF_FROM_PS:-0}" || return 1
     if ! LAYOUT_DIR="$LAYOUT_DIR" POWER_PLACED_DEF="$PLACED_DEF" POWER_SAIF="$BUILD/$name.saif" POWER_SCOPE="$SCOPE" \
         POWER_TABLE="$result.activity" POWER_OUTPUT="$result" \
         POWER_SDC="$SDC" $TOOL tests/power/power.tcl > "$result.log" 2>&1 || [ ! -s "$result.txt" ]; then
@@ -181,6 +191,53 @@ if [ $MODE = virus ]; then
   PORTS=$(sed -n '/^module cocoara_dsi/,/);/p' rtl/cocoara_dsi.v | grep -cE '^\s*(input|output)\b')
   [ "$VARIABLES" = "$PORTS" ] || give_up "$PORTS_VCD holds $VARIABLES signals for $PORTS ports"
   echo "virus: $PORTS ports in $PORTS_VCD ($(du -h "$PORTS_VCD" | cut -f 1))"
+  echo "1 passed, 0 failed"
+  exit 0
+fi
+
+# Measure the idle block: clocks running, TE arriving, no traffic and a quiet register port
+if [ $MODE = idle ] || [ $MODE = idle_fault ]; then
+  IDLE_DIR=$BUILD/idle_stimulus
+  IDLE_BINARY=$IDLE_DIR/obj/idle_top
+  mkdir -p "$IDLE_DIR" || give_up "cannot create $IDLE_DIR"
+  if [ ! -x "$IDLE_BINARY" ] || [ -n "$(find tests/power/idle_top.sv "${DUT_FILES[@]}" "${SIM_FILES[@]}" "$0" \
+      -newer "$IDLE_BINARY" 2> /dev/null)" ]; then
+    echo "building the idle stimulus with --trace-saif in $IDLE_DIR"
+    rm -f "$IDLE_BINARY"
+    verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --trace-saif \
+      --trace-underscore --top-module idle_top -Mdir "$IDLE_DIR/obj" -o idle_top tests/power/idle_top.sv \
+      "${DUT_FILES[@]}" "${SIM_FILES[@]}" > "$IDLE_DIR/build.log" 2>&1 \
+      || { grep -m 20 "%Error" "$IDLE_DIR/build.log"; give_up "build failed, see $IDLE_DIR/build.log"; }
+  fi
+
+  # The fault pushes a rectangle inside the window, which the stimulus must report
+  if [ $MODE = idle_fault ]; then
+    timeout 600 "$IDLE_BINARY" "+period_ns=$PERIOD" "+dump=$IDLE_DIR/fault.saif" +fault=rect > "$IDLE_DIR/fault.log" 2>&1
+    if grep -v '^- ' "$IDLE_DIR/fault.log" | tail -n 1 | grep -q "^BENCH PASS"; then
+      echo "idle: the run passed with a rectangle pushed in the window"
+      echo "1 passed, 0 failed"
+      exit 0
+    fi
+    give_up "idle: the run with a rectangle pushed in the window failed: $(grep -m 1 "BENCH FAIL" "$IDLE_DIR/fault.log")"
+  fi
+
+  if [ ! -s "$BUILD/idle.saif" ] || [ "$BUILD/idle.saif" -ot "$IDLE_BINARY" ] \
+      || ! grep -qF "$PERIOD_NOTE" "$BUILD/idle.log" 2> /dev/null; then
+    rm -f "$BUILD/idle.saif"
+    timeout 600 "$IDLE_BINARY" "+period_ns=$PERIOD" "+dump=$BUILD/idle.saif" > "$BUILD/idle.log" 2>&1
+    grep -v '^- ' "$BUILD/idle.log" | tail -n 1 | grep -q "^BENCH PASS" || give_up "the idle run failed, see $BUILD/idle.log"
+    grep -qF "$PERIOD_NOTE" "$BUILD/idle.log" || give_up "the idle run did not report a $PERIOD_NOTE"
+    echo "idle: simulated, $(grep -h '^FIGURE cycles' "$BUILD/idle.log") in the window"
+  fi
+
+  # Verilator's SAIF counts the time before the window opened, so the table starts at the window
+  WINDOW_PS=$(sed -n 's/.*window opened at \([0-9]*\) ps.*/\1/p' "$BUILD/idle.log")
+  [ -n "$WINDOW_PS" ] || give_up "no window start in $BUILD/idle.log"
+  SCOPE=idle_top/dut
+  SAIF_FROM_PS=$WINDOW_PS
+  measure idle || give_up "no power for the idle block"
+  [ -n "$(figure idle cell_power_mw)" ] || give_up "power figures missing"
+  print_power idle
   echo "1 passed, 0 failed"
   exit 0
 fi

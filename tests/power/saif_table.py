@@ -16,7 +16,7 @@ NET_LINE = re.compile(r"^\s*\((\S+)\s+(\(.*\))\)\s*$")
 STATE = re.compile(r"\((T0|T1|TZ|TX|TC|IG)\s+(\d+)\)")
 
 
-def read_saif(path, scope):
+def read_saif(path, scope, start_ps=0):
     """Return the duration and a map from a dotted RTL path below the scope to (T0, T1, TC)."""
     scope_path = scope.split("/")
     stack = []
@@ -43,9 +43,13 @@ def read_saif(path, scope):
                     continue
                 states = dict((key, int(value)) for key, value in STATE.findall(match.group(2)))
                 name = ".".join(stack[len(scope_path):] + [match.group(1).replace("\\", "")])
-                signals[name] = (states.get("T0", 0), states.get("T1", 0), states.get("TC", 0))
+                signals[name] = (states.get("T0", 0) - start_ps, states.get("T1", 0), states.get("TC", 0))
     if duration is None:
         sys.exit(f"saif_table: no DURATION in {path}")
+    if start_ps:
+        duration -= start_ps
+        if duration <= 0 or any(t0 < 0 for t0, _, _ in signals.values()):
+            sys.exit(f"saif_table: the dump of {path} does not open at {start_ps} ps")
     return duration, signals
 
 
@@ -54,9 +58,11 @@ def main():
     parser.add_argument("saif", help="SAIF file of the RTL simulation")
     parser.add_argument("output", help="activity table to write")
     parser.add_argument("--scope", required=True, help="path of the design in the SAIF, such as top/bench/dut")
+    parser.add_argument("--from-ps", type=int, default=0,
+                        help="time at which the dump opened; Verilator counts the time before it as 0")
     arguments = parser.parse_args()
 
-    duration, signals = read_saif(arguments.saif, arguments.scope)
+    duration, signals = read_saif(arguments.saif, arguments.scope, arguments.from_ps)
     if not signals:
         sys.exit(f"saif_table: nothing under {arguments.scope} in {arguments.saif}")
 
