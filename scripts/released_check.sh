@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Released builds against their pinned hashes
 #
-# scripts/released_check.sh           hold the rebuilt netlists, databases and DEFs of releases 1.0, 1.1, 2.0 and 2.1 to signoff/released.sha256
+# scripts/released_check.sh           hold the rebuilt netlists, databases and DEFs of releases 1.0 to 3.0 to signoff/released.sha256
 # scripts/released_check.sh --fault   check a copy in which one DEF has an added line, which must fail
 
 set -u
