@@ -1289,3 +1289,230 @@ clock buffers out of the pass-through band below the bank row. The derivative
 has no such band, and applied to the rows of the third channel the same move
 stacked 330 clock buffers and the SRAM branch on one row, which read 3.57% of
 drop on VSS at 1.25 times the virus power, so it is left out.
+
+Release 3.1: power recovery on the compact derivative
+-----------------------------------------------------
+
+Release 3.1 is release 3.0 with its clock power recovered, for a chip whose
+budget for the main-panel pipe in partial refresh release 3.0 does not meet.
+It keeps release 2.1's function, the 900 MHz clocks and release 3.0's
+outline, pins, pin order and bumps, so that it drops into release 3.0's slot.
+It is a new base layout and a level of its own, ``cocoara_dsi_compact_lp``,
+built from release 2.1's patched sources with one more patch,
+``derivatives/compact_lp/gating.patch``, which touches ``rtl/`` alone.
+``derivatives/compact_lp/compact_lp.mk`` runs the release's synthesis and
+layout rules on that copy in ``build/compact_lp``. Its settings file reads
+release 3.0's and changes only what is named there. Releases 1.0 to 3.0 keep
+building byte for byte, and ``signoff/released.sha256`` now also pins
+release 3.0's synthesized and final netlists, database and DEF.
+
+The figure that the release must move is the standard-cell power of the
+sustained workload (the testbench's ``workload`` run), measured at TT on the
+final netlist with extracted parasitics. It must be at most 85% of release
+3.0's in the same build. At the virus workload, sign-off's whole power and
+its standard-cell part stay at or below release 3.0's 95.17 mW and 12.77 mW.
+Every other limit is release 3.0's.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's final layout was measured three ways at TT. Sign-off's own
+power check ran on its own on the sustained workload
+(``signoff run ... --only power -D power_workload=test=workload``), with
+activity from a simulation of the final netlist, so that clock gates and
+stopped clocks count as they switch. The project's power script
+(``tests/power/run.sh``) ran beside it, with flop and gate activity from the
+RTL run and the rest propagated by the analysis. The idle block was
+measured by the power script on a stimulus of the project's own,
+``tests/power/idle_top.sv``: both links programmed as in the workload and TE
+sync on, then 200,000 core cycles with TE pulses arriving on both links, no
+rectangle, the links and the pass-through idle and the register port quiet.
+
+==========================  ==============  ==============  ==============
+Standard cells (mW)         Sustained       Virus           Idle
+==========================  ==============  ==============  ==============
+Sign-off, netlist activity  8.279           12.762          not run
+Power script, RTL activity  8.887           13.845          5.837
+==========================  ==============  ==============  ==============
+
+The two measurements differ by 7.3% in the sustained run and 8.5% in the
+virus, almost all of it in the logic that no register name annotates
+(2.141 against 1.681 mW in the sustained run). The power script propagates
+the registers' activity through that logic by probability, which counts more
+transitions than the netlist simulation sees. Flops, gates and tree buffers
+agree within 3%. Sign-off's figure is the one the target is held to, so the
+sustained standard cells of release 3.1 must come to at most 7.04 mW by
+sign-off (85% of 8.279 mW) and 7.55 mW by the power script. Both are
+reported.
+
+By group, in the sustained run (sign-off's instance power):
+
+===================  ==========  ==============
+Group                Instances   Power (mW)
+===================  ==========  ==============
+Flops                10,985      4.121
+Clock gates          91          0.035
+Clock tree buffers   915         2.441
+Other logic          37,690      1.681
+SRAMs (Liberty)      11          28.310
+===================  ==========  ==============
+
+Leakage is 0.144 mW of the standard cells, 72% of it in the SLVT cells that
+are 14% of the count. Sign-off's macro power adds the specification's 6 and
+2 mW to each SRAM (54 mW), so its whole sustained figure is 90.59 mW.
+
+By unit, logic is counted with the register or macro pin that its cone
+feeds (``scripts/power_breakdown.py``):
+
+=========================  =======  ======  ======  ======  =========
+Unit (mW)                  Flops    Gates   Tree    Logic   Total
+=========================  =======  ======  ======  ======  =========
+Link 0 packetizer          0.983    0.013   0.597   0.295   1.888
+Link 1 packetizer          0.981    0.013   0.522   0.285   1.801
+Line fill                  0.788    0       0.356   0.154   1.299
+Line banks (wrappers)      0.291    0       0.354   0.147   0.792
+Output ports               0        0       0       0.712   0.712
+Write scheduler            0.389    0.003   0.228   0.071   0.691
+Register file              0.219    0.006   0.193   0.002   0.419
+Rectangle queue            0.171    0       0.073   0.002   0.246
+Trackers                   0.202    0       0.072   0.008   0.282
+Register bridge            0.053    0       0.018   0       0.071
+=========================  =======  ======  ======  ======  =========
+
+The flops' power follows their clocks, not their data. Of the 10,985 flops,
+7,858 already sit behind the 91 gates and draw 0.09 uW each in the sustained
+run. The 2,332 flops on the ungated ``core_clk`` that load through a feedback
+multiplexer draw 2.59 mW (1.11 uW each), and the 582 ungated ``core_clk``
+flops without one draw 0.78 mW, most of them the line fill's write data.
+The ``ppi_clk`` and ``reg_clk`` flops draw 0.06 mW together. Most of the
+ungated enable registers change in fewer than one cycle in a thousand in the
+sustained run (``scripts/register_activity.py``, whose table lists every
+register with its clock root, its feedback and its transitions per cycle).
+
+The SRAMs' Liberty charges every clock edge, so they draw 28.31 mW in the
+sustained run and 28.41 mW at the virus, whatever their access rate. Their
+chip enables, read from the RTL run (``scripts/sram_access.py``), give the
+access rates:
+
+===========================  ==============  ==============  ============
+SRAM                         Sustained rate  Virus rate      Estimate
+===========================  ==============  ==============  ============
+Line banks, each of 8        5.19%           7.31%           0.31 mW each
+Rectangle queue              0.004%          0.10%           0 mW
+DCS queues, each of 2        0%              0.47%, 0.66%    0 mW
+===========================  ==============  ==============  ============
+
+By the specification's energy per access (6 mW for a 256x128 macro and 2 mW
+for a smaller one at one access a cycle) the SRAMs draw 2.49 mW in the
+sustained run and 3.53 mW at the virus. These are estimates, since the
+models carry no real power.
+
+Register gating
+~~~~~~~~~~~~~~~
+
+The first lever is the ungated registers that hold their value. A candidate
+loads through a feedback multiplexer (synthesis maps it to an enable flop),
+sits on the ungated ``core_clk``, and changes in few cycles of the sustained
+run. The candidates are grouped by the condition under which they load, and
+each group gets one ``clock_gate`` whose test enable is the module's
+``scan_en``, as the 91 gates of release 3.0 have. A gate holds the group's
+clock pins still in the cycles where its enable is low. The register keeps
+its own load condition inside the gated block, so an enable that is a
+superset of that condition changes nothing, and an enable with a synchronous
+reset includes ``~rst_n``. Enables come from registers or shallow decodes,
+because a gate's clock pin arrives ahead of its flops by the depth of its
+own subtree and its enable has that much less time.
+
+A gate costs about what it draws in release 3.0 (0.39 uW in the sustained
+run), plus its enable logic and the hold buffers of its scan links. Its
+flops still draw about 0.09 uW each while the gate is closed. A group of
+fewer than about 8 bits, or one that loads in most cycles, is left on the
+trunk. The groups, with the power of their flops in release 3.0 and the
+enable's share of time in the sustained run of the patched RTL:
+
+=========================  =====  =====  ==========  ===============  ==========
+Unit                       Gates  Flops  Flops (uW)  Enable duty      Saving (uW)
+=========================  =====  =====  ==========  ===============  ==========
+Packetizers (both)         20     846    944         0.1% to 34%      about 780
+Line fill                  8      396    440         0.1%, 14% (2)    about 380
+Line banks                 2      256    277         10.4%            about 225
+Write scheduler            3      172    194         0.1%             about 175
+Register file              8      171    192         0.02% to 0.14%   about 165
+Rectangle queue            3      143    162         0.1%             about 145
+Trackers                   2      50     55          0.15%            about 45
+Register bridge            1      32     36          0.02%            about 30
+=========================  =====  =====  ==========  ===============  ==========
+
+The savings count each group's flop power less 0.09 uW a flop, times the
+share of cycles the gate stays closed, less 1.7 uW for the gate and its
+enable. Together about 1.9 mW of flop power, against the 1.24 mW that the
+target needs by sign-off (8.279 to 7.04 mW). The leaf buffers of the tree
+under each closed gate stop with it, which the estimate leaves out.
+
+In the packetizers the builder's row registers load in every idle cycle
+(34% of the sustained run), the checksum state with every word (21%), and
+the realigner's and reader's counters with every row and word (11%). The
+line banks' read outputs load with each read grant (10.4%) and the line
+fill's word counters with every ready lane (14%). Every other group loads in
+fewer than one cycle in 400.
+
+Two groups are left out on timing. The write scheduler's picked-row
+registers (``issue_fields0``, ``issue_fields1`` with ``issue_slot0``,
+``issue_slot1``, 138 flops, 152 uW) and the round-robin ``last`` registers
+(16 flops, 18 uW) load on the round-robin's ``found``. The earlier condition
+``iss0_ready & ~issue_valid0`` is high in 99.9% of the sustained run, and any
+enable that saves power must include the slots' ``safe`` test, so ``found``
+is the only useful enable. It lies on release 3.0's worst path (+77 ps into
+``issue_fields0[14]``), and a gate there takes the tree's lead out of that
+path. The first trial layout with these gates missed by 389 ps at SS
+(``runs/compact_lp.rst``), so they stay on the trunk.
+
+The ``reg_clk`` and ``ppi_clk`` registers draw 0.06 mW together and stay
+ungated, as do the DCS queues (27 flops each), whose unit test instantiates
+the module without a scan enable, and every register without a feedback
+multiplexer, such as the line fill's write data, which loads every cycle.
+
+Scan links
+~~~~~~~~~~
+
+The stitch step keeps the flops of one clock net together within each lane
+of a chain and orders the groups by place, so a new gated branch adds about
+two links to each lane that it crosses. In release 3.0, 609 links run from
+one gated branch to another and 137 hold buffers sit on scan links. A link
+from one branch to another sees the skew between them at FF against about
+15 ps of hold slack at zero skew. With 47 new gates of up to 256 flops, about
+200 more such links are expected and, if half need a buffer, about 100 more
+hold buffers, which draw under 0.02 mW in the sustained run (release 3.0's
+453 hold buffers draw 0.053 mW) and take about 10 um2. Their power is charged
+against the saving above, and their count is recorded by class.
+
+Other levers
+~~~~~~~~~~~~
+
+The clock tree is built after the gates, as the flow builds every tree
+after placement, so each gate gets its own subtree and the ungated trunk
+drives only the gates and the ungated flops. The tree's 2.44 mW falls with
+the flops it drives, and its buffer count and power are recorded.
+
+The cells (setup and hold repair margins, sizing down, fewer hold buffers)
+are the third lever. They are not needed once the registers are gated, and
+release 3.0's setup slack of +77 ps at SS shrinks with every new gate, so the
+repair margins stay release 3.0's.
+
+Leakage is 0.144 mW of the standard cells, of which the SLVT cells draw
+0.105 mW. Swapping them all to LVT would save under 0.1 mW, about 1% of the
+sustained figure, and cost setup on exactly the paths that needed them, so no
+threshold-voltage swap is made.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+A gate on each SRAM's clock would save about 0.14 mW of standard-cell power
+(the 11 macro clock nets), and would remove most of the Liberty's charge for
+clock edges that a real macro gates inside. That charge is not power that the
+block recovers, since the models carry no real power. Such a gate must drive
+a strong clock buffer at the macro pin, must be aimed so that the pin keeps
+its 60 ps lead, and must meet the macros' input hold in pin channels that
+are already congested. Register gating alone meets the target, so the SRAM
+gates are not built in release 3.1. Their saving is reported apart, by
+Liberty and by energy per access, in the record.
