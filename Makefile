@@ -20,6 +20,7 @@ include eco/te_edge/te_edge.mk
 include grades/1ghz/grade.mk
 include eco/update_done/update_done.mk
 include derivatives/compact/compact.mk
+include derivatives/compact_lp/compact_lp.mk
 include tests/top/top.mk
 
 .PHONY: all ci lint bumps te-latency layout equivalence-final bench unit model-test synth place-global place check-floorplan equivalence \
@@ -27,7 +28,7 @@ include tests/top/top.mk
 
 .DEFAULT_GOAL := all
 
-all: layout te-edge-layout grade-layout update-done-layout compact-layout
+all: layout te-edge-layout grade-layout update-done-layout compact-layout compact-lp-layout
 
 ci:
 	scripts/ci.sh
@@ -106,14 +107,15 @@ signoff-early: $(LAYOUT_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out build/signoff_early
 
 # The whole sign-off runs of release 1.0, of its TE edge ECO, of the 1 GHz grade, of its update-done ECO and of the
-# compact derivative, and the project's own checks on the five final layouts, which make -j2 runs side by side. The
-# released databases must first equal the signed-off ones.
+# two compact derivatives, the project's own checks on the six final layouts and the power recovery of release 3.1,
+# which make -j2 runs side by side. The released databases must first equal the signed-off ones.
 SIGNOFF_FLAGS ?=
 
 signoff: released-check signoff-run own-checks te-edge-signoff-run te-edge-own-checks grade-signoff-run grade-own-checks \
-  update-done-signoff-run update-done-own-checks update-done-top compact-signoff-run compact-own-checks compact-top
+  update-done-signoff-run update-done-own-checks update-done-top compact-signoff-run compact-own-checks compact-top \
+  compact-lp-signoff-run compact-lp-own-checks compact-lp-top compact-lp-power-recovery
 
-released-check: layout te-edge-layout grade-layout update-done-layout
+released-check: layout te-edge-layout grade-layout update-done-layout compact-layout
 	scripts/released_check.sh
 	scripts/released_check.sh --fault
 

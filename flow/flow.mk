@@ -20,7 +20,8 @@ GDS_TOOL ?= klayout -zz -r
 
 # A speed grade names its own settings file, which the stages read after flow/settings.tcl
 LAYOUT_SETTINGS ?=
-LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
+LAYOUT_SETTINGS_BASE ?=
+LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl $(LAYOUT_SETTINGS_BASE) $(LAYOUT_SETTINGS)
 # A grade that drops into a release's place copies its pins from that release's abstract
 LAYOUT_PINS_SCRIPT ?= pins
 LAYOUT_PINS_INPUTS ?=
