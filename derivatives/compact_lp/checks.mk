@@ -60,7 +60,8 @@ compact-lp-power-recovery: compact-power-sustained compact-lp-power-sustained $(
 	fi
 
 # Reports of both layouts from the recovery's runs: power by group and unit from sign-off's instance power, each
-# register's clock root and activity with its gate's enable duty, SRAM access rates and scan links between branches
+# register's clock root and activity with its gate's enable duty, SRAM access rates, scan links between branches and
+# the power of each new gate's flops before and after
 COMPACT_LP_REPORTS = $(COMPACT_LP_DIR)/reports
 COMPACT_LP_SCOPE = power_top/bench/dut
 
@@ -87,6 +88,10 @@ compact-lp-power-reports: compact-lp-power-recovery
 	    --label $$name > $$out.chains.tsv; \
 	  tail -n 1 $$out.chains.tsv; \
 	done
+	python3 scripts/gate_savings.py --earlier-netlist $(COMPACT_FINAL).v \
+	  --earlier-power build/signoff_compact_power_sustained/power/instances.tsv --netlist $(COMPACT_LP_FINAL).v \
+	  --power build/signoff_compact_lp_power_sustained/power/instances.tsv --output $(COMPACT_LP_REPORTS)/gates.tsv
+	@tail -n 1 $(COMPACT_LP_REPORTS)/gates.tsv
 
 # The new clock gates and the flops behind them over the placed layout
 .PHONY: compact-lp-gates-picture
