@@ -44,8 +44,10 @@ step update_done_map make update-done-map-equivalence
 step compact_lock make compact-lock
 step compact_flow make compact-place-global
 step compact_floorplan make compact-check-floorplan
-step compact_placed make compact-check-placed
-step compact_early make compact-early
+step compact_lp_lock make compact-lp-lock
+step compact_lp_flow make compact-lp-place-global
+step compact_lp_floorplan make compact-lp-check-floorplan
+step compact_lp_early make compact-lp-early
 
 echo
 if [ $failed -gt 0 ]; then
