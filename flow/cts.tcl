@@ -64,8 +64,13 @@ proc pin_arrival {pin_name} {
   return $text
 }
 
-# Buffer the ports, so that no port meets logic directly
-buffer_ports -buffer_cell $port_buffer
+# Buffer the ports, so that no port meets logic directly, and only the outputs where detailed placement buffered the
+# inputs
+if {[info exists buffer_inputs_first] && $buffer_inputs_first} {
+  buffer_ports -outputs -buffer_cell $port_buffer
+} else {
+  buffer_ports -buffer_cell $port_buffer
+}
 
 # Take the SRAM clock pins off core_clk, so that the tree is built for the registers alone
 set sram_pins {}
@@ -83,9 +88,14 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins taken off core_clk"
 
-# Build the trees with bounded skew, on M5 wire values
+# Build the trees with bounded skew, on M5 wire values. A layout may name the root buffer, whose input is the
+# clock pin's load.
+set root_options {}
+if {[info exists clock_root_buffer]} {
+  set root_options [list -root_buf $clock_root_buffer]
+}
 clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$root_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -11,6 +11,30 @@ if {[info exists spare_group_cells]} {
   source $::env(FLOW_DIR)/spares.tcl
 }
 
+# A layout may buffer its inputs before the first repair and keep each input's first buffer beside its pin. Repair
+# otherwise drives a long input from a buffer up to 90 um in, whose wire slows the edge at the pin beyond what the
+# timing models assume. Global placement has already put a buffer on some inputs, which the port buffering passes
+# over, so those buffers move to their pins.
+if {[info exists buffer_inputs_first] && $buffer_inputs_first} {
+  buffer_ports -inputs -buffer_cell $port_buffer
+  set kept 0
+  foreach bterm [[design_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] != "INPUT" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setDoNotTouch 1
+    incr kept
+  }
+  puts "place: $kept input buffers moved beside their pins and kept"
+}
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design
