@@ -24,6 +24,16 @@ own_checks_targets := compact-lp
 own_checks_name := compact_lp
 include tests/own_checks.mk
 
+# Compare release 3.1's RTL with release 3.0's over every signal of the twelve testbench runs, then see a gate
+# enable without its reset term fail. The testbench alone passes that fault.
+.PHONY: compact-lp-trace-compare
+
+compact-lp-trace-compare: compact-lp-src
+	tests/trace_compare/run.sh --golden $(UPDATE_DONE_SRC) --candidate $(COMPACT_LP_SRC) \
+	  --work $(COMPACT_LP_DIR)/trace_compare
+	tests/trace_compare/run.sh --golden $(UPDATE_DONE_SRC) --candidate $(COMPACT_LP_SRC) \
+	  --work $(COMPACT_LP_DIR)/trace_compare_fault --fault
+
 # Sign-off's power check on the sustained workload, in runs of their own, on release 3.0's and release 3.1's final
 # layouts of this build
 .PHONY: compact-power-sustained compact-lp-power-sustained compact-lp-power-recovery
