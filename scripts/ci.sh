@@ -48,6 +48,7 @@ step compact_lp_lock make compact-lp-lock
 step compact_lp_flow make compact-lp-place-global
 step compact_lp_floorplan make compact-lp-check-floorplan
 step compact_lp_early make compact-lp-early
+step compact_lp_trace make compact-lp-trace-compare
 
 echo
 if [ $failed -gt 0 ]; then

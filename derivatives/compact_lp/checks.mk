@@ -111,7 +111,7 @@ compact-lp-gates-picture: compact-lp-layout compact-layout
 	python3 scripts/gates_picture.py --def $(COMPACT_LP_LAYOUT)/3_place.def --netlist $(COMPACT_LP_FINAL).v \
 	  --earlier-netlist $(COMPACT_FINAL).v --title "release 3.1 placed, clock gates and their flops" \
 	  --output $(COMPACT_LP_REPORTS)/gates_shapes.txt
-	DRAW_TABLE=$(COMPACT_LP_REPORTS)/gates_shapes.txt DRAW_PNG=$(COMPACT_LP_REPORTS)/gates.png $(DRAW_TOOL) \
+	DRAW_TABLE=$(COMPACT_LP_REPORTS)/gates_shapes.txt DRAW_PNG=$(COMPACT_LP_REPORTS)/gates.png DRAW_WIDTH=1400 $(DRAW_TOOL) \
 	  scripts/draw_layout.py
 
 # Hand-off views of the derivative's database, in a folder of their own
