@@ -755,3 +755,121 @@ checks after the first routed layout.
        default is 10, and every pin is then reached with no marker. The
        released levels keep their views.
      - ``make compact-top``
+
+Release 3.1
+-----------
+
+Rows L1 to L3 are the review of the low-power derivative's plan before it was
+built, and rows M1 on come from its trial layouts and from a reading of its
+patch, scripts, make rules and checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - An SRAM clock gate in the wrapper would drive the macro's 25 fF clock
+       pin alone (``ICG*`` is dont_use, so repair cannot size it), which adds
+       about 84 ps at FF and turns the SRAM input hold slacks negative at all
+       1,261 SRAM input pins; moving the branch earlier costs the ``ce``
+       enable setup instead.
+     - high
+     - No SRAM gate is built in release 3.1. Register gating alone met the
+       target, the standard-cell saving of an SRAM gate is about 0.14 mW,
+       and the rest of what it removes is the Liberty's charge for clock
+       edges, which is not recovered power. The SRAM branch is release
+       3.0's.
+     - sign-off ``slack`` (hold at FF, setup at SS) and ``electrical`` on the
+       new level; ``runs/compact_lp.rst`` (SRAM power apart)
+   * - L2
+     - Once SRAMs are gated, the locked goal on ``power_mw`` at the virus no
+       longer guards the standard cells, and the Liberty's clock energy would
+       show as recovered power.
+     - medium
+     - The second locked goal holds the standard cells at the virus
+       (``power_mw`` less ``macro_power_mw``) to release 3.0's 12.77 mW. SRAM
+       power is reported apart, by Liberty and by energy per access.
+     - sign-off ``goals`` on the new level
+   * - L3
+     - New gate groups add scan links from one gated branch to another, which
+       see the skew between branches at FF against about 15 ps of hold slack,
+       with release 3.0's worst hold already +4.8 ps on a scan link.
+     - medium
+     - The stitch step keeps each clock net's flops together within a lane,
+       so the chains follow the new groups. The links were counted (609 to
+       825 from one gated branch to another) and the scan hold buffers by
+       class (137 to 227 on scan links), and their power is in the other logic of the
+       breakdown.
+     - sign-off ``slack`` in shift mode at FF; ``make compact-lp-scan-shift``;
+       ``make compact-lp-power-reports`` (chain links);
+       ``runs/compact_lp.rst`` (hold buffers by class)
+   * - M1
+     - The write scheduler's picked-row registers and the round-robin
+       ``last`` registers were gated on the round-robin's ``found``, whose
+       cone is release 3.0's worst path. Detailed placement then missed by
+       330 ps over 241 ends and the routed layout by 389 ps at SS, and the
+       same flow without these four gates met setup.
+     - high
+     - These 154 flops stay on the trunk (170 uW in release 3.0's sustained
+       run). No earlier enable that saves power exists, since any useful one
+       must include the slots' ``safe`` test.
+     - sign-off ``slack``; ``runs/compact_lp.rst`` attempts 1 and 2
+   * - M2
+     - The testbench passes a gate enable that lacks its reset term: the
+       registers behind it then keep their value through a reset, and no run
+       checks them before they are written again.
+     - high
+     - ``tests/trace_compare/run.sh`` compares every signal of the design in
+       all twelve runs against release 3.0's RTL and fails on that fault
+       (``tests/cases/gating_reset_fault.patch``).
+     - ``make compact-lp-trace-compare``
+   * - M3
+     - The patched RTL could not be proved equal to release 3.0's with the
+       clock gates read as enables. The equivalence checker takes a reference
+       written from RTL only as the golden side, and the final netlist
+       against release 3.0's RTL with gates as enables ended with no answer
+       (exit 2) after 13.5 minutes, its 47 new gates left without partner.
+     - medium
+     - The netlists are proved equal to the patched RTL, and the trace
+       comparison and the testbench stand for the step between the two
+       RTLs.
+     - sign-off ``equiv``; ``make compact-lp-equivalence``;
+       ``make compact-lp-trace-compare``
+   * - M4
+     - Repair drove an input (``isp_data[3]``) from a buffer 80 um in, and
+       the block's timing model, written with a sharp edge at its pins, read
+       13.4 ps early against the netlist on that input. With a large
+       ``ppi_clk`` root buffer the link outputs read 10.8 ps off.
+     - medium
+     - The derivative's settings buffer the inputs before the first repair
+       and move each input's first buffer beside its pin, and name a small
+       root buffer for the clock trees. The released levels leave both off.
+     - ``make compact-lp-top``
+   * - M5
+     - The power script's sustained figure reads 11% above sign-off's on
+       release 3.1, against 7% on release 3.0.
+     - low
+     - The gap is the logic that the script propagates by probability (0.47
+       mW on both layouts), which stays while the clock power falls. The
+       target is held to sign-off's figure and the check prints both.
+     - ``make compact-lp-power-recovery``
+   * - M6
+     - Verilator's SAIF counts the time before the idle window opens, which
+       dilutes every activity figure of the idle run to 0.70 of its value.
+     - medium
+     - ``tests/power/saif_table.py`` takes the window's start and subtracts
+       it from the duration and from each signal's time at 0.
+     - ``make compact-lp-power-recovery`` (idle runs)
+   * - M7
+     - The recovery check measures release 3.0's layout with the power
+       script while release 3.0's own checks may measure it in the same
+       folders under ``make -j2 signoff``.
+     - medium
+     - The power script takes ``POWER_BUILD``, and the recovery runs in
+       folders of its own.
+     - ``make signoff``

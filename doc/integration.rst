@@ -719,6 +719,92 @@ Port paths in a one-instance top       within 6.8 ps at SS and 2.6  ``make compa
 The block drop at virus power is worst on VSS at the rectangle queue (14.0
 mV), which leaves 0.40% of the locked 2.4% for your grid and bumps.
 
+Release 3.1: the low-power compact derivative
+---------------------------------------------
+
+Release 3.1 is release 3.0 with its clock power recovered. It drops into
+release 3.0's slot unchanged: the same die of 245.376 x 124.740 um, every pin
+at release 3.0's place on the same layer (``views/compact_lp/cocoara_dsi.lef``
+holds pins equal to ``views/compact/cocoara_dsi.lef``, which ``make
+compact-lp-views`` checks), the same bump list and centres
+(``views/compact/cocoara_dsi.bumps.toml`` and ``.bumps.csv``, which the
+derivative's grid step writes again unchanged), and the same registers,
+ports, clocks, budgets and resets. The software, the interface
+specification and the constraints outside the block are release 3.0's.
+
+Power for the chip's budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All figures are at TT on the final netlist with extracted parasitics, from
+the build of commit da00e1c. The standard cells come first; the SRAMs follow
+apart, since their models carry no real power.
+
+=========================  ==============  ==============  =====================================
+Standard cells             Release 3.0     Release 3.1     Run
+=========================  ==============  ==============  =====================================
+Sustained workload         8.279 mW        5.507 mW        sign-off ``power``, ``test=workload``
+Virus workload             12.762 mW       10.387 mW       sign-off ``power``, ``test=virus``
+Idle, TE arriving          5.837 mW        2.933 mW        ``make compact-lp-power-recovery``
+=========================  ==============  ==============  =====================================
+
+The idle figure comes from the power script with the project's own idle
+stimulus (both links programmed, TE sync on, TE pulses on both links, no
+rectangle, the register port quiet and the pass-through idle); the script
+reads 7% to 11% above sign-off on the busy runs, so take it as an upper
+figure. Sign-off's whole power at the virus workload, which sets the static
+drop, is 92.81 mW against release 3.0's 95.17 mW.
+
+The SRAMs are clocked every cycle, as in release 3.0, so their Liberty
+figure is about 28.3 mW in every run. By the specification's energy per
+access (6 mW for a line bank and 2 mW for a queue at one access a cycle)
+and the access rates of the RTL runs (each line bank 5.19% of cycles in the
+sustained run and 7.31% at the virus, the queues under 0.7%), they draw
+about 2.49 mW sustained and 3.53 mW at the virus. Sign-off adds the stated
+54 mW to its macro figure, which is why its whole power is 90 to 93 mW.
+
+Clock gates
+~~~~~~~~~~~
+
+The block holds 138 integrated clock gates (``ICGx1``), 47 more than release
+3.0, in front of 2,066 more flops. Each new gate's test enable is
+``scan_en``, so every gate is open in scan shift, and the eight chains by
+domain are release 3.0's, with each gate's flops kept together in their
+lane. In functional mode a gate opens only in the cycles where its registers
+load, which in the sustained run is under 0.25% of cycles for 33 of the 47
+gates and 10% to 34% for the others (the packet builder's row and checksum
+registers, the realigner and reader counters, the line banks' read outputs
+and the line fill's word counters). Capture with ``test_mode`` at 1 and
+``scan_en`` at 0 runs through the functional enables, as release 3.0's gates
+do. The SRAMs keep their ungated clocks.
+
+What differs in the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models in ``views/compact_lp`` have release 3.0's pins, arcs and
+related clocks, with new values. Each input is now buffered beside its pin,
+so the input pins' capacitance falls by up to 18.7 fF (``isp_data[244]``),
+and the clock pins' by 0.8 fF (``core_clk``), 0.4 fF (``ppi_clk``) and
+1.3 fF (``reg_clk``), since a small root buffer now drives each tree.
+The small roots and the subtrees behind the new gates make the ``core_clk``
+insertion 15.8 ps longer, so set your clock balance for this block anew:
+
+=====================================  ===========================  ================================================
+Figure, release 3.1                    Value                        Run
+=====================================  ===========================  ================================================
+Die                                    245.376 x 124.740 um,        sign-off ``goals``, sign-off run of commit
+                                       30,608 um2                   da00e1c
+Worst setup slack                      +48.3 ps at func SS          sign-off ``slack``, the same run
+core_clk insertion delay, SS           275.4 ps (release 3.0:       sign-off ``clocks``, the same run
+                                       259.6 ps)
+Worst hold slack                       +0.8 ps at FF (shift mode,   sign-off ``slack``, the same run
+                                       ``scan_in[1]``)
+Minimum core_clk period of the model   1,081.2 ps at SS, 663.9 ps   ``make compact-lp-views``, commit da00e1c
+                                       at FF
+Port paths in a one-instance top       within 5.9 ps at SS and 2.1  ``make compact-lp-top``, commit da00e1c
+                                       ps at FF of the netlist,
+                                       known terms out
+=====================================  ===========================  ================================================
+
 Known limitations
 -----------------
 

@@ -337,3 +337,53 @@ give the causes and fixes.
      - 0
      - 49,681
      - 7,918
+   * - `Low-power derivative <compact_lp.rst>`_, trial: the packetizers' 20 gates alone
+     - none
+     - routed, flow timing, sustained power by sign-off 7.225 mW (87.3%)
+     - 0 (+26.9 flow)
+     - 0
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - `Low-power derivative <compact_lp.rst>`_, attempt 1: all 51 gates of both patches
+     - none
+     - routed, flow timing
+     - -388.9 flow (-329.9 placed)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - `Low-power derivative <compact_lp.rst>`_, attempt 2: 47 gates, the gates on found left out
+     - none
+     - GDS, sign-off of the level alone (all 30 checks but ``record``), sustained 5.491 mW (66.3%)
+     - 0 (+28.2)
+     - 0
+     - +5.2
+     - 1,198 gcells
+     - 0
+     - 50,264
+     - 7,986
+   * - `Low-power derivative <compact_lp.rst>`_, attempts 3 to 4: input buffers and clock roots
+     - none
+     - routed, flow timing, one-instance top
+     - 0 (+34.3 to +67.2 flow)
+     - 0
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - `Low-power derivative <compact_lp.rst>`_, attempt 5: each input's first buffer at its pin, BUFx4f clock roots
+     - da00e1c
+     - GDS, sign-off of the level with --record on this build, SIGNOFF PASS; own checks, top, recovery and trace comparison passed
+     - 0 (+48.3)
+     - 0
+     - +0.8
+     - 1,839 gcells
+     - 0
+     - 49,975
+     - 7,983

@@ -59,6 +59,22 @@ cocoara_dsi_compact,setup_slack_ns,0.077144
 cocoara_dsi_compact,synth_cells,41594
 cocoara_dsi_compact,timed_endpoints,47472
 cocoara_dsi_compact,wire_length_um,673920
+cocoara_dsi_compact_lp,bench_cycles,78574
+cocoara_dsi_compact_lp,bench_ppi_word_rate_pct,100
+cocoara_dsi_compact_lp,cell_area_um2,7983.12
+cocoara_dsi_compact_lp,core_area_um2,29028
+cocoara_dsi_compact_lp,die_area_um2,30608.2
+cocoara_dsi_compact_lp,excepted_endpoints,6282
+cocoara_dsi_compact_lp,exceptions,29
+cocoara_dsi_compact_lp,hold_slack_ns,0.000789
+cocoara_dsi_compact_lp,max_delays_ns,1.111
+cocoara_dsi_compact_lp,period_ns,1.111
+cocoara_dsi_compact_lp,power_mw,92.8122
+cocoara_dsi_compact_lp,setup_slack_ns,0.048253
+cocoara_dsi_compact_lp,stdcell_power_mw,10.3871
+cocoara_dsi_compact_lp,synth_cells,41623
+cocoara_dsi_compact_lp,timed_endpoints,47566
+cocoara_dsi_compact_lp,wire_length_um,697461
 cocoara_dsi_te_edge,bench_cycles,78574
 cocoara_dsi_te_edge,bench_ppi_word_rate_pct,100
 cocoara_dsi_te_edge,cell_area_um2,7824.97
