@@ -1480,7 +1480,7 @@ of a chain and orders the groups by place, so a new gated branch adds about
 two links to each lane that it crosses. In release 3.0, 609 links run from
 one gated branch to another and 137 hold buffers sit on scan links. A link
 from one branch to another sees the skew between them at FF against about
-15 ps of hold slack at zero skew. With 47 new gates of up to 256 flops, about
+15 ps of hold slack at zero skew. With 47 new gates of up to 140 flops, about
 200 more such links are expected and, if half need a buffer, about 100 more
 hold buffers, which draw under 0.02 mW in the sustained run (release 3.0's
 453 hold buffers draw 0.053 mW) and take about 10 um2. Their power is charged
