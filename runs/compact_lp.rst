@@ -283,11 +283,20 @@ value in any cycle that its gate opens.
 Not run
 -------
 
-- The clean ``make -j2 signoff`` of all six levels from a fresh checkout has
-  not run. The figures here come from this build, in which releases 1.0 to
-  3.0 were rebuilt to their 20 pinned hashes after the flow's new options
-  went in (``make released-check``), release 3.1 was signed off on its own,
-  and its own checks, top, power recovery and trace comparison ran beside it.
+- The clean ``make -j2 signoff`` of all six levels has not finished. The
+  figures here come from this build, in which releases 1.0 to 3.0 were
+  rebuilt to their 20 pinned hashes after the flow's new options went in
+  (``make released-check``), release 3.1 was signed off on its own, and its
+  own checks, top, power recovery and trace comparison ran beside it. A
+  clean ``make -j2 signoff SIGNOFF_FLAGS=--record`` of commit 432c9be on a
+  fresh checkout then rebuilt release 3.1's synthesized netlist, final DEF and
+  final netlist byte for byte equal to this build's, held releases 1.0 to 3.0
+  to their pinned hashes (the planted DEF change failed), and in its first 50
+  minutes passed the own checks of releases 1.0, 2.0, 2.1, 3.0 and 3.1, the
+  one-instance tops of releases 2.1, 3.0 and 3.1, the power recovery (66.5%,
+  and release 3.0 against itself failed) and the trace comparison with its
+  fault. Its six whole sign-off runs, which run one at a time, had not ended
+  when the session closed.
 - The patched RTL was not proved equal to release 3.0's with the clock gates
   read as enables: the equivalence checker reads an RTL reference only as the
   golden side, and the final netlist against release 3.0's RTL with gates as
