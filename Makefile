@@ -113,7 +113,8 @@ SIGNOFF_FLAGS ?=
 
 signoff: released-check signoff-run own-checks te-edge-signoff-run te-edge-own-checks grade-signoff-run grade-own-checks \
   update-done-signoff-run update-done-own-checks update-done-top compact-signoff-run compact-own-checks compact-top \
-  compact-lp-signoff-run compact-lp-own-checks compact-lp-top compact-lp-power-recovery compact-lp-trace-compare
+  compact-lp-signoff-run compact-lp-own-checks compact-lp-top compact-lp-power-recovery compact-lp-trace-compare \
+  compact-lp-enables-proof
 
 released-check: layout te-edge-layout grade-layout update-done-layout compact-layout
 	scripts/released_check.sh

@@ -49,6 +49,7 @@ step compact_lp_flow make compact-lp-place-global
 step compact_lp_floorplan make compact-lp-check-floorplan
 step compact_lp_early make compact-lp-early
 step compact_lp_trace make compact-lp-trace-compare
+step compact_lp_enables make compact-lp-enables-proof COMPACT_LP_ENABLES_FAULTS=gating_reset_fault
 
 echo
 if [ $failed -gt 0 ]; then

@@ -34,6 +34,49 @@ compact-lp-trace-compare: compact-lp-src
 	tests/trace_compare/run.sh --golden $(UPDATE_DONE_SRC) --candidate $(COMPACT_LP_SRC) \
 	  --work $(COMPACT_LP_DIR)/trace_compare_fault --fault
 
+# Prove release 3.1's RTL equal to release 3.0's with every clock gate of both read as a load enable: the rewrite
+# turns each gate's register blocks into blocks on its own clock under its enable or test enable, the rewritten
+# release 3.1 is synthesized without clock gates, and the netlist is proved equal to the rewritten release 3.0 RTL.
+# The rewrite must refuse a gated clock that reaches anything but register blocks, and each planted fault (an enable
+# without its reset term, an enable without one load term) must end the proof as not equivalent (exit 1).
+COMPACT_LP_ENABLES = $(COMPACT_LP_DIR)/enables
+COMPACT_LP_ENABLES_FAULTS ?= gating_reset_fault gating_enable_fault
+COMPACT_LP_ENABLES_THREADS ?= 4
+
+# $(call compact_lp_enables_proof,WORK_DIR): synthesize one rewritten copy of release 3.1 in WORK_DIR/rtl and prove it
+compact_lp_enables_proof = { $(SYNTH) $(TOP) constraints/func.sdc $(1)/synth $(COMPACT_LP_ENABLES_THREADS) $(1)/rtl/*.v \
+    > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }; } \
+  && $(EQUIV) -top $(TOP) -netlist $(abspath $(1))/synth/$(TOP).v -hints $(abspath $(1))/synth/stages \
+    -work $(1)/eq $(abspath $(COMPACT_LP_ENABLES))/release30/*.v > $(1)/eq.log 2>&1
+
+.PHONY: compact-lp-enables-proof
+
+compact-lp-enables-proof: private THREADS = $(COMPACT_LP_ENABLES_THREADS)
+compact-lp-enables-proof: compact-lp-src
+	@rm -rf $(COMPACT_LP_ENABLES)
+	@mkdir -p $(COMPACT_LP_ENABLES)/release31 $(COMPACT_LP_ENABLES)/faults
+	@if python3 scripts/gates_as_enables.py tests/cases/gates_as_enables_bad $(COMPACT_LP_ENABLES)/bad \
+	  2> $(COMPACT_LP_ENABLES)/bad.log; then echo "compact_lp: the rewrite took a gated clock that clocks a submodule"; \
+	  exit 1; fi
+	@grep -q "^gates_as_enables: gated_submodule.v: gated clock data_clk of gate u_data_gate is used" \
+	  $(COMPACT_LP_ENABLES)/bad.log || { cat $(COMPACT_LP_ENABLES)/bad.log; exit 1; }
+	@echo "compact_lp: the rewrite refused a gated clock that clocks a submodule, as it must"
+	python3 scripts/gates_as_enables.py $(UPDATE_DONE_SRC)/rtl $(COMPACT_LP_ENABLES)/release30
+	python3 scripts/gates_as_enables.py $(COMPACT_LP_SRC)/rtl $(COMPACT_LP_ENABLES)/release31/rtl
+	@if $(call compact_lp_enables_proof,$(COMPACT_LP_ENABLES)/release31); then \
+	  tail -n 1 $(COMPACT_LP_ENABLES)/release31/eq.log; \
+	else tail -n 20 $(COMPACT_LP_ENABLES)/release31/eq.log; echo "compact_lp: gates as enables, not proved"; exit 1; fi
+	@for fault in $(COMPACT_LP_ENABLES_FAULTS); do \
+	  work=$(COMPACT_LP_ENABLES)/faults/$$fault; mkdir -p $$work; cp -r $(COMPACT_LP_SRC) $$work/src; \
+	  patch -p1 --no-backup-if-mismatch -s -d $$work/src < tests/cases/$$fault.patch || exit 1; \
+	  python3 scripts/gates_as_enables.py $$work/src/rtl $$work/rtl > $$work/rewrite.log || exit 1; \
+	  $(call compact_lp_enables_proof,$$work) || true; \
+	  verdict=$$(tail -n 1 $$work/eq.log); echo "compact_lp: $$fault: $$verdict"; \
+	  if [ "$$verdict" != "equivalence: FAIL (exit 1)" ]; then \
+	    echo "compact_lp: gates as enables, fault $$fault was not shown not equivalent"; exit 1; fi; \
+	done
+	@echo "compact_lp: gates as enables, proved, and $(words $(COMPACT_LP_ENABLES_FAULTS)) planted faults not equivalent"
+
 # Sign-off's power check on the sustained workload, in runs of their own, on release 3.0's and release 3.1's final
 # layouts of this build
 .PHONY: compact-power-sustained compact-lp-power-sustained compact-lp-power-recovery
