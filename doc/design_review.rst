@@ -835,10 +835,14 @@ patch, scripts, make rules and checks.
        against release 3.0's RTL with gates as enables ended with no answer
        (exit 2) after 13.5 minutes, its 47 new gates left without partner.
      - medium
-     - The netlists are proved equal to the patched RTL, and the trace
-       comparison and the testbench stand for the step between the two
-       RTLs.
-     - sign-off ``equiv``; ``make compact-lp-equivalence``;
+     - ``scripts/gates_as_enables.py`` rewrites every clock gate of both
+       RTLs as a load enable (each register block on the gate's own clock
+       under its enable or test enable) and refuses any other use of a gated
+       clock; the rewritten release 3.1, synthesized without gates, is
+       proved equal to the rewritten release 3.0 RTL (17 s, commit 1d57fb9),
+       and an enable without its reset term and one without a load term end
+       not equivalent. The rewrite itself is a text rule, proved by no tool.
+     - ``make compact-lp-enables-proof``; sign-off ``equiv``;
        ``make compact-lp-trace-compare``
    * - M4
      - Repair drove an input (``isp_data[3]``) from a buffer 80 um in, and

@@ -227,6 +227,9 @@ IR map at 1.25 x virus             1.23% VDD, 1.76% VSS
 One-instance top                   within 5.9 ps at SS, 2.1 ps at FF
 Trace comparison with release 3.0  12 runs, 4,561 signals each, 0 differ;
                                    the planted fault differs in 1 of 1 runs
+Gates as enables, release 3.0 RTL  proved (17 s); both planted faults not
+                                   equivalent (run of 1d57fb9, after the
+                                   others)
 =================================  ==========================================
 
 SRAM power
@@ -297,12 +300,21 @@ Not run
   and release 3.0 against itself failed) and the trace comparison with its
   fault. Its six whole sign-off runs, which run one at a time, had not ended
   when the session closed.
-- The patched RTL was not proved equal to release 3.0's with the clock gates
-  read as enables: the equivalence checker reads an RTL reference only as the
-  golden side, and the final netlist against release 3.0's RTL with gates as
-  enables ended with no answer (exit 2) after 13.5 minutes
-  (``tools/equiv.tcl`` with ``clock_gates: as_enables`` added by hand). The
-  trace comparison and the testbench stand in its place.
+- The equivalence checker could not prove the patched RTL equal to release
+  3.0's with the clock gates read as enables in one step: it reads an RTL
+  reference only as the golden side, and the final netlist against release
+  3.0's RTL with gates as enables ended with no answer (exit 2) after 13.5
+  minutes (``tools/equiv.tcl`` with ``clock_gates: as_enables`` added by
+  hand). ``make compact-lp-enables-proof`` (commit 1d57fb9, after the clean
+  run) closes that step another way: ``scripts/gates_as_enables.py``
+  rewrites each of the 54 gate instances in release 3.1's text (25 in
+  release 3.0's) as a load enable on its register blocks (63 and 26 blocks),
+  the rewritten release 3.1 is synthesized without gates, and that netlist
+  is proved equal to the rewritten release 3.0 RTL in 17 s; the enable
+  without its reset term and an enable without its ``emit`` term
+  (``tests/cases/gating_enable_fault.patch``) both end not equivalent, and
+  the rewrite refuses a gated clock that clocks a submodule. The rewrite is
+  a text rule that no tool proves; the trace comparison stands beside it.
 - No SRAM clock gate was built, and no ECO on the routed database was needed.
 - Attempts 3 to 4 were not judged at placement, since they changed only the
   ports and the clock roots of attempt 2, whose placement met.
