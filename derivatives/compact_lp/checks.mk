@@ -75,7 +75,7 @@ compact-lp-enables-proof: compact-lp-src
 	  if [ "$$verdict" != "equivalence: FAIL (exit 1)" ]; then \
 	    echo "compact_lp: gates as enables, fault $$fault was not shown not equivalent"; exit 1; fi; \
 	done
-	@echo "compact_lp: gates as enables, proved, and $(words $(COMPACT_LP_ENABLES_FAULTS)) planted faults not equivalent"
+	@echo "compact_lp: gates as enables proved; planted faults shown not equivalent: $(words $(COMPACT_LP_ENABLES_FAULTS))"
 
 # Sign-off's power check on the sustained workload, in runs of their own, on release 3.0's and release 3.1's final
 # layouts of this build
