@@ -283,29 +283,64 @@ the reset is on, so the arm is taken only in scan shift, which no run
 drives. The patch keeps the conditions so that every register holds its
 value in any cycle that its gate opens.
 
+Clean sign-off of the six levels
+--------------------------------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record`` of commit 11cc011 on a fresh
+checkout, with its build folder inside the checkout and nothing else running,
+ended in 118 minutes (wall clock) with SIGNOFF PASS at every level and
+make's exit 0. It rebuilt release 3.1's synthesized netlist, final DEF and
+final netlist byte for byte equal to the build of da00e1c that the sections
+above measured, and its GDS equal record for record apart from the time
+stamps in its library and structure headers; held releases 1.0 to 3.0 to
+their 20 pinned hashes (``released: every file equals its pinned hash``,
+and the planted DEF change failed); and passed the own checks of all six
+final layouts, the one-instance tops of releases 2.1, 3.0 and 3.1, the
+power recovery and the trace comparison. ``--record`` rewrote
+``runs/signoff.csv`` for all six levels and left it unchanged: every
+recorded figure equalled the rows already there, from the runs of 4b5e783
+and da00e1c. Excerpt of the log::
+
+   released: checking 20 files against signoff/released.sha256
+   released: every file equals its pinned hash
+   released: the changed DEF failed, as it must
+   recovery: sign-off, gate-level activity: standard cells 8.279 -> 5.507 mW (66.5%), macros 82.31 -> 82.32 mW
+   recovery: power script, RTL activity: standard cells 8.887 -> 6.119 mW (68.9%), macros 28.07 -> 28.07 mW
+   pass: the sustained standard-cell power is 66.5% of the earlier layout's, at most 85%
+   FAIL: the sustained standard-cell power is 100.0% of the earlier layout's, over 85%
+   idle      standard cells    2.933 mW, macros  28.052 mW, 14752 of 217467 pins annotated
+   FIGURE virus_power_ratio 1.882
+   FIGURE ir_drop_pct_VDD 1.23
+   FIGURE ir_drop_pct_VSS 1.76
+   SLVT share 16.1% against a limit of 25%: pass
+   compact_lp own checks: every check passed
+   te_edge        same  4561 signals compared, 0 differ, runs 14 s, comparison 24 s in 224 MB
+   SIGNOFF PASS cocoara_dsi: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS cocoara_dsi_te_edge: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS cocoara_dsi_1ghz: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS cocoara_dsi_1ghz_update_done: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS cocoara_dsi_compact: 30 passed; not applicable: antenna, levels, faults, record
+   PASS  slack        42 of 42 items passed, 173 s
+   PASS  power        5 of 5 items passed, 446 s
+   PASS  mutants      2 of 2 items passed, 505 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cocoara_dsi_compact_lp: 30 passed; not applicable: antenna, levels, faults, record
+
+The last six lines are release 3.1's run (10.6 minutes by its own clock).
+The gates-as-enables proof joined ``make signoff`` after this run, in commit
+1d57fb9, and ran alone (``make compact-lp-enables-proof``, about seven
+minutes with both faults).
+
 Not run
 -------
 
-- The clean ``make -j2 signoff`` of all six levels has not finished. The
-  figures here come from this build, in which releases 1.0 to 3.0 were
-  rebuilt to their 20 pinned hashes after the flow's new options went in
-  (``make released-check``), release 3.1 was signed off on its own, and its
-  own checks, top, power recovery and trace comparison ran beside it. A
-  clean ``make -j2 signoff SIGNOFF_FLAGS=--record`` of commit 432c9be on a
-  fresh checkout then rebuilt release 3.1's synthesized netlist, final DEF and
-  final netlist byte for byte equal to this build's, held releases 1.0 to 3.0
-  to their pinned hashes (the planted DEF change failed), and in its first 50
-  minutes passed the own checks of releases 1.0, 2.0, 2.1, 3.0 and 3.1, the
-  one-instance tops of releases 2.1, 3.0 and 3.1, the power recovery (66.5%,
-  and release 3.0 against itself failed) and the trace comparison with its
-  fault. Its six whole sign-off runs, which run one at a time, had not ended
-  when the session closed.
 - The equivalence checker could not prove the patched RTL equal to release
   3.0's with the clock gates read as enables in one step: it reads an RTL
   reference only as the golden side, and the final netlist against release
   3.0's RTL with gates as enables ended with no answer (exit 2) after 13.5
-  minutes (``tools/equiv.tcl`` with ``clock_gates: as_enables`` added by
-  hand). ``make compact-lp-enables-proof`` (commit 1d57fb9, after the clean
+  minutes (``tools/equiv.tcl`` with the checker's setting that reads clock
+  gates as enables added by hand). ``make compact-lp-enables-proof`` (commit 1d57fb9, after the clean
   run) closes that step another way: ``scripts/gates_as_enables.py``
   rewrites each of the 54 gate instances in release 3.1's text (25 in
   release 3.0's) as a load enable on its register blocks (63 and 26 blocks),

@@ -387,3 +387,13 @@ give the causes and fixes.
      - 0
      - 49,975
      - 7,983
+   * - `Low-power derivative <compact_lp.rst>`_, release: clean sign-off of the six levels
+     - 11cc011
+     - GDS, whole sign-off of the six levels and own checks from a clean checkout, SIGNOFF PASS at all six; release 3.1 rebuilt equal to da00e1c's
+     - 0 (+48.3)
+     - 0
+     - +0.8
+     - 1,839 gcells
+     - 0
+     - 49,975
+     - 7,983
