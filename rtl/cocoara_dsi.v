@@ -50,7 +50,8 @@ module cocoara_dsi #(
   // resets
   wire core_rst_sync_n;
   wire pt_rst_sync_n;
-  wire link_rst_n;
+  wire link_rst_async_n;
+  reg link_rst_n;
   wire ppi_side_rst_n;
   wire reg_rst_sync_n;
 
@@ -198,8 +199,15 @@ module cocoara_dsi #(
     .clk(core_clk),
     .rst_in_n(ppi_rst_n),
     .test_mode(test_mode),
-    .rst_out_n(link_rst_n)
+    .rst_out_n(link_rst_async_n)
   );
+
+  // Register the link reset once more in core_clk
+  // The link reset asserts at any instant and clears none of the registers
+  // that must survive it, so they all take it from this flop on one edge.
+  always @(posedge core_clk) begin
+    link_rst_n <= link_rst_async_n;
+  end
 
   // The PPI side also resets with the core, so that both FIFO sides clear together.
   reset_sync u_ppi_reset (

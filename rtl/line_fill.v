@@ -259,10 +259,10 @@ module line_fill #(
       assign row_addr[l*10 +: 10] = (word_count == 8'd0) ? write_addr[9:0] : row_start;
 
       // Count reserved words still to come and offer ready
-      // A word may already be on its way for each cycle that ready was high,
-      // so ready is raised only when the words still to come cover it too.
+      // A word taken in this cycle is accepted only in the next, so ready
+      // stays high only when the words still to come cover it too.
       assign expected_next = expected + (reserve ? {1'b0, reserve_words} : 10'd0) - {9'd0, accept};
-      assign ready_next[l] = ready[l] ? (expected_next >= 10'd2) : (expected_next != 10'd0);
+      assign ready_next[l] = take ? (expected_next >= 10'd2) : (expected_next != 10'd0);
 
       // Step the write pointer with each word taken
       always @(posedge clk) begin

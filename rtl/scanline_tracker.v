@@ -38,6 +38,9 @@ module scanline_tracker (
   wire [11:0] since_held;
   wire [12:0] since_step;
   wire [11:0] since_step_held;
+  wire [11:0] drift_source;
+  wire [11:0] drift_mask;
+  wire [11:0] drift_up;
   wire [12:0] missing_limit;
   wire missing_now;
   wire [12:0] ahead_sum;
@@ -78,6 +81,11 @@ module scanline_tracker (
   assign since_held = since[12] ? 12'hfff : since[11:0];
   assign since_step = (since == 13'h1fff) ? since : since + 13'd1;
   assign since_step_held = since_step[12] ? 12'hfff : since_step[11:0];
+
+  // Round the drift up, so that it covers the whole error of a part line
+  assign drift_source = tick ? since_step_held : since_held;
+  assign drift_mask = ~(12'hfff << drift_shift);
+  assign drift_up = (drift_source >> drift_shift) + {11'd0, |(drift_source & drift_mask)};
 
   // Detect a missing TE
   assign missing_limit = {1'b0, lines} + {2'b00, lines[11:1]};
@@ -147,12 +155,11 @@ module scanline_tracker (
           line_timer <= line_time - 16'd1;
           line <= line_wrap ? 12'd0 : line_next[11:0];
           since <= since_step;
-          drift <= since_step_held >> drift_shift;
         end
         else begin
           line_timer <= line_timer - 16'd1;
-          drift <= since_held >> drift_shift;
         end
+        drift <= drift_up;
         s_ahead <= ahead_over ? ahead_less[11:0] : ahead_sum[11:0];
         hi_limit <= (limit_full < 15'sd0) ? 13'd0 : limit_full[12:0];
         if (sync_rise | missing_now) begin

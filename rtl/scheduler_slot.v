@@ -22,6 +22,7 @@ module scheduler_slot #(
   input [SLOTS-1:0] load_blockers,
   input guard_write,
   input [13:0] guard_term,
+  input [10:0] guard_row,
   output overlap,
 
   // scan of both links
@@ -69,6 +70,7 @@ module scheduler_slot #(
   reg [8:0] x_end;
   reg [10:0] y;
   reg [10:0] y_end;
+  reg [10:0] frame_row;
   reg [3:0] offset;
   reg [13:0] ahead_term;
   reg guard_done;
@@ -98,8 +100,10 @@ module scheduler_slot #(
   wire [11:0] n;
   wire sync;
   wire valid;
-  wire [14:0] y_wide;
-  wire [14:0] y_inverse;
+  wire [11:0] frame_row_up;
+  wire frame_wrap;
+  wire [14:0] row_wide;
+  wire [14:0] row_inverse;
   wire [14:0] p_wide;
   wire [14:0] s_wide;
   wire [14:0] s_inverse;
@@ -211,15 +215,17 @@ module scheduler_slot #(
       addr <= 10'd0;
     end
     else begin
-      // Take the guard
+      // Take the guard and the row's place in the frame
       if (guard_write) begin
         ahead_term <= guard_term;
+        frame_row <= guard_row;
       end
 
       // Step to the next row on a pick
       if (pick) begin
         y <= y + 11'd1;
-        ahead_term <= ahead_term + 14'd1;
+        frame_row <= frame_wrap ? 11'd0 : frame_row_up[10:0];
+        ahead_term <= frame_wrap ? ahead_term - {3'b000, frame_row} : ahead_term + 14'd1;
         last_row <= (y + 11'd1 == y_end);
         addr <= addr + {1'b0, words};
       end
@@ -256,13 +262,19 @@ module scheduler_slot #(
   assign sync = link ? te_sync_en[1] : te_sync_en[0];
   assign valid = link ? est_valid[1] : est_valid[0];
 
+  // Step the row's place in the frame
+  // frame_row holds y mod lines from the load on, so that both it and the
+  // scan lie inside one frame. A LINES below the row wraps it at the next pick.
+  assign frame_row_up = {1'b0, frame_row} + 12'd1;
+  assign frame_wrap = (frame_row_up >= n);
+
   // Compare the row with the scan window
-  // With d = (y - s) mod lines, the row is safe when guard < d < hi_limit.
-  // ahead_term holds y - guard - 1, so each test is the sign of a sum of
-  // registered values. Three-term sums go through a carry-save row, and the
+  // With d = (frame_row - s) mod lines, the row is safe when guard < d < hi_limit.
+  // ahead_term holds frame_row - guard - 1, so each test is the sign of a sum
+  // of registered values. Three-term sums go through a carry-save row, and the
   // free low carry bit adds the +1 of a negation, to keep the loop short.
-  assign y_wide = {4'b0000, y};
-  assign y_inverse = ~y_wide;
+  assign row_wide = {4'b0000, frame_row};
+  assign row_inverse = ~row_wide;
   assign p_wide = {ahead_term[13], ahead_term};
   assign s_wide = {3'b000, s};
   assign s_inverse = ~s_wide;
@@ -270,23 +282,23 @@ module scheduler_slot #(
   assign n_wide = {3'b000, n};
   assign n_inverse = ~n_wide;
 
-  // y >= s: row is at or after the estimate in this frame
-  assign ahead = (y_wide >= s_wide);
+  // frame_row >= s: row is at or after the estimate in this frame
+  assign ahead = (row_wide >= s_wide);
 
-  // y - s > guard: ahead_term - s >= 0
+  // frame_row - s > guard: ahead_term - s >= 0
   assign past_guard = p_wide - s_wide;
 
-  // y - s < hi_limit: s + h + ~y >= 0
-  assign limit_sum = s_wide ^ h_wide ^ y_inverse;
-  assign limit_carry = {((s_wide[13:0] & h_wide[13:0]) | (s_wide[13:0] & y_inverse[13:0]) | (h_wide[13:0] & y_inverse[13:0])), 1'b0};
+  // frame_row - s < hi_limit: s + h + ~frame_row >= 0
+  assign limit_sum = s_wide ^ h_wide ^ row_inverse;
+  assign limit_carry = {((s_wide[13:0] & h_wide[13:0]) | (s_wide[13:0] & row_inverse[13:0]) | (h_wide[13:0] & row_inverse[13:0])), 1'b0};
   assign limit = limit_sum + limit_carry;
 
-  // y - s + lines > guard: ahead_term + lines + ~s + 1 >= 0
+  // frame_row - s + lines > guard: ahead_term + lines + ~s + 1 >= 0
   assign wrap_guard_sum = p_wide ^ n_wide ^ s_inverse;
   assign wrap_guard_carry = {((p_wide[13:0] & n_wide[13:0]) | (p_wide[13:0] & s_inverse[13:0]) | (n_wide[13:0] & s_inverse[13:0])), 1'b1};
   assign wrap_guard = wrap_guard_sum + wrap_guard_carry;
 
-  // y - s + lines < hi_limit: (s + h + ~y) + ~lines + 1 >= 0
+  // frame_row - s + lines < hi_limit: (s + h + ~frame_row) + ~lines + 1 >= 0
   assign wrap_limit_sum = limit_sum ^ limit_carry ^ n_inverse;
   assign wrap_limit_carry = {((limit_sum[13:0] & limit_carry[13:0]) | (limit_sum[13:0] & n_inverse[13:0]) | (limit_carry[13:0] & n_inverse[13:0])), 1'b1};
   assign wrap_limit = wrap_limit_sum + wrap_limit_carry;

@@ -101,6 +101,8 @@ module write_scheduler #(
   reg [10:0] load_rows;
   reg [SLOTS-1:0] load_target;
   reg [4:0] load_index;
+  reg [10:0] frame_row;
+  reg [21:0] frame_step;
 
   reg issue_valid0;
   reg issue_valid1;
@@ -136,6 +138,7 @@ module write_scheduler #(
   wire divider_done;
   wire [11:0] guard;
   wire [13:0] guard_term;
+  wire [11:0] load_lines;
   reg [4:0] first_free_index;
   reg [4:0] grant0_index;
   reg [4:0] grant1_index;
@@ -181,7 +184,8 @@ module write_scheduler #(
   assign place = (load_state == LOAD_PLACE);
   assign slot_load = load_target & {SLOTS{place}};
   assign slot_guard = load_target & {SLOTS{(load_state == LOAD_GUARD) & divider_done}};
-  assign guard_term = {3'b000, load_y} - {2'b00, guard} - 14'd1;
+  assign guard_term = {3'b000, frame_row} - {2'b00, guard} - 14'd1;
+  assign load_lines = load_link ? lines1 : lines0;
 
   // Load one descriptor at a time
   always @(posedge clk) begin
@@ -234,6 +238,26 @@ module write_scheduler #(
           load_state <= LOAD_IDLE;
         end
       endcase
+    end
+  end
+
+  // Reduce the first row modulo LINES beside the divider
+  // One compare and subtract of LINES << k for k from 10 down to 0 takes
+  // 11 cycles, fewer than the divider's 19.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      frame_row <= 11'd0;
+      frame_step <= 22'd0;
+    end
+    else if (place) begin
+      frame_row <= load_y;
+      frame_step <= {load_lines, 10'd0};
+    end
+    else begin
+      if ({11'd0, frame_row} >= frame_step) begin
+        frame_row <= frame_row - frame_step[10:0];
+      end
+      frame_step <= {1'b0, frame_step[21:1]};
     end
   end
 
@@ -294,6 +318,7 @@ module write_scheduler #(
         .load_blockers(overlap),
         .guard_write(slot_guard[i]),
         .guard_term(guard_term),
+        .guard_row(frame_row),
         .overlap(overlap[i]),
         .te_sync_en(te_sync_en),
         .est_valid(est_valid),
