@@ -103,6 +103,7 @@ module write_scheduler #(
   reg [4:0] load_index;
   reg [10:0] frame_row;
   reg [21:0] frame_step;
+  reg [3:0] frame_count;
 
   reg issue_valid0;
   reg issue_valid1;
@@ -248,16 +249,19 @@ module write_scheduler #(
     if (!rst_n) begin
       frame_row <= 11'd0;
       frame_step <= 22'd0;
+      frame_count <= 4'd0;
     end
     else if (place) begin
       frame_row <= load_y;
       frame_step <= {load_lines, 10'd0};
+      frame_count <= 4'd11;
     end
-    else begin
+    else if (frame_count != 4'd0) begin
       if ({11'd0, frame_row} >= frame_step) begin
         frame_row <= frame_row - frame_step[10:0];
       end
       frame_step <= {1'b0, frame_step[21:1]};
+      frame_count <= frame_count - 4'd1;
     end
   end
 
