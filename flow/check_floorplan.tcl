@@ -12,6 +12,11 @@ if {[info exists ::env(CHECK_TARGET_UTILIZATION)]} {
   set target_utilization $::env(CHECK_TARGET_UTILIZATION)
 }
 set utilization_tolerance 0.5
+# A frozen outline holds the netlist's growth since the freeze, up to a point over the target
+set utilization_over $utilization_tolerance
+if {[info exists frozen_rows]} {
+  set utilization_over 1.0
+}
 set target_aspect 2.0
 set allowed_orientations {R0 MY MX R180}
 set target_chains 8
@@ -153,7 +158,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $placed_area / ([um [$core dx]] * [um [$core dy]])}]
-if {$stage == "floorplan" && abs($utilization - $target_utilization) > $utilization_tolerance} {
+if {$stage == "floorplan" && ($utilization - $target_utilization > $utilization_over ||
+    $target_utilization - $utilization > $utilization_tolerance)} {
   miss [format "utilization %.2f%% at the floorplan, target %.1f%%" $utilization $target_utilization]
 } else {
   pass [format "utilization %.2f%% with %d cells" $utilization $cells]

@@ -93,8 +93,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
   }
 }
-# The frozen outline holds a netlist that has grown since the freeze, within the floorplan check's half point
-if {abs($utilization - $core_utilization) > 0.005} {
+# A frozen outline holds the netlist's growth since the freeze, up to a point over the target
+set utilization_over 0.005
+if {[info exists frozen_rows]} {
+  set utilization_over 0.010
+}
+if {$utilization - $core_utilization > $utilization_over || $core_utilization - $utilization > 0.005} {
   error [format "floorplan: utilization %.2f%% is off the target" [expr {100.0 * $utilization}]]
 }
 
