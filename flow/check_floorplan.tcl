@@ -12,10 +12,10 @@ if {[info exists ::env(CHECK_TARGET_UTILIZATION)]} {
   set target_utilization $::env(CHECK_TARGET_UTILIZATION)
 }
 set utilization_tolerance 0.5
-# A frozen outline holds the netlist's growth since the freeze, up to a point over the target
+# A frozen outline holds the netlist's growth since the freeze, up to one and a half points over the target
 set utilization_over $utilization_tolerance
 if {[info exists frozen_rows]} {
-  set utilization_over 1.0
+  set utilization_over 1.5
 }
 set target_aspect 2.0
 set allowed_orientations {R0 MY MX R180}

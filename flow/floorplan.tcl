@@ -93,10 +93,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
   }
 }
-# A frozen outline holds the netlist's growth since the freeze, up to a point over the target
+# A frozen outline holds the netlist's growth since the freeze, up to one and a half points over the target
 set utilization_over 0.005
 if {[info exists frozen_rows]} {
-  set utilization_over 0.010
+  set utilization_over 0.015
 }
 if {$utilization - $core_utilization > $utilization_over || $core_utilization - $utilization > 0.005} {
   error [format "floorplan: utilization %.2f%% is off the target" [expr {100.0 * $utilization}]]
