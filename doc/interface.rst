@@ -81,7 +81,8 @@ order, and the rows of each rectangle from top to bottom. It may interleave
 the two links' words in any way. A row is sent as the 16-byte words of the
 link's packed half line that cover the rectangle's bytes (see Pixel format).
 ``cmp_ready[L]`` stays 0 until a rectangle of link L has been loaded into a
-slot, and while link L's half of the line banks has no room for a word.
+slot, and while link L's half of the line banks has no room for its next
+whole row.
 
 Each row ends after the word count that the descriptor gives. ``cmp_last`` is
 compared with that count. When ``cmp_last`` is 1 on a word other than the last
@@ -157,9 +158,14 @@ programmed line time.
   reset, when ``TE_SYNC_ENn`` changes from 0 to 1, and when no edge has been
   accepted for ``LINES + LINES / 2`` lines, which also sets ``TE_MISSINGn``.
 
+- A line in progress keeps the ``LINE_TIME`` that it started with when the
+  register is written. At the end of a line ``s`` wraps to 0 if ``s + 1`` is
+  at or above ``LINES``, also when ``LINES`` was written during the line.
+
 ``teN`` pulses must be high and low for at least 4 core cycles each. From a
 rising edge at the pin the scheduler's decision uses the new estimate within
-6 core cycles.
+6 core cycles. A TE level held through ``core_rst_n`` makes no edge, and an
+edge in the first 8 core cycles after ``core_rst_n`` ends may be lost.
 
 TE edge select
 ~~~~~~~~~~~~~~
@@ -218,10 +224,14 @@ or the estimate is valid and
 
     ``guard < d < LINES - MARGIN_BASE - 2D``,   with ``d = (y - s - D) mod LINES``
 
-where ``D`` is the count of lines since TE shifted right by ``DRIFT_SHIFT``. The
-drift term ``D`` widens the unsafe band on both sides of the estimate, because
-an error in ``LINE_TIME`` adds up from each TE. The guard is fixed when the
-rectangle is loaded:
+where ``D = ceil(n / 2^DRIFT_SHIFT)`` for ``n`` lines since TE, rounded up so
+that it covers the whole error of a part line. The drift term ``D`` widens the
+unsafe band on both sides of the estimate, because an error in ``LINE_TIME``
+adds up from each TE. With ``DRIFT_SHIFT`` at its reset value 7, ``D`` reaches
+15 lines at the end of a 1,812-line frame. A rectangle takes its rows' places
+in the frame (``y mod LINES``) with the ``LINES`` in force when it is loaded,
+so write ``LINES`` only while the link has no rectangle loaded. The guard is
+fixed when the rectangle is loaded:
 
     ``guard = floor((ceil(P / 2) + LATENCY) / LINE_TIME) + 1``,   ``P = B + 5184``
 
@@ -234,10 +244,11 @@ A row is issued when it is buffered, safe, its rectangle's earlier rows have
 been issued, no rectangle of the same link that was loaded before it still has
 a row to issue that lies in the new rectangle's rows and overlaps its columns
 (this is judged when the rectangle is loaded, and then holds the whole
-rectangle back), and the link's packetizer has room. Every pixel that two
-rectangles of a link both write therefore lands from the one loaded later.
-Rows that are not safe stay buffered, and appear in a later frame. A link
-whose estimate is not valid while ``TE_SYNC_ENn`` is 1 issues no rows.
+rectangle back until that older rectangle has issued its last row), and the
+link's packetizer has room. Every pixel that two rectangles of a link both
+write therefore lands from the one loaded later. Rows that are not safe stay
+buffered, and appear in a later frame. A link whose estimate is not valid while
+``TE_SYNC_ENn`` is 1 issues no rows.
 
 Each link issues at most one row a cycle, picked round-robin by slot among
 its rectangles that have an issuable row. The pick is the rectangle in the
@@ -255,9 +266,9 @@ is then returned in the order in which that link's rows arrived.
 Packets on each link
 --------------------
 
-All packets use virtual channel 0. A long packet is a 4-byte header (data
-identifier, word count low byte, word count high byte, ECC), the payload and
-a 2-byte checksum, low byte first. A short packet is a 4-byte header whose
+The block's own packets use virtual channel 0. A long packet is a 4-byte header
+(data identifier, word count low byte, word count high byte, ECC), the payload
+and a 2-byte checksum, low byte first. A short packet is a 4-byte header whose
 second and third bytes are its two data bytes.
 
 The ECC is the DSI header ECC over the first 24 bits of the header (bit 0 is
@@ -303,7 +314,9 @@ between (a queued DCS packet, ``set_pixel_format``) and any link reset clears
 that state. ``WMS`` and ``WMC`` are register fields that reset to 0x2C and
 0x2D, the values of the reference document's section 3. MIPI DCS assigns
 write_memory_continue to 0x3C and 0x2D to write_LUT, so software sets ``WMC``
-to 0x3C for a panel that follows DCS.
+to 0x3C for a panel that follows DCS. Each packet takes ``OPCODES`` as it is
+built, so packets already built into the link's FIFO when ``OPCODES`` is
+written go out with the old codes.
 
 Queued DCS packets
 ------------------
@@ -319,21 +332,25 @@ Bits   Field       Meaning
 7:0    ``DI``      data identifier
 23:8   ``DATA``    word count of a long packet, or the two data bytes of
                    a short packet (first data byte in 15:8)
+30:24              ignored
 31     ``LONG``    1 for a long packet
 =====  ==========  =====================================================
+
+``DI`` is sent as written, so its virtual channel bits 7:6 must be 0.
 
 A long packet's word count is at most 1,020. A queued packet starts only when
 all its words are in the queue. Queued packets go out in order as soon as the
 link is sending no row. Otherwise every packet that is complete in the queue
-when the packetizer starts building the next row goes out before that row.
-The packetizer builds up to one FIFO (16 words) ahead of the link, so a packet
+when the packetizer starts building the next row goes out before that row. The
+packetizer builds up to one FIFO (16 words) ahead of the link, so a packet
 completed near the end of a row can still follow the next row. A row starts on
-the link when the first word of its first packet is taken, and a register
-write has taken effect by its acknowledge. At most one row that starts after
-the acknowledge of a packet's last word therefore goes out ahead of that
-packet. A packet's words stay counted in the queue level until the packet has
-been read out in full, so a packet of 1,020 bytes fills the queue while it is
-sent. A word written to a full queue is dropped and sets ``DCS_ERRn``.
+the link when the first word of its first packet is taken, and a register write
+has taken effect by its acknowledge. Every row already built into the FIFO when
+the write of a packet's last word takes effect, and the row then being built,
+can still go out ahead of that packet. A packet's words stay counted in the
+queue level until the packet has been read out in full, so a packet of 1,020
+bytes fills the queue while it is sent. A word written to a full queue is
+dropped and sets ``DCS_ERRn``.
 
 PPI transmitter
 ---------------
@@ -348,7 +365,7 @@ packet are valid. In every cycle, inside a burst or not, a byte of
 ``ppiN_data`` whose ``ppiN_byte_valid`` bit is 0 is 0.
 
 - ``ppiN_clk_req`` rises at least one cycle before ``ppiN_hs_req``, and falls
-  after 16 ``ppi_clk`` cycles with no burst.
+  after 16 ``ppi_clk`` cycles with no burst and no word waiting to be sent.
 - ``ppiN_hs_req`` rises with the first word on ``ppiN_data``. A word is taken
   at each rising ``ppi_clk`` edge at which ``ppiN_hs_req`` and
   ``ppiN_hs_ready`` are both 1, and the next word is then presented.
@@ -438,7 +455,8 @@ Address    Name                Access  Reset       Fields
 0x100+     ``LINES``           RW      1812        11:0 lines in a frame, at least 2
 0x104+     ``LINE_TIME``       RW      4000        15:0 core cycles a line, at least 1
 0x108+     ``TE_LINE``         RW      0           11:0 line loaded at an accepted TE
-0x10C+     ``TE_WINDOW``       RW      16          11:0 lines either side of ``TE_LINE``
+0x10C+     ``TE_WINDOW``       RW      16          11:0 lines either side of ``TE_LINE``,
+                                                   at least 1
 0x110+     ``MARGIN``          RW      0x00070008  11:0 ``MARGIN_BASE``, 19:16 ``DRIFT_SHIFT``
 0x114+     ``LATENCY``         RW      256         15:0 core cycles added to the guard
 0x118+     ``OPCODES``         RW      0x7F772D2C  7:0 ``WMS``, 15:8 ``WMC``, 23:16 ``FMT888``,
@@ -586,7 +604,9 @@ Queued DCS packet and a row on one link           The DCS packet goes first if t
                                                   that row's pixel packet.
 Two rectangles of one link safe in one cycle      Round-robin by slot, unless the one loaded
                                                   first still has a row to issue in the other's
-                                                  rows and columns, in which case it goes first.
+                                                  rows and columns, in which case it goes first
+                                                  and the other waits until that older
+                                                  rectangle has issued its last row.
 Rows of the two links                             Independent.
 Event and W1C write on one ``IRQ_STATUS`` bit     The bit stays set.
 Update done and a ``RECT_HI`` write               See the update-done table above.

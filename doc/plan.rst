@@ -228,8 +228,12 @@ acts on. Functional registers use the synchronized reset synchronously,
 because ASAP7 has no scan flop with an asynchronous reset. Every ready and
 acknowledge output is gated by its domain's synchronized reset, which asserts
 asynchronously, so no port accepts a transfer from the moment its reset is
-asserted. The section Resets of the `interface specification`_ gives what
-each reset does alone. The synchronizers are wired as follows.
+asserted. The link reset is registered once more in core_clk before it
+reaches the packetizers, because registers that it does not clear (the count
+of rows reported sent, the committed DCS read pointer) read it in their next
+state, and they must all take its assertion on the same core_clk edge. The
+section Resets of the `interface specification`_ gives what each reset does
+alone. The synchronizers are wired as follows.
 
 =====================  ============================  =========  ===========================================
 Synchronized reset     From                          Into       Acts on
@@ -259,13 +263,15 @@ resets are controlled from the pins.
 Write scheduler and TE timing
 -----------------------------
 
-A slot holds its rectangle's descriptor, the next row to issue, the count of
-buffered rows, the ring address of the next row, a guard in lines and an
-overlap-blocker mask. When a slot is loaded, one divider that all slots share
-computes the guard, and the mask records every older slot of the same link
-whose rows still to issue overlap the new rectangle in both columns and rows.
-An older slot whose overlapping rows were issued before the load has already
-sent them ahead of the new rectangle, so it does not block.
+A slot holds its rectangle's descriptor, the next row to issue and its place in
+the frame, the count of buffered rows, the ring address of the next row, a
+guard in lines and an overlap-blocker mask. When a slot is loaded, one divider
+that all slots share computes the guard, beside it the loader reduces the first
+row modulo ``LINES`` (11 compare-and-subtract steps, done before the guard),
+and the mask records every older slot of the same link whose rows still to
+issue overlap the new rectangle in both columns and rows. An older slot whose
+overlapping rows were issued before the load has already sent them ahead of the
+new rectangle, so it does not block.
 
 Each link's tracker keeps the line estimate ``s`` and presents registered
 values of its valid bit, ``s_ahead = (s + D) mod LINES`` and
@@ -279,13 +285,16 @@ behind ``s`` to ``guard + D`` lines ahead of it. The part ahead keeps the scan
 from overtaking a row while it is written. The part behind covers rows that
 the real scan has not yet passed when it runs late against the estimate.
 
-The drift term is ``D = lines_since_TE >> DRIFT_SHIFT``. It grows with the
-lines counted since the last accepted TE, because an error in ``LINE_TIME``
-adds up over the frame, and it is applied on both sides of the estimate,
-because the error can have either sign. With the reset value
-``DRIFT_SHIFT = 7``, ``D`` covers a line-time error of up to 1/128 (0.78%) and
-reaches 14 lines at the end of an 1,812-line frame. With ``MARGIN_BASE = 8``
-and a guard of 2, the unsafe band is then 39 lines, about 2% of the frame.
+The drift term is ``D = ceil(lines_since_TE / 2^DRIFT_SHIFT)``. It grows with
+the lines counted since the last accepted TE, because an error in
+``LINE_TIME`` adds up over the frame, and it is applied on both sides of the
+estimate, because the error can have either sign. It is rounded up, because
+after ``n`` lines the error can reach ``n / 2^DRIFT_SHIFT`` lines, and the
+guard's last line is already spent on the phase of the line counter. With the
+reset value ``DRIFT_SHIFT = 7``, ``D`` covers a line-time error of up to 1/128
+(0.78%) and reaches 15 lines at the end of an 1,812-line frame. With
+``MARGIN_BASE = 8`` and a guard of 2, the unsafe band is then 41 lines, about
+2.3% of the frame.
 
 The guard is the number of lines the scan can advance before a row issued
 now has landed::
@@ -295,20 +304,24 @@ now has landed::
 ``B`` is the row's packed bytes. A packetizer takes a new row only when no
 issued row waits behind the one it is sending, so at most one earlier row
 stands ahead on the link (at most 4,080 bytes). Queued DCS packets may go out
-at the row boundary between the two, which adds at most a full DCS queue
-(1,024 bytes). The remaining 80 bytes hold the packet overhead of both rows,
-33 bytes each for ``set_pixel_format``, the two address writes and the pixel
-packet's header, opcode and checksum, with 14 bytes to spare. The link moves
-2.5 bytes a core cycle, so ``P`` bytes take ``0.4 P`` core cycles. Half a core
-cycle a byte leaves ``0.1 P`` (at least 519 core cycles) for the rounding of
-each burst's last word, the idle cycle between bursts and the checksums of
-queued long packets, and it makes the division by two a shift. ``LATENCY``
-covers the PHY's start of each burst and the path outside the block. Its reset
-value is 256 core cycles (284 ns). If your PHY takes longer to enter
-high-speed mode, or you queue many short DCS packets, raise it. The last line
-covers the phase of the line counter, since the real scan may be anywhere
-within line ``s``. For a full-width RGB101010 row (``B`` = 4,080) at the reset
-values, ``ceil(P / 2) + LATENCY`` is 4,888 cycles and the guard is 2 lines.
+at the row boundary between the two, which adds a full DCS queue (1,024 bytes).
+The builder takes no new row while a packet that is complete in the queue is
+being read, so packets completed during that read also go out at the boundary.
+At the rated 100 MHz ``reg_clk`` only a few words can be written while a full
+queue is read, and the ``0.1 P`` margin below covers them. The remaining 80
+bytes hold the packet overhead of both rows, 33 bytes each for
+``set_pixel_format``, the two address writes and the pixel packet's header,
+opcode and checksum, with 14 bytes to spare. The link moves 2.5 bytes a core
+cycle, so ``P`` bytes take ``0.4 P`` core cycles. Half a core cycle a byte
+leaves ``0.1 P`` (at least 519 core cycles) for the rounding of each burst's
+last word, the idle cycle between bursts and the checksums of queued long
+packets, and it makes the division by two a shift. ``LATENCY`` covers the PHY's
+start of each burst and the path outside the block. Its reset value is 256 core
+cycles (284 ns). If your PHY takes longer to enter high-speed mode, or you
+queue many short DCS packets, raise it. The last line covers the phase of the
+line counter, since the real scan may be anywhere within line ``s``. For a
+full-width RGB101010 row (``B`` = 4,080) at the reset values, ``ceil(P / 2) +
+LATENCY`` is 4,888 cycles and the guard is 2 lines.
 
 A TE edge is accepted while the estimate is not valid, or when ``s`` lies
 within ``TE_WINDOW`` lines of ``TE_LINE``. The estimate is not valid after
@@ -343,22 +356,24 @@ bound the decision follows the pin within 5 x 1.111 ns + 1.111 ns, which is
 six cycles. The synchronizer stands next to the TE pins, so the real path is
 far shorter.
 
-Compare, pick and update form a loop of one cycle, because each pick
-advances the slot's next row, ring address and buffered count, and the next
-cycle's compare reads them. For each slot the loop computes ``y - s_ahead``
-and ``y - s_ahead + LINES`` in parallel and selects one, compares the result
-with the slot's guard and the link's ``hi_limit``, and ANDs in the slot's
-valid, link, buffered and overlap bits. A round-robin priority over the
-slots then picks one slot for each link, and the winner's registers load
-their precomputed successors. The loop closes in one cycle because it reads
-only registers. The guard is computed at load, ``s_ahead`` and ``hi_limit``
-are registered in the tracker, the blocker test ORs a registered mask with
-the registered "rows to issue" bits, and the successors of the next row and
-ring address are kept ready, so the update is a load enable. The path is
-about 25 gate levels at 24 slots. Synthesis of the scheduler alone at the slow
-corner left 14 ps at 16 slots and 4 ps at 24, so the loop also bounds the
-choice of ``SLOTS``. At 9 slots the routed design has over 70 ps to spare on
-core_clk at the slow corner, and the loop is not its worst path.
+Compare, pick and update form a loop of one cycle, because each pick advances
+the slot's next row, ring address and buffered count, and the next cycle's
+compare reads them. Each slot holds its next row's place in the frame, ``r = y
+mod LINES``, which a pick steps and wraps to 0 at ``LINES``, so ``r`` and
+``s_ahead`` both lie inside one frame. For each slot the loop computes ``r -
+s_ahead`` and ``r - s_ahead + LINES`` in parallel and selects one, compares the
+result with the slot's guard and the link's ``hi_limit``, and ANDs in the
+slot's valid, link, buffered and overlap bits. A round-robin priority over the
+slots then picks one slot for each link, and the winner's registers load their
+precomputed successors. The loop closes in one cycle because it reads only
+registers. The guard is computed at load, ``s_ahead`` and ``hi_limit`` are
+registered in the tracker, the blocker test ORs a registered mask with the
+registered "rows to issue" bits, and the successors of the next row and ring
+address are kept ready, so the update is a load enable. The path is about 25
+gate levels at 24 slots. Synthesis of the scheduler alone at the slow corner
+left 14 ps at 16 slots and 4 ps at 24, so the loop also bounds the choice of
+``SLOTS``. At 9 slots the routed design has over 70 ps to spare on core_clk at
+the slow corner, and the loop is not its worst path.
 
 A slot whose mask names an older slot that still has rows to issue does not
 issue. Rows of overlapping rectangles of one link therefore reach the panel
