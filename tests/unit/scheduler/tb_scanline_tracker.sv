@@ -104,13 +104,14 @@ module tb_scanline_tracker;
     $display("tracker: lines advance every LINE_TIME cycles with drift");
     repeat (40 * LINE_TIME) @(posedge clk);
     #0.1;
-    expected_drift = lines_since_te >> DRIFT_SHIFT;
+    expected_drift = (lines_since_te + (1 << DRIFT_SHIFT) - 1) >> DRIFT_SHIFT;
     repeat (3) @(posedge clk);
     #0.1;
     check(lines_since_te >= 39 && lines_since_te <= 41, "lines since TE after 40 lines");
     check(estimate == 12'((TE_LINE + lines_since_te) % LINES), "estimate follows the line count");
-    expected_ahead = (estimate + (lines_since_te >> DRIFT_SHIFT)) % LINES;
-    expected_limit = LINES - MARGIN_BASE - 2 * (lines_since_te >> DRIFT_SHIFT);
+    expected_drift = (lines_since_te + (1 << DRIFT_SHIFT) - 1) >> DRIFT_SHIFT;
+    expected_ahead = (estimate + expected_drift) % LINES;
+    expected_limit = LINES - MARGIN_BASE - 2 * expected_drift;
     check(s_ahead == 12'(expected_ahead), $sformatf("s_ahead %0d, expected %0d", s_ahead, expected_ahead));
     check(hi_limit == 13'(expected_limit), $sformatf("hi_limit %0d, expected %0d", hi_limit, expected_limit));
 
