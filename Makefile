@@ -126,7 +126,7 @@ signoff-run: layout views | released-check
 own-checks: layout
 	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/6_final.v
 	$(MAKE) slvt-share SLVT_INPUT=$(LAYOUT_DIR)/6_final.def
-	$(MAKE) reset-x te-latency check-floorplan layout-check-placed equivalence-final power-ratio
+	$(MAKE) reset-x reset-crossing te-latency check-floorplan layout-check-placed equivalence-final power-ratio
 	$(MAKE) ir-map
 	@echo "own checks: every check passed"
 

@@ -28,6 +28,7 @@ step() {
 step function make signoff-function
 step model make model-test
 step flow make place-global
+step reset_crossing make reset-crossing
 step floorplan make check-floorplan
 step equivalence make equivalence
 step te_latency make te-latency

@@ -5,11 +5,13 @@
 #   own_checks_targets   the prefix of their targets, PREFIX below
 #   own_checks_name      the start of the checks' messages
 # and each inclusion makes that release's targets PREFIX-scan-shift, PREFIX-reset-x, PREFIX-te-latency,
-# PREFIX-slvt-share, PREFIX-layout-check, PREFIX-equivalence, PREFIX-power-ratio and PREFIX-ir-map, each with its
-# fault run, and PREFIX-own-checks, which brings PREFIX-layout up to date and runs them in turn. They read:
+# PREFIX-slvt-share, PREFIX-layout-check, PREFIX-equivalence, PREFIX-power-ratio, PREFIX-ir-map and
+# PREFIX-reset-crossing, each with its fault run, and PREFIX-own-checks, which brings PREFIX-layout up to date and runs
+# them in turn. They read:
 #   RELEASE_DIR                  folder of the release's builds, where the equivalence works
 #   RELEASE_SRC                  the patched sources, with their rtl.list and applied.sum
 #   RELEASE_SYNTH_DIR            synthesis of the patched sources, whose stages are the equivalence's hints
+#   RELEASE_CHECK_SYNTH          the target that brings that synthesis up to date; the checks' own makes take it empty
 #   RELEASE_LAYOUT               folder of the final layout, and RELEASE_FINAL its database without suffix
 #   RELEASE_CHECKS               folder of links where the checks run and write their results
 #   RELEASE_CHECK_SOURCE_DIRS    the folders and files of the patched sources that the links stand for
@@ -31,7 +33,7 @@
 # The recipes find the release through the targets' own variables, since these names change with each inclusion.
 
 own_checks_list := $(addprefix $(own_checks_targets)-,scan-shift reset-x te-latency slvt-share layout-check \
-  equivalence power-ratio ir-map)
+  equivalence power-ratio ir-map reset-crossing)
 $(own_checks_release)_OWN_CHECKS := $(own_checks_list)
 
 .PHONY: $(own_checks_targets)-own-checks $(own_checks_list)
@@ -47,7 +49,7 @@ $(own_checks_targets)-own-checks: $(own_checks_targets)-layout $($(own_checks_re
   $($(own_checks_release)_CHECK_LAYOUT)
 	@for check in $($(own)_OWN_CHECKS); do \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$check $(own)_CHECK_SOURCES= $(own)_CHECK_LAYOUT= || exit 1; \
+	  $(MAKE) --no-print-directory $$check $(own)_CHECK_SOURCES= $(own)_CHECK_LAYOUT= $(own)_CHECK_SYNTH= || exit 1; \
 	  echo "$(own_name): $$check passed in $$(( $$(date +%s) - start )) s"; \
 	done
 	@echo "$(own_name) own checks: every check passed"
@@ -150,3 +152,10 @@ $(own_checks_targets)-ir-map: $($(own_checks_release)_CHECK_SOURCES) $($(own_che
 	@if $($(own)_CHECK_ENV) $($(own)_CHECKS)/tests/ir/run.sh --fault; then \
 	  echo "$(own_name): IR map, the planted fault was not caught"; exit 1; \
 	fi
+
+# See the fault case of the link reset crossing fail, then trace the link reset into the registers of the release's
+# synthesized netlist
+$(own_checks_targets)-reset-crossing: $($(own_checks_release)_CHECK_SYNTH)
+	$(call reset_crossing_case,$(own_name),$($(own)_DIR)/reset_crossing/case.log)
+	@echo "$(own_name): link reset crossing in $($(own)_SYNTH_DIR)/$(TOP).v"
+	@$(RESET_CROSSING) $($(own)_SYNTH_DIR)/$(TOP).v

@@ -12,6 +12,7 @@ COMPACT_SHIFT_SDC = constraints/shift.sdc
 COMPACT_PERIOD_NS = 1.111
 COMPACT_CHECK_THREADS ?= 4
 COMPACT_CHECK_SOURCES ?= $(COMPACT_CHECKS)/links
+COMPACT_CHECK_SYNTH ?= compact-synth
 COMPACT_CHECK_LAYOUT ?= $(COMPACT_FINAL).odb $(COMPACT_LAYOUT)/$(LAYOUT_TOP).bumps.csv
 COMPACT_CHECK_SOURCE_DIRS = $(TE_EDGE_BASE_DIRS)
 # The spare flops that the derivative's settings name stay off the chains

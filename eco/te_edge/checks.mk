@@ -7,6 +7,7 @@ TE_EDGE_CHECKS = $(TE_EDGE_DIR)/checks
 TE_EDGE_FINAL = $(TE_EDGE_LAYOUT)/6_final
 TE_EDGE_CHECK_THREADS ?= 4
 TE_EDGE_CHECK_SOURCES ?= $(TE_EDGE_CHECKS)/links
+TE_EDGE_CHECK_SYNTH ?= te-edge-synth
 TE_EDGE_CHECK_LAYOUT ?= $(TE_EDGE_FINAL).odb $(TE_EDGE_LAYOUT)/$(LAYOUT_TOP).bumps.csv
 TE_EDGE_CHECK_SOURCE_DIRS = $(TE_EDGE_BASE_DIRS)
 TE_EDGE_CHECK_LOGS = $(TE_EDGE_LAYOUT)/logs

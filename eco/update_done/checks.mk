@@ -12,6 +12,7 @@ UPDATE_DONE_SHIFT_SDC = constraints/1ghz/shift.sdc
 UPDATE_DONE_PERIOD_NS = 1.0
 UPDATE_DONE_CHECK_THREADS ?= 4
 UPDATE_DONE_CHECK_SOURCES ?= $(UPDATE_DONE_CHECKS)/links
+UPDATE_DONE_CHECK_SYNTH ?= update-done-synth
 UPDATE_DONE_CHECK_LAYOUT ?= $(UPDATE_DONE_FINAL).odb $(UPDATE_DONE_LAYOUT)/$(LAYOUT_TOP).bumps.csv \
   $(UPDATE_DONE_LAYOUT)/spares_used.txt $(UPDATE_DONE_LAYOUT)/6_final_named.v
 UPDATE_DONE_CHECK_SOURCE_DIRS = $(TE_EDGE_BASE_DIRS)

@@ -13,6 +13,7 @@ GRADE_SHIFT_SDC = constraints/1ghz/shift.sdc
 GRADE_PERIOD_NS = 1.0
 GRADE_CHECK_THREADS ?= 4
 GRADE_CHECK_SOURCES ?= $(GRADE_CHECKS)/links
+GRADE_CHECK_SYNTH ?= grade-synth
 GRADE_CHECK_LAYOUT ?= $(GRADE_FINAL).odb $(GRADE_LAYOUT)/$(LAYOUT_TOP).bumps.csv
 GRADE_CHECK_SOURCE_DIRS = $(TE_EDGE_BASE_DIRS)
 # The spare flops that the grade's settings name stay off the chains
