@@ -41,7 +41,7 @@ step grade_floorplan make grade-check-floorplan
 step grade_equivalence make grade-equivalence-stitch
 step grade_placed make grade-check-placed
 step update_done_function make update-done-function
-step update_done_map make update-done-map-equivalence
+step update_done_flow make update-done-place-global
 step compact_lock make compact-lock
 step compact_flow make compact-place-global
 step compact_floorplan make compact-check-floorplan

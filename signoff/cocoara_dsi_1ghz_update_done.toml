@@ -18,41 +18,23 @@ sdc = ["constraints/1ghz/func.sdc"]
 name = "shift"
 sdc = ["constraints/1ghz/shift.sdc"]
 
-# The release's netlist is the patched RTL's, synthesized at 1.000 ns with the grade's script and effort
+# The release's netlist is the patched RTL's, synthesized at 1.000 ns with the grade's script and effort, and laid
+# out with the grade's flow and settings
 [files]
 synth = "build/update_done/synth/cocoara_dsi.v"
 def = "build/update_done/layout/6_final.def"
 gds = "build/update_done/layout/6_final.gds"
 
-# A metal-only change on the grade's final layout
+# A new layout that takes release 2.0's place in the chip
 [frozen]
 start = "build/1ghz/layout/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 2.1 is made in metal only on release 2.0's routed database, so that its base layers, clock tree, pins and outline are reused"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 2.1 drops into release 2.0's place in the chip, so its outline, pins and pin order are release 2.0's, while its cells, clock trees and wires are its own"
 
-# No cell is added, removed or resized in a metal-only change
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The changed nets, bounded from the trial mapping's 123: the new nets, each tapped net, the scan links and the
-# tie nets of the groups used, with about 15% more for a later mapping that takes other spares
-[[goal]]
-figure = "nets_rerouted"
-max = 140
-
-# The grade's grid step wrote release 1.0's bumps, which release 2.1 keeps
+# The release's grid step writes release 1.0's bumps and feed points for the same outline
 [[rebuilt]]
 committed = "signoff/cocoara_dsi.bumps.toml"
-built = "build/1ghz/layout/cocoara_dsi.bumps.toml"
+built = "build/update_done/layout/cocoara_dsi.bumps.toml"
 
 # Abstract LEF that make update-done-views writes from the release's layout
 [[rebuilt]]

@@ -13,15 +13,12 @@ UPDATE_DONE_PERIOD_NS = 1.0
 UPDATE_DONE_CHECK_THREADS ?= 4
 UPDATE_DONE_CHECK_SOURCES ?= $(UPDATE_DONE_CHECKS)/links
 UPDATE_DONE_CHECK_SYNTH ?= update-done-synth
-UPDATE_DONE_CHECK_LAYOUT ?= $(UPDATE_DONE_FINAL).odb $(UPDATE_DONE_LAYOUT)/$(LAYOUT_TOP).bumps.csv \
-  $(UPDATE_DONE_LAYOUT)/spares_used.txt $(UPDATE_DONE_LAYOUT)/6_final_named.v
+UPDATE_DONE_CHECK_LAYOUT ?= $(UPDATE_DONE_FINAL).odb $(UPDATE_DONE_LAYOUT)/$(LAYOUT_TOP).bumps.csv
 UPDATE_DONE_CHECK_SOURCE_DIRS = $(TE_EDGE_BASE_DIRS)
-UPDATE_DONE_SPARES_USED = $(UPDATE_DONE_LAYOUT)/spares_used.txt
-UPDATE_DONE_SCAN_FLAGS = --spares spare_
+UPDATE_DONE_SCAN_FLAGS = $(GRADE_SCAN_FLAGS)
 UPDATE_DONE_CHECK_LOGS = $(UPDATE_DONE_CHECKS)/logs
 UPDATE_DONE_LAYOUT_FAULTS = tests/cases/layout_spare_in_band.tcl
 UPDATE_DONE_LAYOUT_CHECK_ENV = LAYOUT_SETTINGS=$(abspath $(UPDATE_DONE_SETTINGS)) LIMITS_FILE=$(abspath $(UPDATE_DONE_LIMITS))
-UPDATE_DONE_EQUIV_NETLIST = $(UPDATE_DONE_LAYOUT)/6_final_named.v
 UPDATE_DONE_CHECK_ENV = LAYOUT_DIR=$(abspath $(UPDATE_DONE_LAYOUT)) POWER_PERIOD_NS=$(UPDATE_DONE_PERIOD_NS) \
   POWER_SDC_FILE=$(abspath $(UPDATE_DONE_FUNC_SDC)) IR_LIMITS_FILE=$(abspath $(UPDATE_DONE_LIMITS))
 
@@ -42,12 +39,12 @@ UPDATE_DONE_VIEWS = VIEWS_LAYOUT_DIR=$(UPDATE_DONE_LAYOUT) VIEWS_DIR=$(UPDATE_DO
 
 update-done-views: update-done-layout
 	@echo "update_done: hand-off views of $(UPDATE_DONE_FINAL).odb in $(UPDATE_DONE_VIEWS_DIR)"
-	@$(MAKE) --no-print-directory views $(UPDATE_DONE_VIEWS) GRADE_LAYOUT_READY=1 UPDATE_DONE_BUILD=1
+	@$(MAKE) --no-print-directory views $(UPDATE_DONE_VIEWS) UPDATE_DONE_LAYOUT_READY=1
 	python3 scripts/lef_pins.py views/$(LAYOUT_TOP).lef $(UPDATE_DONE_VIEWS_DIR)/$(LAYOUT_TOP).lef
 	python3 scripts/lef_pins.py views/$(LAYOUT_TOP).lef $(UPDATE_DONE_VIEWS_DIR)/$(LAYOUT_TOP).lef --fault \
 	  --out $(UPDATE_DONE_VIEWS_DIR)/lef_pins
 
 update-done-views-commit: update-done-views
-	@$(MAKE) --no-print-directory views-commit $(UPDATE_DONE_VIEWS) GRADE_LAYOUT_READY=1 UPDATE_DONE_BUILD=1
+	@$(MAKE) --no-print-directory views-commit $(UPDATE_DONE_VIEWS) UPDATE_DONE_LAYOUT_READY=1
 
 .DEFAULT_GOAL := $(update_done_checks_default_goal)

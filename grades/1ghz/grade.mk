@@ -51,7 +51,7 @@ GRADE_LAYOUT_FILES = $(addprefix $(GRADE_LAYOUT)/,6_final.odb 6_final.def 6_fina
 
 $(GRADE_LAYOUT_FILES): grade-layout ;
 
-# Release 2.1's ECO reads the grade's synthesized netlist and register record, which the same sub-make writes
+# The own checks read the grade's synthesized netlist and register record, which the same sub-make writes
 GRADE_SYNTH_FILES = $(addprefix $(GRADE_SYNTH_DIR)/,$(TOP).v registers.tsv)
 
 $(GRADE_SYNTH_FILES): grade-layout ;
