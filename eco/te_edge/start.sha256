@@ -1,2 +1,2 @@
-b8a663948c15d959e1bd7b6de022e023b14bcf3ace7837bb39838615cd355138  build/layout/6_final.odb
-60428a03f180df7f105ac839022c135110f14bfe11b05ec23894a1618de275c8  build/layout/6_final.def
+199518fa6ffd737b31680cecef89555b635445f90e6260c7f07651f83cc31c7e  build/layout/6_final.odb
+3ebe0bf5837e0a476e8bceeca0d367569f183ecb0e73b07f9c89e367178e8f48  build/layout/6_final.def
