@@ -183,8 +183,11 @@ covers it.
        53% but accepted 9 slots at 53.45%, without stating the rule.
      - medium
      - The plan states the floorplan check's tolerance of half a point around
-       53%, which 9 slots meet and 10 slots do not, and drops the stale size
-       of about 50,000.
+       53%, which 9 slots met and 10 slots did not, and drops the stale size
+       of about 50,000. Since the RTL mends, which fill the frozen core to
+       53.98% at 9 slots, the check allows a frozen outline up to one and a
+       half points over its target, and a level sized afresh keeps half a
+       point both ways.
      - floorplan check in ``make check-floorplan``
    * - 21
      - The SRAM lead derivation predicts input hold slacks of -20 to +17 ps,
@@ -345,9 +348,10 @@ after (rows E6 on).
        change to a 1.0 input would rebuild it and the ECO would patch a
        database that was never signed off.
      - low
-     - ``eco/te_edge/start.sha256`` keeps the hashes of the signed-off 1.0
-       database and DEF, and the patch stage stops when they differ. Three
-       builds from clean checkouts gave the same bytes.
+     - ``eco/te_edge/start.sha256`` keeps the hashes of the 1.0 database and
+       DEF that the ECO starts from, since commit bd74746 the mended ones, and
+       the patch stage stops when they differ. Three builds of the signed-off
+       database from clean checkouts gave the same bytes.
      - ``make te-edge-layout``
 
 Release 2.0
@@ -466,7 +470,8 @@ Release 2.1
 
 The plan of the update-done ECO was reviewed before it was built (rows H1 to
 H4), and its scripts, make rules and checks after the first routed run (rows
-H5 on).
+H5 to H13). Row H14 is the mapping's failure on the mended grade, after which
+release 2.1 became a new layout of its patched sources.
 
 .. list-table::
    :header-rows: 1
@@ -504,19 +509,22 @@ H5 on).
        rerouted nets comes from the trial's 125. Setup and hold are timed on
        every endpoint after routing.
      - sign-off ``frozen`` (125 nets rerouted, clock tree kept) and ``slack``
-       on the 2.1 level, ``runs/eco_update_done.rst``
+       on the 2.1 level until commit 3611445, before release 2.1 was laid out
+       afresh; ``runs/eco_update_done.rst``
    * - H3
      - The own checks fail by construction on used spares: the floorplan
        check counts spare flops out of the scan flops and reports a spare
        flop on a chain and a spare input not driven by its tie, and the scan
        preparation reports spare flops on a chain.
      - medium
-     - The mapping stage writes ``spares_used.txt``, and both checks read it:
+     - The mapping stage wrote ``spares_used.txt``, and both checks read it:
        a used flop is a scan flop on its chain, a used gate is exempt from the
        tie rule, and unused spares keep every rule of release 2.0.
      - ``make update-done-layout-check`` (with
        ``tests/cases/layout_used_spare_off_chain.tcl``, which must fail) and
-       ``make update-done-scan-shift``
+       ``make update-done-scan-shift``, until commit 3611445. Release 2.1 is
+       now a new layout that uses no spare, and its checks read no list of
+       used spares.
    * - H4
      - An idle-history flop that clears to "not idle" sets both bits after
        every core reset, so a driver that enables them after init is
@@ -534,14 +542,17 @@ H5 on).
      - high
      - ``flow/eco_load.tcl`` sets the routing layers as the flow does and puts
        ``dont_touch`` back on every spare gate, tie and tie net.
-     - ``make update-done-layout-check``
+     - ``make update-done-layout-check`` until commit 3611445, before release
+       2.1 was laid out afresh
    * - H6
      - The rule that finds the tapped nets wrote its log into a folder that no
        earlier rule made, so ``make`` and CI stopped on a clean checkout.
      - high
      - The rule makes its log folder.
-     - ``make update-done-map-equivalence`` in CI on a clean clone,
-       ``make signoff``
+     - ``make update-done-map-equivalence`` in CI on a clean clone and
+       ``make signoff``, until commit 3611445. Release 2.1 is now a new
+       layout, and CI runs its flow through global placement (``make
+       update-done-place-global``) in place of the mapping.
    * - H7
      - Taps lengthen weakly driven nets (the clock-gate enable of
        ``IRQ_ENABLE`` from about 3 to 64 um, ``load_state[1]`` from 4 to 57 um),
@@ -551,7 +562,8 @@ H5 on).
      - The scan buffer stands beside the new flop. The tapped nets stay: the
        worst paths that they feed keep more than 80 ps, and sign-off's worst
        setup and hold are release 2.0's own paths.
-     - sign-off ``slack`` and ``electrical`` on the 2.1 level,
+     - sign-off ``slack`` and ``electrical`` on the ECO's 2.1 level until
+       commit 3611445, before release 2.1 was laid out afresh;
        ``runs/eco_update_done.rst``
    * - H8
      - A held net without wiring was only counted, so a DEF feature that the
@@ -560,7 +572,8 @@ H5 on).
      - medium
      - A held net without wiring stops the route stage. The spliced layout
        is judged by sign-off's routing, antenna, DRC and LVS checks.
-     - sign-off ``routing``, ``antenna``, ``drc`` and ``lvs`` on the 2.1 level
+     - sign-off ``routing``, ``antenna``, ``drc`` and ``lvs`` on the ECO's
+       2.1 level until commit 3611445, before release 2.1 was laid out afresh
    * - H9
      - The specification did not say how a driver clears the bit without
        losing an event: a clear after queuing can land after the event, and
@@ -585,18 +598,20 @@ H5 on).
      - The own equivalence check's make could rebuild the grade's layout
        beside another make of the same sign-off run.
      - low
-     - The netlist with the spare flops under their registers' names is
+     - The netlist with the spare flops under their registers' names was
        written by the layout's rules, which run before the checks.
-     - ``make -j2 signoff``
+     - ``make -j2 signoff`` until commit 3611445. Release 2.1 is now a new
+       layout, and its own equivalence proves the final netlist.
    * - H12
      - The final timing rule passed on an empty report, its two corners
        wrote one constraint log together, the stages' hashes left out the
        grade's settings, the picture target had no rule and the mapping named
        the spare prefix itself.
      - low
-     - Each is fixed. The layout check's fault runs still accept any miss
-       line, as the earlier releases' do.
-     - ``make update-done-layout``
+     - Each was fixed in the ECO's rules. The layout check's fault runs still
+       accept any miss line, as the earlier releases' do.
+     - ``make update-done-layout`` until commit 3611445, before release 2.1
+       was laid out afresh
    * - H13
      - The reset tap takes the output of the gate after the reset
        synchronizer and assumes its polarity, which is right only in
@@ -604,7 +619,21 @@ H5 on).
      - low
      - The mapped netlist is proved equal to the patched RTL before any wire
        is drawn, and the route stage waits for the proof.
-     - ``make update-done-map-equivalence``, in CI
+     - ``make update-done-map-equivalence``, in CI until commit 3611445,
+       before release 2.1 was laid out afresh (row H6)
+   * - H14
+     - After the four RTL mends the spare mapping on the mended grade found
+       all five tapped functions and used 68 spares, but its netlist was not
+       proved equal to the patched RTL. The checker reported ``csr_irq``,
+       ``csr_ack`` and 9,322 more points differing from the fifth frame on,
+       with 9 registers more in the candidate than in the reference.
+     - high
+     - Release 2.1 is laid out afresh from its patched sources at 1.000 ns
+       in release 2.0's outline, pins and bumps, with the grade's synthesis
+       effort, flow, settings and spare plan. Its sign-off configuration keeps
+       release 2.0's outline, pins and pin order and has no metal-only goals.
+     - sign-off ``equiv``, ``rtl`` and ``frozen`` on the 2.1 level;
+       ``make update-done-own-checks``
 
 Release 3.0
 -----------

@@ -2,7 +2,7 @@ Cocoara-DSI integration
 =======================
 
 Cocoara-DSI (``cocoara_dsi``) is a flat hard block of 270.216 x 137.160 um in
-ASAP7. It holds 48,568 placed cells and 11 SRAM macros, runs its core
+ASAP7. It holds about 48,600 placed cells and 11 SRAM macros, runs its core
 at 900 MHz, and drives two MIPI DSI links through the PPI of a PHY. A 256-bit
 pass-through bus from the ISP to the fabric crosses it from west to east.
 The ports and registers are specified in the `interface specification
@@ -242,7 +242,8 @@ Time the models with propagated clocks. Each model carries the block's
 clock-tree insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs, and with ideal clocks the timer subtracts that insertion from arcs that
 already hold it, which moved slacks by up to 281 ps in the one-instance top.
-The block's own budgets count from its mean register arrival at each corner:
+The block's own budgets count from its mean register arrival at each corner,
+which in the views of the sign-off run of commit 214df43 was:
 
 =============  ===========  ===========
 Clock          SS           FF
@@ -255,16 +256,15 @@ Clock          SS           FF
 ``make update-done-top`` builds a top with one instance of the block from
 the LEF alone, routes every pin out to a top port, and times nine port paths
 at SS and FF on each model against the block's own netlist and parasitics,
-one corner a session. On release 2.1's views every path agrees within 6.2 ps
-at SS and 2.3 ps at FF once four known terms are taken out: the budgets'
-origin (the block counts from a reference register's derated arrival, the
-top from the mean, 20.5 ps on ``core_clk`` at SS), the driving cell that the
-block's constraints put on inputs and on the clock ports and the views leave
-out (up to 12.5 ps), and the reconvergence credit of the block's own timing
-(10 to 14 ps at SS on outputs). The table, with each term, is written to
+one corner a session. It takes out four known terms: the budgets' origin (the
+block counts from a reference register's derated arrival, the top from the
+mean), the driving cell that the block's constraints put on inputs and on the
+clock ports and the views leave out, and the reconvergence credit of the
+block's own timing on outputs. The table, with each term, is written to
 ``build/update_done/top/table.txt``, and the check fails on a path that is
 missing or off by more than 10 ps after the terms. It also fails on a buried
-pin and on a model with one arc removed.
+pin and on a model with one arc removed. For how closely the paths of
+release 2.1's new views agree, see the README.
 
 The SRAM macros come with typical Liberty views only (0.70 V, 25 C). The
 block's paths through them carry a 10% derate at both corners instead of a
@@ -340,7 +340,10 @@ The figures come from the layout of commit 214df43 and the whole sign-off run
 on it, which ended SIGNOFF PASS (`the sign-off run of commit 214df43
 <../runs/final_signoff.rst>`_). The project's own checks ran beside it, and
 the timing-model figures are from the `hand-off views <../runs/views.rst>`_
-written from the same database.
+written from the same database. That run and the runs quoted for releases
+1.1, 2.0, 3.0 and 3.1 below came before four faults of the RTL were mended
+(see the `plan <plan.rst>`_), which gave every release a new layout and new
+views. For the figures of the new layouts, see the README.
 
 =====================================  ===========================  ================================================
 Figure                                 Value                        Run
@@ -387,8 +390,8 @@ Scan chain 3 (ppi_clk)                 276 flops                    scan stitchi
 
 The block drop at 1.25 times the virus power takes the SRAMs at their stated
 6 and 2 mW. Sign-off's drop at 1.0 times takes them at their Liberty power
-instead, which is higher. A load takes 1,764 shift cycles, 17.64 us at
-100 MHz.
+instead, which is higher. With these chains a load took 1,764 shift cycles,
+17.64 us at 100 MHz.
 
 Release 1.1
 -----------
@@ -405,10 +408,12 @@ most one frame.
 The release is a functional ECO on the routed 1.0 database, so everything
 that the chip sees of the block's outside is unchanged: the outline, the pins
 and their order, the grid and its bumps, and the abstract LEF, which is the
-same file in ``views/te_edge/`` as in ``views/``. Inside, 44 cells were
-added and 21 removed, and no 1.0 cell moved or changed size. The two new
-``CTRL`` flops sit on scan chain 1, directly after ``ctrl[1]``, so chain 1
-holds 1,765 flops and a load takes 1,765 shift cycles (17.65 us at 100 MHz).
+same file in ``views/te_edge/`` as in ``views/``. Inside, on the mended 1.0
+database, 45 cells are added (43 gates and two flops) and 23 dead gates
+removed, and no 1.0 cell moves or changes size. The two new ``CTRL`` flops
+sit on scan chain 1, directly after ``ctrl[1]``, so chain 1 holds two flops
+more than in release 1.0, and a load takes as many shift cycles as chain 1
+holds flops.
 
 ``make te-edge-views`` writes the views of 1.1 into ``build/te_edge/views/``
 with the same files and names as release 1.0's, and ``views/te_edge/`` holds
@@ -511,7 +516,7 @@ Scan chains 1 to 6 (core_clk)          1,763 or 1,764 flops each    scan stitchi
 Scan chain 7 (ppi_clk)                 276 flops                    scan stitching, the same run
 =====================================  ===========================  ================================================
 
-A load takes 1,764 shift cycles, as in release 1.0. The block drop at 1.25
+A load took 1,764 shift cycles, as in release 1.0. The block drop at 1.25
 times takes the SRAMs at 6.667 and 2.222 mW, their 900 MHz energy per access
 at 1 GHz. Sign-off's drop at 1.0 times takes them at their Liberty power,
 91.4 mW at the virus run, which leaves 0.11% of the locked 2.4% on VDD.
@@ -520,77 +525,37 @@ Release 2.1: update done
 ------------------------
 
 Release 2.1 is release 2.0 with ``UPDATE_DONE0`` and ``UPDATE_DONE1``
-(``IRQ_STATUS`` and ``IRQ_ENABLE`` bits 10 and 11), made in metal only on the
-2.0 layout. A bit is set once every rectangle that its link has taken has left
-on the PPI, so your driver can reuse the composer's buffers and queue the next
-update without polling ``STATUS``. The interface specification gives the
-cases where the bit meets a register write or a reset.
+(``IRQ_STATUS`` and ``IRQ_ENABLE`` bits 10 and 11), laid out afresh in
+release 2.0's place in the chip. A bit is set once every rectangle that its
+link has taken has left on the PPI, so your driver can reuse the composer's
+buffers and queue the next update without polling ``STATUS``. The interface
+specification gives the cases where the bit meets a register write or a
+reset.
 
 Releases 1.0 to 2.0 read 0 from ``IRQ_ENABLE`` bits 10 and 11 and ignore
 writes to them, and ``ID`` is the same in every release. To find the bits,
 read ``IRQ_ENABLE``, write it back with bit 10 set and read it again: bit 10
 reads 1 in release 2.1 only. Then write the first value back.
 
-The cells, places, clock tree, pins, outline, grid and bumps are release
-2.0's, so 2.1 drops into the same place and uses the same masks below the
-first metal. Use its netlist, timing models and GDS together, and never mix
-them with 2.0's. ``make update-done-views`` writes the views into
+The outline, pins, pin order, grid and bumps are release 2.0's, so 2.1 drops
+into the same place in the chip, and ``views/1ghz_update_done/cocoara_dsi.lef``
+has the same pins as ``views/cocoara_dsi.lef`` in name, direction, layer and
+shape (``make update-done-views`` checks this). The cells, placement, clock
+trees and wires are its own, so 2.1 needs masks of its own, base layers
+included. Use its netlist, timing models and GDS together, and never mix them
+with 2.0's. ``make update-done-views`` writes the views into
 ``build/update_done/views/``, and ``views/1ghz_update_done/`` holds the LEF
-and both timing models. The LEF pins equal release 1.0's.
+and both timing models at 1.000 ns.
 
-The change took 67 of the 480 spares, from 12 groups on the east side of
-the core around the register file:
+The layout carries release 2.0's spare plan, the 480 spare cells in 40 groups
+listed above, and uses none of them. Its scan chains are stitched afresh,
+eight by domain as in release 2.0, so the chain files and test patterns of
+release 2.0 do not apply to 2.1.
 
-=========================  ======  =====  ==========
-Cell                       Before  Used   Left
-=========================  ======  =====  ==========
-``INVx2_ASAP7_75t_R``      120     7      113
-``NAND2x1_ASAP7_75t_R``    80      14     66
-``NOR2x1_ASAP7_75t_R``     80      18     62
-``AOI21x1_ASAP7_75t_R``    40      9      31
-``OAI21x1_ASAP7_75t_R``    40      7      33
-``BUFx2_ASAP7_75t_R``      40      6      34
-``SDFHx1_ASAP7_75t_R``     40      6      34
-``TIELOx1_ASAP7_75t_R``    40      0      40
-=========================  ======  =====  ==========
-
-The two groups beside the register file have one cell left each and four
-more have three, so the next ECO there will have to reach about 40 um out.
-The used spares are listed in ``build/update_done/layout/spares_used.txt``,
-which the layout and scan checks read. The used flops are scan flops on the
-``core_clk`` chains, which now hold 1,764 or 1,765 flops each, so the chain
-files and test patterns of release 2.0 do not apply to 2.1.
-
-For the next base layout, the spare plan should change in two ways. The
-groups hold two ``NAND2`` and two ``NOR2`` each, while 41 of the 51 gates of
-this change are two-input gates even after it tapped the existing decodes. The
-groups near the register file ran out of them first, and 9 of those gates had
-to stand in ``AOI21`` and ``OAI21`` cells. Groups of four ``NAND2`` and four
-``NOR2``, and twice the groups in the north-east corner, would have held the
-whole change within 20 um. The first mapping, without taps and with each gate
-on the spare nearest its inputs, put ``x1`` gates up to 130 um out and missed
-1.000 ns by 713 ps, so the grid must not grow coarser where the register file
-is.
-
-=====================================  ===========================  ================================================
-Figure, release 2.1                    Value                        Run
-=====================================  ===========================  ================================================
-Cells added, removed, resized, moved   0, 0, 0, 0                   sign-off ``frozen`` and ``goals``, sign-off run
-                                                                    of commit 55bf1aa
-Nets rerouted                          123 (bound 140)              sign-off ``frozen`` and ``goals``, the same run
-Spares used                            67 of 480                    ``make update-done-layout``, the same run
-Worst setup slack                      +36.7 ps at func SS, a 2.0   sign-off ``slack``, the same run
-                                       path
-Worst hold slack                       +5.1 ps at FF, a 2.0 path    sign-off ``slack``, the same run
-Worst setup through the new logic      +90.5 ps at func SS          the layout's final timing, the same run
-Worst hold through the new logic       +10.0 ps at FF               the layout's final timing, the same run
-Power of the virus run, TT             105.19 mW                    sign-off ``power``, the same run
-Virus against sustained                1.546 x                      ``make update-done-power-ratio``, the same run
-Block drop at 1.25 x virus (estimate)  2.24% VDD, 1.79% VSS         ``make update-done-ir-map``, the same run
-Block drop at virus power (estimate)   2.29% VDD, 1.81% VSS         sign-off ``ir``, the same run
-TE pin to decision, both edges         5 core cycles at most        ``make update-done-te-latency``, the same run
-Scan chains 1 to 6 (core_clk)          1,764 or 1,765 flops each    ``build/update_done/layout/scan_chains.txt``
-=====================================  ===========================  ================================================
+The figures of the new layout come from its first whole sign-off run and the
+project's own checks beside it: placed cells, setup and hold slack, insertion
+delay, power, drop, the model's minimum period, TE latency and chain lengths.
+For these, see the README.
 
 Release 3.0: the compact derivative
 -----------------------------------
@@ -669,7 +634,9 @@ the bump list and centres. Use the derivative's netlist, models and GDS
 together, and never mix them with another release's.
 
 The layout holds 480 spare cells in 30 groups of 16, with four ``NAND2`` and
-four ``NOR2`` each, as release 2.1's notes asked of the next base:
+four ``NOR2`` each, because the update-done ECO on release 2.0's spares, as it
+ran up to commit 3611445, ran short of two-input gates near the register file
+(``runs/eco_update_done.rst``):
 
 =========================  =====  =================================================
 Cell                       Count  Connection
@@ -689,11 +656,12 @@ Eight groups stand over the register file and the bridge, in the north-east
 corner beside the register port, at twice the density by open area of the
 22 elsewhere: 16 in the south band under the bank row and 6 more on the east
 side. The names begin with ``spare_`` and the grid point's row and column, as
-in release 2.0, so the ECO mapping of release 2.1 reads them.
+in release 2.0, in the form that ``flow/eco_map.tcl`` takes spares by.
 
-Scan keeps release 1.0's eight chains by domain: chain 0 on ``reg_clk`` with
-81 flops, chain 4 on ``ppi_clk`` with 276 and chains 1 to 3 and 5 to 7 on
-``core_clk`` with 1,764 or 1,765, so a load takes 1,765 shift cycles.
+Scan keeps release 1.0's eight chains by domain: chain 0 on ``reg_clk``,
+chain 4 on ``ppi_clk`` and chains 1 to 3 and 5 to 7 on ``core_clk``. In the
+sign-off run of commit 4b5e783 they held 81, 276 and 1,764 or 1,765 flops,
+so a load took 1,765 shift cycles.
 
 =====================================  ===========================  ================================================
 Figure, release 3.0                    Value                        Run
@@ -820,20 +788,23 @@ Known limitations
   Liberty, more than the stated 54 mW. At that power the block's own drop of
   2.06% at virus power scales to about 2.6% at 1.25 times, which leaves only
   about 0.4% on VDD for your grid.
-- In ``make power-ratio`` only 6.8% of the pins (14,603 of 214,282) take
-  their activity from the simulation, and the power tool propagates the rest.
+- In ``make power-ratio`` on the layout of commit 214df43 only 6.8% of the
+  pins (14,603 of 214,282) took their activity from the simulation, and the
+  power tool propagated the rest.
 - Three of the 30 mutants over all modules survive. Survivor 0 was proved
   equivalent to the design by a SAT proof on a mutated copy. Survivors 11 and
   23 change no port in any cycle that the logic around them allows.
-- The worst setup path is the deep TE window compare, from the register file
-  (``te_line_value``) to tracker 0's window register, with +43.8 ps at func SS.
+- In the sign-off run of commit 214df43 the worst setup path was the deep TE
+  window compare, from the register file (``te_line_value``) to tracker 0's
+  window register, with +43.8 ps at func SS.
 - The ``core_clk`` pin stands on the north edge, above the line banks. A pin
   on the south edge gave more setup slack, but from there the SRAM clock
   branch reached the SRAMs up to 152 ps behind its target. Your clock tree
   must therefore reach the middle of the block's north edge.
-- The worst hold slack, +6.0 ps at FF, is on an input port path
-  (``csr_addr[10]``), and the minimum external delay is 0 ps. In the grade it
-  is +5.1 ps on ``csr_wdata[4]``.
+- The minimum external delay is 0 ps. In the sign-off run of commit 214df43
+  the worst hold slack, +6.0 ps at FF, lay on an input port path
+  (``csr_addr[10]``), and in the grade's run of commit 47f9ed7 it was
+  +5.1 ps on ``csr_wdata[4]``.
 - ``make update-done-top`` and ``make grade-top`` route the views of
   releases 2.1 and 2.0 in a one-instance top and time them there, but no real
   chip top has read them. OpenROAD's own router, as opposed to the project's,

@@ -16,6 +16,12 @@ alone, is given in the `interface specification`_ and is not repeated here.
 Panel behaviour follows the reference document "DSI Video Mode vs Command
 Mode: From GRAM and TE to Panel Bring-up".
 
+Layout figures in this page, other than those it gives for the mended RTL,
+were measured before four faults of the RTL were mended. The mends cover the
+slot compare of rows at or above ``LINES``, the drift rounding, the link
+reset into core registers and the composer ready, and they gave every release
+a new layout. For the figures of the new layouts, see the README.
+
 .. _interface specification: interface.rst
 .. _design review: design_review.rst
 
@@ -138,9 +144,9 @@ the routed layout at 8 slots held 47,596 cells and the one at 9 slots 51,118.
 Nine slots came nearer the planned 50,000, so ``SLOTS`` is 9, set after the
 RTL freeze with the outline kept as frozen. Ordering the scan chains by clock
 gate then took another 3,000 hold buffers out, and the routed layout at 9
-slots holds 48,568 cells. The starting utilization is specified as 53%, and
-the floorplan check holds it to within half a point, so 53.45% at 9 slots
-passes and 54.0% at 10 slots, which would have come nearer 50,000 cells, does
+slots held 48,568 cells. The starting utilization is specified as 53%, and
+the floorplan check then held it to within half a point, so 53.45% at 9 slots
+passed and 54.0% at 10 slots, which would have come nearer 50,000 cells, did
 not. ``SLOTS`` therefore stays 9, and the planned size is corrected to about
 48,600 placed cells. The counts move by more than the slot alone between
 runs, because the repair buffers and the tree change with placement: from 8
@@ -502,8 +508,14 @@ cells, taps and macros the core needs 35,322 um2. At 2:1 that is 492 rows of 0.2
 side makes the die 270.216 x 137.160 um, for which sign-off reports
 ``die_area_um2`` = 37,063 and ``core_area_um2`` = 35,322. This outline was
 fixed at RTL freeze and is kept by the floorplan stage (``frozen_rows`` and
-``frozen_sites`` in ``flow/settings.tcl``). The netlist at 9 slots has 41,520
-cells and fills the same core to 53.45% at the floorplan.
+``frozen_sites`` in ``flow/settings.tcl``). The netlist at 9 slots had 41,520
+cells and filled the same core to 53.45% at the floorplan. The mended RTL
+adds 189 um2 of cells, mostly the slots' place in the frame and the first
+row's reduction, and fills it to 53.98%. The grade's netlist, synthesized at
+high effort, fills the same outline to 54.02%. A frozen outline cannot grow
+with its netlist, so the floorplan stage and its check allow it up to one and
+a half points over its target, while a level sized afresh keeps half a point
+both ways.
 
 Ring capacity
 ~~~~~~~~~~~~~
@@ -811,7 +823,9 @@ two ``CTRL`` flops. The change gates the tracker's ``accept``, clears the valid
 bit and holds back ``TE_GLITCHn`` and ``TE_MISSINGn`` in that cycle.
 
 The change is made on the routed database of release 1.0, which ``make``
-keeps rebuilding from the unchanged 1.0 sources. The 1.1 sources are one patch,
+rebuilds from the 1.0 sources, and ``eco/te_edge/start.sha256`` pins the
+database and DEF that it starts from. Since the RTL mends it starts from the
+mended 1.0 database. The 1.1 sources are one patch,
 ``eco/te_edge/te_edge.patch``, which the build applies to a copy in
 ``build/te_edge/src`` and synthesizes with the 1.0 script. The ECO then runs
 these stages on the 1.0 final database:
@@ -835,12 +849,14 @@ these stages on the 1.0 final database:
    and at each corner, unchanged.
 
 Because synthesis restructures the whole netlist when one register's logic
-changes, a comparison by structure found 5,445 changed inputs. By simulated
-function it finds the real 162: every register of both trackers that reads
-``accept``, the two valid, glitch and missing bits and ``read_data`` bits 2
-and 3. Moving the loads of each tracker's ``accept`` mends 154 of them, so the
-trackers keep their 1.0 line, drift and limit logic. The patch is 42 gates and
-two flops, and 21 gates are swept.
+changes, a comparison by structure found 5,445 changed inputs on the 1.0
+database before the mends. By simulated function it found the real 162: every
+register of both trackers that reads ``accept``, the two valid, glitch and
+missing bits and ``read_data`` bits 2 and 3. Moving the loads of each
+tracker's ``accept`` mended 154 of them, so the trackers keep their 1.0 line,
+drift and limit logic. On the mended database the patch is 43 gates and the
+two flops, 23 dead gates are swept, and 121 nets are routed after the patch
+and 17 after setup repair.
 
 Signatures only propose. Every substitution is proved sink by sink with an SMT
 solver (``z3``): each mended input takes its new function, and each untouched
@@ -855,10 +871,10 @@ proved equal to the 1.1 RTL by sign-off's ``equiv`` and ``rtl`` checks and by
 The new ``accept`` now depends on the register port's decode, through
 ``fall_change``, and enters the same ripple chain of the line-time counter as
 before. Copying the trackers' cones whole had put a 16-stage chain behind it
-and missed the slow corner by 675 ps. With the substitution the path is about
-175 ps longer than in 1.0 before repair, and the repair on the patch cells
-alone, with a 20 ps margin for the flow's known pessimism at the slow corner,
-brings it back to the 1.0 slack.
+and missed the slow corner by 675 ps. With the substitution the path was
+about 175 ps longer than in 1.0 before repair, and the repair on the patch
+cells alone, with a 20 ps margin for the flow's known pessimism at the slow
+corner, brought it back to the 1.0 slack.
 
 Both levels' sign-off configurations include ``signoff/cocoara_dsi.common.toml``
 (modes, SRAMs, power, scan, crossings) beside the same locked limits. The ECO's
@@ -873,11 +889,10 @@ Release 2.0: the 1 GHz grade
 
 Release 2.0 is the function of release 1.1 laid out afresh with ``core_clk`` at
 1.000 ns, for a chip variant that runs the memory fabric and the ISP faster. It
-is a level of its own, ``cocoara_dsi_1ghz``, beside the two 900 MHz releases,
-which keep building byte for byte as they were signed off. The grade takes
-release 1.0's outline, pins, pin order and bumps, so that it drops into the
-same place in the chip, and everything inside the outline is its own: cells,
-placement, clock trees, hold buffers and wires.
+is a level of its own, ``cocoara_dsi_1ghz``, beside the two 900 MHz releases.
+The grade takes release 1.0's outline, pins, pin order and bumps, so that it
+drops into the same place in the chip, and everything inside the outline is
+its own: cells, placement, clock trees, hold buffers and wires.
 
 The grade's sources are the patched copy of release 1.1 in
 ``build/te_edge/src``. ``grades/1ghz/grade.mk`` runs the release's own
@@ -976,14 +991,16 @@ utilization. The floorplan check counts them by region, and fails on a spare
 in the bank row's band, a spare flop on a chain, an untied input or a missing
 ``dont_touch``.
 
-Release 2.1: update-done interrupt as a metal-only ECO
-------------------------------------------------------
+Release 2.1: update-done interrupt in a new layout
+--------------------------------------------------
 
 Release 2.1 adds ``UPDATE_DONE0`` and ``UPDATE_DONE1`` to ``IRQ_STATUS``, with
-their enables, as specified in `interface.rst <interface.rst>`_. It is made on
-the routed database of release 2.0 in metal only, so that the 2.0 base layers
-serve both releases. Every 2.0 cell keeps its master, name, place and
-orientation, fill included, and the new logic is built from the spare cells.
+their enables, as specified in `interface.rst <interface.rst>`_. It is a new
+layout of its patched sources in release 2.0's place in the chip. Up to commit
+3611445 it was a metal-only ECO on release 2.0's routed database, built from
+the spare cells. On the mended grade the spare mapping's netlist was not
+proved equal to the patched RTL, so the release is now laid out afresh.
+``runs/eco_update_done.rst`` records the ECO as it ran.
 
 Function
 ~~~~~~~~
@@ -997,9 +1014,10 @@ only when the descriptor arrives. Until then the pop in flight holds the link
 busy, and the two terms overlap by no gap. One ``update_busy`` flop a link
 holds the last cycle's busy term, and the event is ``update_busy`` and not
 busy. The flops clear to idle, so no reset sets a bit. The six new registers
-clear synchronously from the register file's reset, because the spare flops
-have no reset pin, and ``update_enable`` takes a data mux in place of a clock
-gate, because a spare flop's clock is already a tree leaf.
+clear synchronously from the register file's reset, and ``update_enable``
+takes a data mux in place of a clock gate. Both suited a change built on
+spare flops, which have no reset pin and whose clocks are already tree
+leaves, and the patch keeps them in the new layout.
 
 The RTL, model and testbench changes stand in one patch,
 ``eco/update_done/update_done.patch``, applied after the TE-edge patch to a
@@ -1007,94 +1025,33 @@ copy in ``build/update_done/src``. The patched RTL is synthesized at 1.000 ns
 with the grade's script and effort. That netlist is ``files.synth`` of the
 level and the reference of its proofs.
 
-Change count
-~~~~~~~~~~~~
+Layout
+~~~~~~
 
-``make update-done-count`` compares the patched netlist with the 2.0 final
-netlist by simulated function (``scripts/eco_cones.py``, with the unused
-spares left out). The change is 6 new registers, 3 changed register inputs
-(``irq_level`` and ``read_data`` bits 10 and 11) and 56 new cells. Synthesis
-builds these from complex gates such as ``OA331`` and ``AO32``. Written in the
-spare types, which have two inputs or an AND-OR of three, the same function
-took 84 gates and 168 changed nets in a first trial, where every decode and
-every OR was built from scratch. Most of that was avoidable: the 2.0 netlist
-already carries the register decodes of ``IRQ_STATUS`` and ``IRQ_ENABLE``,
-the write decode of ``IRQ_STATUS`` and each queue's level above 0.
-``scripts/eco_taps.py`` finds the existing nets of these five functions by the
-same simulation, and the mapping taps them. The change is then 51 gates, 4
-inverters that give a tap the other polarity, and the 6 flops.
+``eco/update_done/update_done.mk`` lays out the patched netlist at 1.000 ns
+into ``build/update_done`` with the grade's flow, settings
+(``grades/1ghz/settings.tcl``) and spare plan. Its rules are
+``update-done-place-global``, ``update-done-place``, ``update-done-layout``,
+``update-done-check-placed``, ``update-done-function`` and
+``update-done-signoff-run``, and ``eco/update_done/checks.mk`` adds the
+release's own checks and views. The layout takes release 2.0's outline, pins
+and bumps, which are release 1.0's, and everything inside the outline is its
+own. It carries 480 spares in the grade's 40 groups and uses none of them.
 
-Spare mapping
-~~~~~~~~~~~~~
+The sign-off configuration ``signoff/cocoara_dsi_1ghz_update_done.toml`` keeps
+release 2.0's pins, pin order and outline against
+``build/1ghz/layout/6_final.def`` in its ``[frozen]`` table. It sets no goal
+on cells added, removed or resized, nor on rerouted nets.
 
-``flow/eco_map.tcl`` reads the gate table ``eco/update_done/gates.tcl`` and
-works on the 2.0 final database by query alone: registers by instance name,
-the enable of ``IRQ_ENABLE``'s clock gate by its pin, the reset from the
-synchronizer's flop, and the functions from the nets that ``eco_taps.py``
-named. It then:
-
-#. takes for each new register the nearest free spare flop to the registers
-   it serves,
-#. finds a place for each gate between the cells that it joins, with the
-   registers and sink pins fixed, and takes the nearest free spare of its
-   type there. An ``AOI21`` or ``OAI21`` with two inputs joined or one left on
-   its tie may stand for a ``NAND2`` or ``NOR2``, which the groups have only
-   two of each,
-#. moves and swaps gates between spares that can serve them while the wires
-   get shorter,
-#. reconnects the spare pins from their tie nets to the signals, and the three
-   register inputs to the new logic, and keeps the used gates ``dont_touch``,
-#. stitches each used flop into the nearest ``core_clk`` chain through its
-   ``SI`` and ``SE``, ahead of a chain flop, with a spare buffer on the link
-   into that flop for hold, and only into chains within one flop of the
-   shortest,
-#. writes the used spares, the chain list and the changed nets, and takes
-   the wiring off the changed nets.
-
-The first mapping took the gates in the table's order, each on the spare
-nearest its inputs. The gates mapped late found the near spares taken and
-went up to 130 um out, and placement-based timing put the status flops
-713 ps short of 1.000 ns at SS. Placing the gates between their ends and
-then moving them while the wires shortened took the wires from 2,565 to
-1,934 um, and the change met timing with the taps.
-
-Routing
-~~~~~~~
-
-The router's incremental run also moves neighbouring wires and clock trunks.
-``flow/eco_route.tcl`` therefore routes the changed nets in a session of its
-own from the DEF, in which every other signal net is made a special net with
-its wiring as special wires, so that the router sees it as fixed. It fails on
-a router marker, an unrouted net, a wiring fault or any held net that
-changed. ``scripts/eco_splice.py`` then puts the changed nets' wiring into the
-mapped DEF and fails on any other difference. The routed database is read
-back from that DEF, extracted, and timed at each corner in both modes on
-every endpoint.
-
-The trial mapping changed 123 nets: the 67 output nets of the used spares,
-the existing nets that the gates and chain links tap, the three register
-inputs' old nets and the tie nets of the 12 groups used. The sign-off bound on
-rerouted nets is 140, the trial's count with about 15% for a later mapping
-that takes other spares. The route stage fails rather than reroute a held
-net, so a neighbour that blocks a pin has to join the list by hand and counts
-against the same bound.
-
-Timing and hold
-~~~~~~~~~~~~~~~
-
-No base-layer change is allowed, so setup and hold close only by the choice
-of spares, by spare buffers and inverter pairs and by rerouting. After
-routing the worst path through the new logic has +90.5 ps at func SS (into
-``read_data[11]``), and sign-off's worst setup is still release 2.0's path
-from ``fab_ready`` into the skid buffer's clock-gate enable. The taps lengthen
-some existing nets: the enable of ``IRQ_ENABLE``'s clock gate grows from about
-3 to 64 um, and the output of ``load_state[1]`` from 4 to 57 um, which costs
-the slot registers that it feeds about 80 ps of their ample slack. The only
-hold miss of the first routed run was the scan link from a new flop into its
-chain neighbour, -1.0 ps at FF, so every link from a used flop goes through a
-spare buffer beside the flop, which keeps the flop's own output net short.
-That uses 6 of the 40 buffers, and the worst hold through the new logic is
-then +10.0 ps at FF.
+The ECO's make rules stand in ``eco/update_done/metal_eco.mk``, which the
+Makefile does not include. They stay in the tree outside the build and CI,
+with the gate table ``eco/update_done/gates.tcl``,
+``eco/update_done/functions.txt``, ``flow/eco_map.tcl``,
+``flow/eco_route.tcl``, ``flow/eco_load.tcl`` and the scripts
+``eco_taps.py``, ``spare_rename.py``, ``eco_splice.py`` and
+``spare_picture.py``, and last ran in the build at commit 3611445. CI runs
+the release's flow through global placement (``make
+update-done-place-global``).
 
 Release 3.0: the compact derivative
 -----------------------------------
@@ -1103,8 +1060,8 @@ Release 3.0 is the function of release 2.1 laid out afresh at release 1.0's
 900 MHz in an outline about 17% smaller, for a cost-reduced chip of the same
 family that gives the main-panel pipe a smaller slot. It is a new base
 layout and a level of its own, ``cocoara_dsi_compact``, beside the four
-released levels, which keep building byte for byte. Its targets are release
-1.0's, with the die held to at most 31,000 um2.
+earlier levels. Its targets are release 1.0's, with the die held to at most
+31,000 um2.
 
 The derivative's sources are release 2.1's patched copy in
 ``build/update_done/src`` (the 1.0 RTL with the TE-edge and update-done
@@ -1122,9 +1079,10 @@ Outline
 The outline is counted as release 1.0 counted its 53%: cells, taps and macros
 over the core at the floorplan of the first netlist, with the same 2.16 um
 margin, before the spare cells are placed. The first netlist of release 2.1's
-sources at 1.111 ns has 41,594 cells of 6,433.8 um2 beside 12,299.2 um2 of
-SRAMs. At 65% and 2:1 the floorplan stage settles on 446 rows of 4,464 sites
-with 4,672 taps of 135.2 um2:
+sources at 1.111 ns had 41,594 cells of 6,433.8 um2 beside 12,299.2 um2 of
+SRAMs. At 65% and 2:1 the floorplan stage settled on 446 rows of 4,464 sites
+with 4,672 taps of 135.2 um2. Both columns of the table are from the netlists
+before the RTL mends:
 
 ==============================  ==================  ==================
 Figure                          Release 1.0         Release 3.0
@@ -1139,7 +1097,9 @@ Utilization at the floorplan    53.45%              65.00%
 
 The die is 17.4% smaller than release 1.0's and 392 um2 under the limit,
 which is left for netlist growth during closure. The first placement held
-the outline, so the settings freeze it.
+the outline, so the settings freeze it. The mended netlists fill both
+outlines further, within the allowance for a frozen outline. For release
+3.0's utilization at the floorplan now, see the README.
 
 Floorplan
 ~~~~~~~~~
@@ -1265,9 +1225,11 @@ read 1.08% and 1.86% (``runs/compact.rst``).
 Spare cells
 ~~~~~~~~~~~
 
-As a new base, the derivative carries about 1% spare cells, with four
-``NAND2`` and four ``NOR2`` a group, so that a change such as release 2.1's
-finds its two-input gates without standing in for them with complex gates:
+As a new base, the derivative carries about 1% spare cells. The update-done
+ECO on release 2.0's spares, as it ran up to commit 3611445, found too few
+two-input gates near the register file and stood ``AOI21`` and ``OAI21``
+cells in for nine of them, so a group here holds four ``NAND2`` and four
+``NOR2``:
 
 ==========================  =======
 Cell                        Count
@@ -1291,8 +1253,9 @@ grid step, each grid cell gains a second point at its middle. The box takes
 at least twice the groups that its open area would hold at the density
 outside it. The floorplan check counts the groups, holds the box to at least
 1.8 times the density outside (legalization may move a group across its
-edge), and fails on a spare in the bank row's band or a spare whose name the
-ECO mapping cannot read.
+edge), and fails on a spare in the bank row's band or a spare whose name
+lacks the group's row and column, the kind and the number that an ECO mapping
+takes spares by.
 
 Scan and clocks
 ~~~~~~~~~~~~~~~
@@ -1317,9 +1280,9 @@ built from release 2.1's patched sources with one more patch,
 ``derivatives/compact_lp/gating.patch``, which touches ``rtl/`` alone.
 ``derivatives/compact_lp/compact_lp.mk`` runs the release's synthesis and
 layout rules on that copy in ``build/compact_lp``. Its settings file reads
-release 3.0's and changes only what is named there. Releases 1.0 to 3.0 keep
-building byte for byte, and ``signoff/released.sha256`` now also pins
-release 3.0's synthesized and final netlists, database and DEF.
+release 3.0's and changes only what is named there, and
+``signoff/released.sha256`` also pins release 3.0's synthesized and final
+netlists, database and DEF.
 
 The figure that the release must move is the standard-cell power of the
 sustained workload (the testbench's ``workload`` run), measured at TT on the

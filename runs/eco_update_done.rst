@@ -1,9 +1,13 @@
 Update-done ECO
 ===============
 
-Release 2.1 adds ``UPDATE_DONE0`` and ``UPDATE_DONE1`` in metal only on the
-routed database of release 2.0, with its spare cells. The method is in the
-`plan <../doc/plan.rst>`_. This record follows the change from the count to
+Release 2.1 is now laid out afresh from its patched sources (see the `plan
+<../doc/plan.rst>`_), and this record describes the ECO as it ran up to commit
+3611445.
+
+Release 2.1 added ``UPDATE_DONE0`` and ``UPDATE_DONE1`` in metal only on the
+routed database of release 2.0, with its spare cells. The plan of that commit
+gives the method. This record follows the change from the count to
 the layout that the sign-off run of commit 55bf1aa judged. Each ECO run takes
 about three minutes from the patched netlist to the final timing, and was
 judged first on timing with wires estimated from placement, then on the
