@@ -316,7 +316,9 @@ def guard_lines(packed, latency, line_time):
 
 
 def drift_lines(lines_since_te, drift_shift):
-    return min(lines_since_te, 4095) >> drift_shift
+    # Round up, so that a part line of accumulated error counts as a whole one
+    since = min(lines_since_te, 4095)
+    return (since + (1 << drift_shift) - 1) >> drift_shift
 
 
 def row_safe(row, estimate, lines, guard, margin_base, drift_shift, lines_since_te,

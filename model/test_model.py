@@ -236,12 +236,25 @@ class ScheduleTest(unittest.TestCase):
 
     def test_safe_window(self):
         safe = [y for y in range(40) if m.row_safe(y, 10, 40, 3, 8, 7, 20)]
+        self.assertEqual(safe, [0] + list(range(15, 40)))
+        safe = [y for y in range(40) if m.row_safe(y, 10, 40, 3, 8, 7, 0)]
         self.assertEqual(safe, [0, 1] + list(range(14, 40)))
         drift = [y for y in range(40) if m.row_safe(y, 10, 40, 3, 4, 3, 40)]
         # five lines of drift move both edges
         self.assertEqual(drift, [0] + list(range(19, 40)))
         self.assertTrue(m.row_safe(10, 10, 40, 3, 8, 7, 0, sync_enabled=False))
         self.assertFalse(m.row_safe(20, 10, 40, 3, 8, 7, 0, estimate_valid=False))
+
+    def test_drift(self):
+        self.assertEqual([m.drift_lines(n, 7) for n in (0, 1, 79, 128, 129, 256, 257)], [0, 1, 1, 1, 2, 2, 3])
+        self.assertEqual(m.drift_lines(4095, 7), 32)
+        self.assertEqual(m.drift_lines(5000, 7), 32)
+        self.assertEqual(m.drift_lines(40, 3), 5)
+        self.assertEqual(m.drift_lines(41, 3), 6)
+        self.assertEqual(m.drift_lines(7, 0), 7)
+        # row 101 with a guard of 1 is safe at line 98 and waits at line 99, 79 lines since TE
+        self.assertFalse(m.row_safe(101, 99, 200, 1, 8, 7, 79))
+        self.assertTrue(m.row_safe(101, 98, 200, 1, 8, 7, 78))
 
     def test_round_robin(self):
         self.assertEqual(m.round_robin_pick([1, 4, 6, 7], None), 1)

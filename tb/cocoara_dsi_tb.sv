@@ -813,7 +813,7 @@ module cocoara_dsi_tb;
       since = int'($floor((t - accept) / line_ns(link)));
       s = (reg_te_line[link] + since) % reg_lines[link];
       if (since > 4095) since = 4095;
-      drift = since >> reg_drift_shift[link];
+      drift = (since + (1 << reg_drift_shift[link]) - 1) >> reg_drift_shift[link];
       d = ((y - s - drift) % reg_lines[link] + reg_lines[link]) % reg_lines[link];
       return guard < d && d < reg_lines[link] - reg_margin_base[link] - 2 * drift;
     endfunction

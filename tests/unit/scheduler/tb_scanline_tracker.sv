@@ -104,7 +104,6 @@ module tb_scanline_tracker;
     $display("tracker: lines advance every LINE_TIME cycles with drift");
     repeat (40 * LINE_TIME) @(posedge clk);
     #0.1;
-    expected_drift = (lines_since_te + (1 << DRIFT_SHIFT) - 1) >> DRIFT_SHIFT;
     repeat (3) @(posedge clk);
     #0.1;
     check(lines_since_te >= 39 && lines_since_te <= 41, "lines since TE after 40 lines");
