@@ -126,6 +126,8 @@ def te_faults():
     # full rows around the late TE
     case.add(3, 0, 0, 272, 26, 6, m.RGB101010)
     case.add(3, 0, 0, 272, 0, 6, m.RGB888)
+    # the composer rounds that this run carries after its own checks
+    add_composer_ready(case, 10)
     return case
 
 
@@ -143,6 +145,8 @@ def te_drift_lock():
         case.add(2, 0, 36 * index, (4, 6, 8)[index % 3], 22 + index // 2, 1 + index % 3, index % 2)
     for _ in range(2):
         case.add_random(3, 1, (4, 12, 30), (0, lines), (2, 4))
+    # the rows past LINES and the drift cases that this run carries after its own checks
+    add_drift_round_up(case, add_rows_past_lines(case, 10))
     return case
 
 
@@ -229,8 +233,57 @@ def regs():
     return case
 
 
+# Groups of the three runs below, which te_faults and te_drift_lock also
+# carry from group 10 on. Each returns the next free group.
+
+def add_rows_past_lines(case, group):
+    # one-row rectangles at and above a 229-line frame, nine in all so that
+    # every one of them has a slot at once
+    for index, y in enumerate((300, 1000, 457, 458, 500, 1811, 362)):
+        case.add(group, 0, 20 * index, 4, y, 1, m.RGB101010)
+    for index, y in enumerate((413, 1000)):
+        case.add(group + 1, 1, 20 * index, 4, y, 1, m.RGB101010)
+    return group + 2
+
+
+def add_drift_round_up(case, group):
+    # a full row far from the scan, then a one-group row two lines ahead of
+    # the estimate, every 16 lines from 31 to 127 lines since TE on line 20
+    for index, since in enumerate(range(31, 128, 16)):
+        estimate = 20 + since
+        case.add(group + index, 0, 0, 272, (estimate + 100) % 200, 1, m.RGB101010)
+        case.add(group + index, 0, 0, 1, estimate + 2, 1, m.RGB101010)
+    return group + 7
+
+
+def add_composer_ready(case, group):
+    # the same four full rows on each link in every round
+    for index in range(24):
+        for link in (0, 1):
+            case.add(group + index, link, 0, 272, 300, 4, m.RGB101010)
+    return group + 24
+
+
+def rows_past_lines():
+    case = Case("rows_past_lines", 22)
+    add_rows_past_lines(case, 0)
+    return case
+
+
+def drift_round_up():
+    case = Case("drift_round_up", 23)
+    add_drift_round_up(case, 0)
+    return case
+
+
+def composer_ready():
+    case = Case("composer_ready", 24)
+    add_composer_ready(case, 0)
+    return case
+
+
 SCENARIOS = (workload, virus, rst_core, rst_ppi, rst_reg_pt, te_faults, te_drift_lock,
-             formats, dcs, order, regs)
+             formats, dcs, order, regs, rows_past_lines, drift_round_up, composer_ready)
 
 
 # File writers

@@ -330,6 +330,14 @@ module cocoara_dsi_tb;
   longint cmp_taken_other_stalled [2] = '{0, 0};
   longint cmp_stalled_cycles [2] = '{0, 0};
 
+  // every offered word taken, and the cycles the words took
+  bit cmp_strict = 1'b0;
+  int cmp_strict_words = 0;
+  longint cmp_first_take = -1;
+  longint cmp_last_take = -1;
+  int cmp_other_run [2] = '{0, 0};
+  int cmp_last_word_trials = 0;
+
   // pass-through source, sink and checker
   int pt_mode = 0;
   bit [287:0] pt_expect [$];
@@ -373,6 +381,7 @@ module cocoara_dsi_tb;
   longint words_taken [2] = '{0, 0};
   longint long_span [2] = '{0, 0};
   int bursts_cut [2] = '{0, 0};
+  bit phy_prompt [2] = '{1'b0, 1'b0};
 
   // scoreboard
   int sb_seq [2] = '{0, 0};
@@ -408,6 +417,8 @@ module cocoara_dsi_tb;
   int cmp_current_rect [2] = '{-1, -1};
   real sb_first_pixel [2] = '{-1.0, -1.0};
   real sb_last_pixel [2] = '{-1.0, -1.0};
+  real row_first_packet [int];
+  int scan_torn [$];
   int link_order [2][$];
   int order_expect [2][$];
   int load_count [2] = '{0, 0};
@@ -966,6 +977,28 @@ module cocoara_dsi_tb;
         end
       end
 
+      // With a rectangle loaded and room for every word, each offered word
+      // must be taken. The link's last word offered after an odd number of
+      // the other link's words is counted, since ready is most exposed there.
+      if (cmp_strict && cmp_offer) begin
+        int l;
+        l = cmp_offer_link;
+        if (cmp_words[l].size() == 1 && cmp_rows_rect[l].size() == 0 && cmp_other_run[l] % 2 == 1) begin
+          cmp_last_word_trials++;
+        end
+        if (ready[l] !== 1'b1) begin
+          fail($sformatf("cmp_ready[%0d] dropped with a rectangle loaded and room in the half: cmp_ready %b, %0d words left in the row, %0d rows queued, %0d words of link %0d taken since link %0d's last",
+                         l, ready, cmp_words[l].size(), cmp_rows_rect[l].size(), cmp_other_run[l], 1 - l, l));
+        end
+        else begin
+          cmp_strict_words++;
+          if (cmp_first_take < 0) cmp_first_take = core_cycles;
+          cmp_last_take = core_cycles;
+          cmp_other_run[l] = 0;
+          cmp_other_run[1 - l]++;
+        end
+      end
+
       // transfer at this edge
       if (cmp_offer && core_rst_n === 1'b1 && ready[cmp_offer_link] === 1'b1) begin
         taken = 1'b1;
@@ -1007,6 +1040,9 @@ module cocoara_dsi_tb;
       if (has != 2'b00 && !chance(RND_COMPOSER, cmp_idle_pct)) begin
         if (cmp_mode == 1) begin
           link = has[cmp_first_link] ? cmp_first_link : 1 - cmp_first_link;
+        end
+        else if (cmp_mode == 2) begin
+          link = has == 2'b11 ? rnd_range(RND_COMPOSER, 0, 1) : (has[0] ? 0 : 1);
         end
         else if (has == 2'b11) begin
           if (cmp_offer && !taken && ready[cmp_offer_link] !== 1'b1) begin
@@ -1242,6 +1278,7 @@ module cocoara_dsi_tb;
         ready_next = phy_eager[link];
         phy_idle[link]++;
       end
+      if (phy_prompt[link]) ready_next = 1'b1;
       phy_previous_clk_req[link] = clk_req;
       phy_ready[link] = ready_next;
       hs_ready_next[link] = ready_next;
@@ -1595,6 +1632,7 @@ module cocoara_dsi_tb;
 
       // no row written while the panel scans it
       if (scan_check[link] && scanned_during(link, y, burst_first_time[link], burst_last_time[link])) begin
+        scan_torn.push_back(r * 4096 + y);
         fail($sformatf("link %0d row %0d written while the panel scanned it (%0.1f to %0.1f ns)", link, y,
                        burst_first_time[link], burst_last_time[link]));
       end
@@ -1623,6 +1661,7 @@ module cocoara_dsi_tb;
       end
 
       // count the row
+      if (!duplicate) row_first_packet[r * 4096 + y] = sb_row_first_time[link];
       if (trace) $display("%0.1f ns trace link %0d rectangle %0d row %0d%s", $realtime, link, rects[r].ident, y,
                           continued ? " continued" : "");
       if (duplicate) begin
@@ -2603,6 +2642,331 @@ module cocoara_dsi_tb;
       check_irq("after drift and lock");
     endtask
 
+    // Release 2.1 and later keep IRQ_ENABLE bit 10, and earlier releases
+    // read it as 0, so the update-done bits are checked only where they exist
+    task automatic probe_update_done(output bit present);
+      bit [31:0] saved;
+      bit [31:0] value;
+      csr_rd(REG_IRQ_ENABLE, saved);
+      csr_wr(REG_IRQ_ENABLE, saved | 32'h400);
+      csr_rd(REG_IRQ_ENABLE, value);
+      csr_wr(REG_IRQ_ENABLE, saved);
+      present = value[10];
+      note(present ? "update-done bits present" : "no update-done bits in this release");
+    endtask
+
+    // Each row must start on the link within the guard's allowance of the
+    // first time it is both buffered and safe by the expected estimate. The
+    // allowance also covers rows that became safe in the same cycle and
+    // leave ahead of it, and the tracker's few cycles behind the TE pin.
+    task automatic watch_rows(int watched [$], real timeout, string what);
+      real safe_since [int];
+      bit closed [int];
+      real start;
+      real worst;
+      int open;
+      start = $realtime;
+      worst = 0.0;
+      open = watched.size();
+      while (open > 0 && $realtime - start < timeout) begin
+        foreach (watched[i]) begin
+          int r;
+          int link;
+          int y;
+          real allowance;
+          r = watched[i];
+          if (closed.exists(r)) continue;
+          link = rects[r].link;
+          y = rects[r].next_row;
+          allowance = real'(row_budget(r)) * core_period + SAFE_SLACK_NS + 8.0 * core_period;
+
+          // judge a sent row by its first packet
+          if (rects[r].received > 0) begin
+            int key;
+            key = r * 4096 + rects[r].y;
+            if (safe_since.exists(r) && row_first_packet.exists(key)) begin
+              real late;
+              late = row_first_packet[key] - safe_since[r];
+              if (late > worst) worst = late;
+              if (late > allowance) begin
+                fail($sformatf("%s: link %0d row %0d (line %0d of %0d) first sent %0.1f ns after it was buffered and safe, allowance %0.1f ns",
+                               what, link, rects[r].y, rects[r].y % reg_lines[link], reg_lines[link], late, allowance));
+              end
+            end
+            closed[r] = 1'b1;
+            open--;
+            continue;
+          end
+
+          // start the row's clock once it is buffered and safe
+          if (!safe_since.exists(r)) begin
+            if (rects[r].delivered > y - rects[r].y && row_safe_at(link, y, rects[r].guard, $realtime) == 1) begin
+              safe_since[r] = $realtime;
+            end
+            continue;
+          end
+
+          // fail a row still waiting past its allowance and its own packets
+          if ($realtime - safe_since[r] > allowance + 1000.0) begin
+            fail($sformatf("%s: link %0d row %0d (line %0d of %0d) buffered and safe since %0.1f ns, not sent %0.1f ns later (%s)",
+                           what, link, y, y % reg_lines[link], reg_lines[link], safe_since[r], $realtime - safe_since[r],
+                           estimate_text(link, $realtime)));
+            closed[r] = 1'b1;
+            open--;
+          end
+        end
+        #(10.0);
+      end
+      foreach (watched[i]) begin
+        if (!closed.exists(watched[i])) begin
+          fail($sformatf("%s: link %0d row %0d %s within %0.0f ns", what, rects[watched[i]].link, rects[watched[i]].next_row,
+                         rects[watched[i]].delivered == 0 ? "never buffered" : "never safe by the expected estimate", timeout));
+        end
+      end
+      note($sformatf("%s: latest first packet %0.1f ns after its row was buffered and safe", what, worst));
+    endtask
+
+    // start a panel, or move a running one to its new timing and line
+    task automatic panel_move(int link, real line_cycles, int lines, int te_line, int start_line);
+      if (!panel_run[link]) begin
+        panel_start(link, line_cycles, lines, te_line, start_line);
+        return;
+      end
+      panel_line_ns[link] = line_cycles * core_period;
+      panel_lines[link] = lines;
+      panel_te_line[link] = te_line;
+      panel_jump[link] = start_line;
+    endtask
+
+    // One-row rectangles at and above LINES, pushed in mid-frame on both
+    // links, seven on link 0 and two on link 1 at another phase. Rows 300
+    // and 1000 of link 0 and row 413 of link 1 are near the scan at the push
+    // and wait for it to pass, and the others are safe at once.
+    task automatic rows_past_lines_checks(int first);
+      int watched [$];
+      bit update_done;
+      watchdog_ns += 200000.0;
+      program_link(0, 229, 900, 10, 16, 8, 7, 256, OPCODES_RESET);
+      program_link(1, 229, 900, 110, 16, 8, 7, 256, OPCODES_RESET);
+      panel_move(0, 900, 229, 10, 8);
+      panel_move(1, 900, 229, 110, 108);
+      probe_update_done(update_done);
+      csr_wr(REG_IRQ_ENABLE, 32'h3FF);
+      set_ctrl(2'b11);
+      panel_te_enable = '{1'b1, 1'b1};
+      wait_valid(0, 20000.0);
+      wait_valid(1, 20000.0);
+
+      // push at line 80 of link 0 and line 180 of link 1
+      while (shadow_line(0, $realtime) != 80) #(100.0);
+      note($sformatf("rectangles pushed at lines %0d and %0d", shadow_line(0, $realtime), shadow_line(1, $realtime)));
+      for (int r = 0; r < rect_count; r++) begin
+        if (rects[r].group == first || rects[r].group == first + 1) watched.push_back(r);
+      end
+      fork
+        push_groups_mixed(first, first + 1);
+        watch_rows(watched, 60000.0, "rows past LINES");
+      join
+
+      // check that every slot is freed and the update reported done
+      wait_slots(0, 0, 10000.0);
+      if (update_done) csr_expect(REG_IRQ_STATUS, 32'hC00, 32'hC00, "UPDATE_DONE0 and UPDATE_DONE1 after every row was sent");
+      wait_pass_through_drained();
+      check_counts();
+      check_irq("after rows past LINES");
+    endtask
+
+    task automatic run_rows_past_lines();
+      bring_up();
+      pt_mode = 1;
+      rows_past_lines_checks(0);
+    endtask
+
+    function automatic int drift_case_since(int index);
+      return 31 + 16 * index;
+    endfunction
+
+    // One case of the drift run: a full row far from the scan and a
+    // one-group row two lines ahead of the estimate, at a count of lines
+    // since TE. The composer is held until the short row's word reaches
+    // the line banks 150 core cycles before the end of the estimate's line.
+    task automatic drift_case(int group, int since);
+      int a;
+      int b;
+      real line_end;
+      real release_at;
+      real delivered_at;
+      a = 0;
+      while (rects[a].group != group) a++;
+      b = a + 1;
+      line_end = shadow_accept[0] + real'(since + 1) * line_ns(0);
+      release_at = line_end - real'(150 + 256) * core_period;
+
+      // push a line ahead with the composer held
+      if (release_at - line_ns(0) > $realtime) #(release_at - line_ns(0) - $realtime);
+      cmp_idle_pct = 100;
+      push_rect(a);
+      push_rect(b);
+      csr_sync();
+      #(release_at - $realtime);
+      cmp_idle_pct = 0;
+
+      // note where the short row landed against the estimate and the panel
+      while (rects[b].delivered == 0 && $realtime - release_at < 2000.0) #(core_period);
+      delivered_at = $realtime;
+      note($sformatf("%0d lines since TE: row %0d buffered %0.0f core cycles before the end of line %0d, panel %0.2f lines ahead",
+                     since, rects[b].y, (line_end - delivered_at) / core_period, 20 + since,
+                     (delivered_at - shadow_accept[0]) / panel_line_ns[0] - (delivered_at - shadow_accept[0]) / line_ns(0)));
+    endtask
+
+    // A panel whose line is 0.97/128 shorter than LINE_TIME, with TE at its
+    // line 20 in every frame and a PHY that takes every word at once. No
+    // row may be written while the panel scans it.
+    task automatic drift_round_up_checks(int first);
+      int torn;
+      watchdog_ns += 800000.0;
+      torn = scan_torn.size();
+      phy_prompt[0] = 1'b1;
+      program_link(0, 200, 4000, 20, 8, 8, 7, 256, OPCODES_RESET);
+      panel_move(0, 4000.0 * (1.0 - 0.97 / 128.0), 200, 20, 18);
+      csr_wr(REG_IRQ_ENABLE, 32'h3FF);
+      set_ctrl(2'b01);
+      scan_check = 2'b01;
+      panel_te_enable[0] = 1'b1;
+      wait_valid(0, 20000.0);
+      for (int index = 0; index < 7; index++) drift_case(first + index, drift_case_since(index));
+      wait_traffic(200000.0, "drift cases");
+      phy_prompt[0] = 1'b0;
+
+      // name each torn row by its case
+      for (int i = torn; i < scan_torn.size(); i++) begin
+        int since;
+        since = drift_case_since(rects[scan_torn[i] / 4096].group - first);
+        fail($sformatf("drift: row %0d of the case at %0d lines since TE was written under the scan, so the drift term fell short of the panel's %0.2f-line lead (%0d >> %0d is %0d, rounded up %0d)",
+                       scan_torn[i] % 4096, since, since * 0.97 / 128.0, since, reg_drift_shift[0], since >> reg_drift_shift[0],
+                       (since + (1 << reg_drift_shift[0]) - 1) >> reg_drift_shift[0]));
+      end
+
+      // note when each short row left
+      for (int r = 0; r < rect_count; r++) begin
+        if (rects[r].group >= first && rects[r].w == 1 && row_first_packet.exists(r * 4096 + rects[r].y)) begin
+          note($sformatf("row %0d first sent at %0.1f ns, %0.2f lines after the push", rects[r].y,
+                         row_first_packet[r * 4096 + rects[r].y],
+                         (row_first_packet[r * 4096 + rects[r].y] - csr_raise_times[rects[r].push_id]) / line_ns(0)));
+        end
+      end
+      wait_pass_through_drained();
+      check_counts();
+      check_irq("after the drift cases");
+    endtask
+
+    task automatic run_drift_round_up();
+      bring_up();
+      pt_mode = 1;
+      drift_round_up_checks(0);
+    endtask
+
+    // One round of the composer run: a four-row rectangle loaded on each
+    // link, no TE, and a word offered in every cycle until both are
+    // buffered. TE sync is then turned off so that the rows leave and free
+    // their slots for the next round.
+    task automatic composer_round(int group);
+      real start;
+      int rows_before;
+      set_ctrl(2'b11);
+      cmp_idle_pct = 100;
+      push_group(group);
+      csr_sync();
+
+      // wait for both rectangles to load
+      start = $realtime;
+      while (cmp_ready !== 2'b11 && $realtime - start < 5000.0) #(core_period);
+      if (cmp_ready !== 2'b11) fail($sformatf("composer round %0d: cmp_ready %b after both rectangles were pushed", group, cmp_ready));
+      rows_before = sb_rows_started[0] + sb_rows_started[1];
+
+      // offer a word in every cycle
+      cmp_strict_words = 0;
+      cmp_first_take = -1;
+      cmp_last_take = -1;
+      cmp_other_run = '{0, 0};
+      cmp_strict = 1'b1;
+      cmp_idle_pct = 0;
+      start = $realtime;
+      while (!composer_idle() && $realtime - start < 20000.0) #(10.0);
+      cmp_strict = 1'b0;
+      if (cmp_strict_words != 2040) begin
+        fail($sformatf("composer round %0d: %0d of 2040 words taken", group, cmp_strict_words));
+      end
+      else if (cmp_last_take - cmp_first_take + 1 != 2040) begin
+        fail($sformatf("composer round %0d: 2040 words took %0d cycles", group, cmp_last_take - cmp_first_take + 1));
+      end
+      if (sb_rows_started[0] + sb_rows_started[1] != rows_before) fail("rows sent with TE sync on and no TE");
+
+      // let the rows leave
+      set_ctrl(2'b00);
+      wait_traffic(100000.0, $sformatf("composer round %0d", group));
+    endtask
+
+    // Both links with TE sync on and no TE, each with four full rows loaded,
+    // and a composer that picks its link at random in every cycle. Each half
+    // holds 1,024 words, so all 1,020 words of a link have room. The rounds
+    // go on until a link's last word has been offered three times after an
+    // odd number of the other link's words.
+    task automatic composer_ready_checks(int first);
+      int round;
+      watchdog_ns += 400000.0;
+      for (int l = 0; l < 2; l++) begin
+        program_link(l, 1812, 4000, 0, 16, 8, 7, 256, OPCODES_RESET);
+      end
+      csr_wr(REG_IRQ_ENABLE, 32'h3FF);
+      scan_check = 2'b00;
+      cmp_mode = 2;
+      cmp_last_word_trials = 0;
+      round = 0;
+      while (cmp_last_word_trials < 3 && group_size(first + round) == 2 && error_count < error_limit) begin
+        composer_round(first + round);
+        round++;
+      end
+      note($sformatf("%0d rounds of 2040 words, a link's last word offered %0d times after an odd run of the other's",
+                     round, cmp_last_word_trials));
+      if (cmp_last_word_trials < 3) fail($sformatf("a link's last word met the other link's words only %0d times", cmp_last_word_trials));
+      cmp_mode = 0;
+      wait_pass_through_drained();
+      check_counts();
+      check_irq("after the composer rounds");
+    endtask
+
+    task automatic run_composer_ready();
+      bring_up();
+      pt_mode = 1;
+      composer_ready_checks(0);
+    endtask
+
+    function automatic int group_size(int group);
+      int count;
+      count = 0;
+      for (int r = 0; r < rect_count; r++) begin
+        if (rects[r].group == group) count++;
+      end
+      return count;
+    endfunction
+
+    // The design files hold no more runs, so te_faults and te_drift_lock
+    // carry the checks of the three runs above after their own, from a core
+    // reset, with the rectangles of their case files from group 10 on. The
+    // panels send no TE until a check starts them again.
+    task automatic carry_checks(string name, int first);
+      wait_traffic(20000.0, $sformatf("traffic before the %s checks", name));
+      csr_sync();
+      panel_te_enable = '{1'b0, 1'b0};
+      reset_pulse(PIN_CORE, $realtime, 60.0);
+      #(20 * core_period);
+      note($sformatf("core reset for the %s checks", name));
+      if (name == "rows_past_lines") rows_past_lines_checks(first);
+      if (name == "drift_round_up") drift_round_up_checks(first);
+      if (name == "composer_ready") composer_ready_checks(first);
+    endtask
+
     task automatic run_formats();
       bring_up();
       pt_mode = 1;
@@ -3278,9 +3642,10 @@ module cocoara_dsi_tb;
     end
   end
 
+  // The checks that a run may carry raise its limit as they start.
   initial begin : watchdog
     wait (settings_ready);
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns) #(watchdog_ns - $realtime);
     bench.fail($sformatf("watchdog expired at %0.0f ns", watchdog_ns));
     $display("FIGURE cycles %0d", core_cycles);
     $finish;
@@ -3305,8 +3670,18 @@ module cocoara_dsi_tb;
     else if (test_name == "rst_core") bench.run_rst_core();
     else if (test_name == "rst_ppi") bench.run_rst_ppi();
     else if (test_name == "rst_reg_pt") bench.run_rst_reg_pt();
-    else if (test_name == "te_faults") bench.run_te_faults();
-    else if (test_name == "te_drift_lock") bench.run_te_drift_lock();
+    else if (test_name == "te_faults") begin
+      bench.run_te_faults();
+      bench.carry_checks("composer_ready", 10);
+    end
+    else if (test_name == "te_drift_lock") begin
+      bench.run_te_drift_lock();
+      bench.carry_checks("rows_past_lines", 10);
+      bench.carry_checks("drift_round_up", 12);
+    end
+    else if (test_name == "rows_past_lines") bench.run_rows_past_lines();
+    else if (test_name == "drift_round_up") bench.run_drift_round_up();
+    else if (test_name == "composer_ready") bench.run_composer_ready();
     else if (test_name == "formats") bench.run_formats();
     else if (test_name == "dcs") bench.run_dcs();
     else if (test_name == "order") bench.run_order();
