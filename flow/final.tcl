@@ -6,6 +6,11 @@ open_corner_stage 5_2_eco
 set ::clock_tree_built 1
 read_constraints
 
+# Remove the pin keepouts, which only steer the router
+if {[info exists pin_access_depth]} {
+  remove_pin_access_keepouts
+}
+
 # Write the database and the DEF ahead of extraction, which drops the router's patches
 save_stage 6_final 1
 

@@ -7,6 +7,11 @@ set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use_cells
 
+# Keep the layer above each pin free where a level asks for it
+if {[info exists pin_access_depth]} {
+  add_pin_access_keepouts $pin_access_depth
+}
+
 # Route signals on M2 to M7 and the clock trunks on M4 to M7
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 foreach {layer adjustment} $route_adjustments {

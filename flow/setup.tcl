@@ -139,6 +139,61 @@ proc design_block {} {
   return [ord::get_db_block]
 }
 
+# Keep signal wiring off the layer above each block pin, from the die edge to $depth um inside, so that a top's
+# router can reach every pin from above. The obstructions hold through routing and the hold ECO, and the final stage
+# removes them.
+proc add_pin_access_keepouts {depth} {
+  set block [design_block]
+  set tech [[ord::get_db] getTech]
+  set reach [expr {round($depth * [$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] == "POWER" || [$bterm getSigType] == "GROUND"} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set above [$tech findRoutingLayer [expr {[[$box getTechLayer] getRoutingLevel] + 1}]]
+        if {$above == "NULL"} {
+          continue
+        }
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        if {$y0 <= [$die yMin]} {
+          set y1 [expr {[$die yMin] + $reach}]
+        } elseif {$y1 >= [$die yMax]} {
+          set y0 [expr {[$die yMax] - $reach}]
+        } elseif {$x0 <= [$die xMin]} {
+          set x1 [expr {[$die xMin] + $reach}]
+        } elseif {$x1 >= [$die xMax]} {
+          set x0 [expr {[$die xMax] - $reach}]
+        } else {
+          continue
+        }
+        odb::dbObstruction_create $block $above $x0 $y0 $x1 $y1
+        incr count
+      }
+    }
+  }
+  puts "pins: $count keepouts above the block pins, $depth um deep"
+}
+
+proc remove_pin_access_keepouts {} {
+  set die [[design_block] getDieArea]
+  set count 0
+  foreach obstruction [[design_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= [$die xMin] || [$box yMin] <= [$die yMin] || [$box xMax] >= [$die xMax] || [$box yMax] >= [$die yMax]} {
+      odb::dbObstruction_destroy $obstruction
+      incr count
+    }
+  }
+  puts "pins: $count keepouts removed"
+}
+
 proc microns {dbu} {
   return [expr {double($dbu) / [[design_block] getDbUnitsPerMicron]}]
 }
