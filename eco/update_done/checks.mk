@@ -6,7 +6,7 @@ update_done_checks_default_goal := $(.DEFAULT_GOAL)
 # The checks run from links of their own, so that they can run beside the grade's
 UPDATE_DONE_CHECKS = $(UPDATE_DONE_DIR)/checks
 UPDATE_DONE_FINAL = $(UPDATE_DONE_LAYOUT)/6_final
-UPDATE_DONE_SETTINGS = grades/1ghz/settings.tcl
+UPDATE_DONE_SETTINGS = eco/update_done/settings.tcl
 UPDATE_DONE_FUNC_SDC = constraints/1ghz/func.sdc
 UPDATE_DONE_SHIFT_SDC = constraints/1ghz/shift.sdc
 UPDATE_DONE_PERIOD_NS = 1.0

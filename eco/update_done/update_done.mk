@@ -50,7 +50,8 @@ UPDATE_DONE_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(UPDATE_DONE_SYNTH_DI
   SYNTH_SDC_FILES="constraints/1ghz/func.sdc constraints/func.sdc" SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT) \
   LAYOUT_DIR=$(UPDATE_DONE_LAYOUT) DESIGN_SDC=constraints/1ghz/flow.sdc FUNC_SDC=constraints/1ghz/func.sdc \
   SHIFT_SDC=constraints/1ghz/shift.sdc \
-  DESIGN_SDC_FILES="$(GRADE_SDC_FILES)" LAYOUT_SETTINGS=grades/1ghz/settings.tcl LIMITS_FILE=$(UPDATE_DONE_LIMITS) \
+  DESIGN_SDC_FILES="$(GRADE_SDC_FILES)" LAYOUT_SETTINGS=eco/update_done/settings.tcl \
+  LAYOUT_SETTINGS_BASE=grades/1ghz/settings.tcl LIMITS_FILE=$(UPDATE_DONE_LIMITS) \
   LAYOUT_PINS_SCRIPT=pins_copy LAYOUT_PINS_INPUTS=views/$(TOP).lef \
   RTL="$$(xargs < $(UPDATE_DONE_SRC)/rtl.list)"
 
