@@ -37,6 +37,9 @@ set pass_box_channel 2
 # The pass-through stands in a pin channel, so there is no band below the bank row for the clock buffers to keep out
 # of
 set pass_band_pattern {}
+# A small root buffer keeps the clock pins' load low, since the timing models assume a sharp edge there and the
+# ppi_clk root that the tree builder sized put the one-instance top's link output 10.5 ps beyond it
+set clock_root_buffer BUFx4f_ASAP7_75t_SL
 
 # Spare cells
 # About 1% of the cells, placed after the utilization count: four NAND2 and four NOR2 a group beside the inverters,
