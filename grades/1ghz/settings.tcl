@@ -28,3 +28,13 @@ set spare_open_area [expr {$frozen_sites * 0.054 * $frozen_rows * 0.270
   - ($bank_row_span + 2 * $macro_halo) * (84.0 + $macro_halo + $spare_band_depth)
   - 2 * (8.36 + $macro_halo) * (42.0 + $macro_halo) - (16.72 + $macro_halo) * (21.6 + $macro_halo)}]
 set spare_pitch [expr {sqrt($spare_open_area / $spare_group_count)}]
+
+# Placement
+# The inputs are buffered before the first repair and the buffers stay beside their pins, since the timing model of
+# a layout without them read port paths more than 10 ps away from the block's netlist in a one-instance top
+set buffer_inputs_first 1
+
+# Routing
+# Keep the router off the layer above the block pins, since a top's router found no access to a south pin under an
+# M6 wire of the block (DRT-0073)
+set pin_access_depth 0.5
