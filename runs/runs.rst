@@ -397,3 +397,23 @@ give the causes and fixes.
      - 0
      - 49,975
      - 7,983
+   * - `Four RTL mends <mends.rst>`_: every level laid out again, clean sign-off of the six levels
+     - 4eb01f3
+     - GDS, whole sign-off of the six levels and own checks from a clean checkout, SIGNOFF PASS at all six; release 2.0's one-instance top failed after it
+     - 0 (+21.5 to +94.8)
+     - 0
+     - +1.0 to +5.7
+     - 527 to 2,596 gcells
+     - 0
+     - 49,598 to 52,216
+     - 7,994 to 8,215
+   * - `Four RTL mends <mends.rst>`_: the grade laid out again with inputs buffered at their pins and keepouts above them
+     - 92ed2f9
+     - GDS, sign-off of the grade with --record, SIGNOFF PASS; own checks and one-instance top passed
+     - 0 (+21.7)
+     - 0
+     - +5.8
+     - 895 gcells
+     - 0
+     - 50,750
+     - 8,064
