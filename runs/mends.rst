@@ -262,6 +262,10 @@ shifted, 25 four-state checks and 480 spares in 40 groups. The trial's
 one-instance top, on a layout and views equal to these, read every port path
 within 9.4 ps.
 
+Release 2.1's whole sign-off ran again on the same build at 92ed2f9, since
+its ``[frozen]`` table reads the grade's DEF: SIGNOFF PASS, 30 checks passed,
+and every figure that it recorded equal to the clean run's.
+
 Not run or open
 ---------------
 
