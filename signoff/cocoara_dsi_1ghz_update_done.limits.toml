@@ -1,4 +1,4 @@
-# Cocoara-DSI limits, release 2.1: the 1 GHz grade with the update-done interrupt, made in metal only
+# Cocoara-DSI limits, release 2.1: the 1 GHz grade with the update-done interrupt, in release 2.0's outline, pins and bumps
 kind = "block"
 kit = "asap7"
 
