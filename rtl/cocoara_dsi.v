@@ -69,6 +69,7 @@ module cocoara_dsi #(
   wire [1:0] te_sync_en;
   wire [11:0] lines0;
   wire [11:0] lines1;
+  wire [1:0] lines_write;
   wire [15:0] line_time0;
   wire [15:0] line_time1;
   wire [11:0] te_line0;
@@ -275,6 +276,7 @@ module cocoara_dsi #(
     .te_sync_en(te_sync_en),
     .lines0(lines0),
     .lines1(lines1),
+    .lines_write(lines_write),
     .line_time0(line_time0),
     .line_time1(line_time1),
     .te_line0(te_line0),
@@ -436,6 +438,7 @@ module cocoara_dsi #(
     .line_time1(line_time1),
     .lines0(lines0),
     .lines1(lines1),
+    .lines_write(lines_write),
     .est_valid(est_valid),
     .s_ahead0(s_ahead0),
     .s_ahead1(s_ahead1),

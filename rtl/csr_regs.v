@@ -15,6 +15,7 @@ module csr_regs #(
   output [1:0] te_sync_en,
   output [11:0] lines0,
   output [11:0] lines1,
+  output [1:0] lines_write,
   output [15:0] line_time0,
   output [15:0] line_time1,
   output [11:0] te_line0,
@@ -100,6 +101,7 @@ module csr_regs #(
   reg [1:0] ctrl;
   reg [9:0] irq_enable;
   wire [23:0] lines;
+  wire [1:0] lines_strobe;
   wire [31:0] line_time;
   wire [23:0] te_line;
   wire [23:0] te_window;
@@ -208,6 +210,7 @@ module csr_regs #(
 
       assign link_write = write_strobe & link_hit & (access_word[5] == n);
       assign lines[12*n +: 12] = lines_value;
+      assign lines_strobe[n] = link_write & (access_word[4:0] == REG_LINES);
       assign line_time[16*n +: 16] = line_time_value;
       assign te_line[12*n +: 12] = te_line_value;
       assign te_window[12*n +: 12] = te_window_value;
@@ -218,7 +221,7 @@ module csr_regs #(
 
       clock_gate u_lines_gate (
         .clk(clk),
-        .enable(!rst_n | (link_write & (access_word[4:0] == REG_LINES))),
+        .enable(!rst_n | lines_strobe[n]),
         .test_enable(scan_en),
         .gated_clk(lines_clk)
       );
@@ -494,6 +497,8 @@ module csr_regs #(
   assign te_sync_en = ctrl;
   assign lines0 = lines[11:0];
   assign lines1 = lines[23:12];
+  // A LINES write, in the cycle before the new value shows
+  assign lines_write = lines_strobe;
   assign line_time0 = line_time[15:0];
   assign line_time1 = line_time[31:16];
   assign te_line0 = te_line[11:0];

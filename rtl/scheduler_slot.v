@@ -21,6 +21,7 @@ module scheduler_slot #(
   input [3:0] load_offset,
   input [SLOTS-1:0] load_blockers,
   input guard_write,
+  input guard_fresh,
   input [13:0] guard_term,
   input [10:0] guard_row,
   output overlap,
@@ -34,6 +35,7 @@ module scheduler_slot #(
   input [12:0] hi_limit1,
   input [11:0] lines0,
   input [11:0] lines1,
+  input [1:0] lines_write,
 
   // events
   input [1:0] pick_open,
@@ -59,7 +61,9 @@ module scheduler_slot #(
   output [63:0] issue,
   output reg [8:0] words,
   output reg [10:0] rows,
-  output reg sent_waiting
+  output reg sent_waiting,
+  output replace,
+  output [13:0] term_base
 );
 
   localparam [4:0] ID = INDEX;
@@ -81,6 +85,7 @@ module scheduler_slot #(
   reg [10:0] sent_count;
   reg [9:0] addr;
   reg [SLOTS-1:0] blockers;
+  reg stale;
 
   wire slot_clk;
   wire here_done;
@@ -88,6 +93,7 @@ module scheduler_slot #(
   wire here_free;
   wire here_last;
   wire clear;
+  wire relines;
   wire update;
   wire offered;
   wire [10:0] buffered_up;
@@ -129,13 +135,14 @@ module scheduler_slot #(
   assign here_free = (fill_free[0] & (fill_free_slot0 == ID)) | (fill_free[1] & (fill_free_slot1 == ID));
   assign here_last = (fill_free[0] & fill_free_last[0] & (fill_free_slot0 == ID)) | (fill_free[1] & fill_free_last[1] & (fill_free_slot1 == ID));
   assign clear = |(blockers & finished);
+  assign relines = link ? lines_write[1] : lines_write[0];
 
   // Gate the slot clock to cycles that change the slot
   // The gate opens for every candidate whose link may pick, not only for the
   // pick itself, because the round-robin result arrives too late for the
   // gate's enable.
   assign offered = candidate & (link ? pick_open[1] : pick_open[0]);
-  assign update = load | guard_write | offered | here_done | here_sent | here_free | clear | ~rst_n;
+  assign update = load | guard_write | offered | here_done | here_sent | here_free | clear | relines | ~rst_n;
 
   // Step the counters from registered values only
   assign buffered_up = buffered + 11'd1;
@@ -160,6 +167,7 @@ module scheduler_slot #(
       has_row <= 1'b0;
       sent_waiting <= 1'b0;
       blockers <= {SLOTS{1'b0}};
+      stale <= 1'b0;
     end
     else if (load) begin
       busy <= 1'b1;
@@ -169,10 +177,19 @@ module scheduler_slot #(
       has_row <= 1'b0;
       sent_waiting <= 1'b0;
       blockers <= load_blockers;
+      stale <= 1'b0;
     end
     else begin
       if (guard_write) begin
         guard_done <= 1'b1;
+      end
+      // The row's place is stale from a LINES write of this link until a
+      // place formed wholly after that write is taken
+      if (guard_write) begin
+        stale <= ~guard_fresh;
+      end
+      else if (relines & busy) begin
+        stale <= 1'b1;
       end
       if (pick) begin
         issued_all <= last_row;
@@ -225,7 +242,7 @@ module scheduler_slot #(
       if (pick) begin
         y <= y + 11'd1;
         frame_row <= frame_wrap ? 11'd0 : frame_row_up[10:0];
-        ahead_term <= frame_wrap ? ahead_term - {3'b000, frame_row} : ahead_term + 14'd1;
+        ahead_term <= frame_wrap ? term_base : ahead_term + 14'd1;
         last_row <= (y + 11'd1 == y_end);
         addr <= addr + {1'b0, words};
       end
@@ -264,7 +281,9 @@ module scheduler_slot #(
 
   // Step the row's place in the frame
   // frame_row holds y mod lines from the load on, so that both it and the
-  // scan lie inside one frame. A LINES below the row wraps it at the next pick.
+  // scan lie inside one frame. A LINES write makes the place stale; the
+  // scheduler then forms it again from the next row y, and the slot offers no
+  // row until it has.
   assign frame_row_up = {1'b0, frame_row} + 12'd1;
   assign frame_wrap = (frame_row_up >= n);
 
@@ -306,7 +325,12 @@ module scheduler_slot #(
   assign safe = ~sync | (valid & (ahead ? ((past_guard >= 15'sd0) & (limit >= 15'sd0)) : ((wrap_guard >= 15'sd0) & (wrap_limit >= 15'sd0))));
 
   // Offer the next row
-  assign candidate = busy & guard_done & has_row & ~issued_all & ~|blockers & safe;
+  assign candidate = busy & guard_done & has_row & ~issued_all & ~|blockers & ~stale & safe;
+
+  // Ask for the place again, and give the scheduler ahead_term less the
+  // place, which is -(guard + 1), to add to the new place
+  assign replace = busy & stale & ~issued_all;
+  assign term_base = ahead_term - {3'b000, frame_row};
   assign done_issuing = ~busy | issued_all;
   assign issue = {y, addr, words, offset, fmt, x, w, y_end};
 

@@ -22,6 +22,7 @@ module write_scheduler #(
   input [15:0] line_time1,
   input [11:0] lines0,
   input [11:0] lines1,
+  input [1:0] lines_write,
 
   // trackers
   input [1:0] est_valid,
@@ -104,6 +105,11 @@ module write_scheduler #(
   reg [10:0] frame_row;
   reg [21:0] frame_step;
   reg [3:0] frame_count;
+  reg frame_dirty;
+  reg replace_busy;
+  reg replace_run;
+  reg replace_link;
+  reg [SLOTS-1:0] replace_target;
 
   reg issue_valid0;
   reg issue_valid1;
@@ -140,6 +146,19 @@ module write_scheduler #(
   wire [11:0] guard;
   wire [13:0] guard_term;
   wire [11:0] load_lines;
+  wire [SLOTS-1:0] replace;
+  wire [SLOTS*14-1:0] term_base;
+  wire [SLOTS-1:0] replace_below;
+  wire [SLOTS-1:0] replace_first;
+  wire replace_start;
+  wire replace_write;
+  wire replace_wanted;
+  wire [10:0] replace_y;
+  wire [13:0] replace_base;
+  wire [11:0] replace_lines;
+  wire [13:0] term_add;
+  wire frame_link;
+  wire guard_fresh;
   reg [4:0] first_free_index;
   reg [4:0] grant0_index;
   reg [4:0] grant1_index;
@@ -153,7 +172,7 @@ module write_scheduler #(
   // Choose the link to load, alternating when both wait
   assign want0 = rq_head_valid[0] & (used0 < LINK_MAX);
   assign want1 = rq_head_valid[1] & (used1 < LINK_MAX);
-  assign rq_pop_req = (load_state == LOAD_IDLE) & free_below[SLOTS-1] & (want0 | want1);
+  assign rq_pop_req = (load_state == LOAD_IDLE) & ~replace_busy & ~replace_wanted & free_below[SLOTS-1] & (want0 | want1);
   assign rq_pop_link = want1 & (~want0 | load_prefer);
 
   // Ignore the descriptor's reserved bits
@@ -184,9 +203,19 @@ module write_scheduler #(
 
   assign place = (load_state == LOAD_PLACE);
   assign slot_load = load_target & {SLOTS{place}};
-  assign slot_guard = load_target & {SLOTS{(load_state == LOAD_GUARD) & divider_done}};
-  assign guard_term = {3'b000, frame_row} - {2'b00, guard} - 14'd1;
+  assign slot_guard = (load_target & {SLOTS{(load_state == LOAD_GUARD) & divider_done}}) |
+    (replace_target & {SLOTS{replace_write}});
   assign load_lines = load_link ? lines1 : lines0;
+
+  // ahead_term = frame_row - guard - 1: at a load the guard is the divider's,
+  // and at a new place the slot's own, -(guard + 1) being its term_base
+  assign term_add = replace_busy ? replace_base : ~{2'b00, guard};
+  assign guard_term = {3'b000, frame_row} + term_add;
+
+  // A place is fresh when no LINES write of its link came at or after the
+  // cycle in which its reduction took LINES
+  assign frame_link = replace_busy ? replace_link : load_link;
+  assign guard_fresh = ~frame_dirty & ~(frame_link ? lines_write[1] : lines_write[0]);
 
   // Load one descriptor at a time
   always @(posedge clk) begin
@@ -242,7 +271,65 @@ module write_scheduler #(
     end
   end
 
-  // Reduce the first row modulo LINES beside the divider
+  // Place a loaded slot's row again after a LINES write of its link
+  // A slot whose place is stale asks for a new one. While the loader is idle,
+  // the lowest such slot is chosen, its next row is reduced modulo the LINES
+  // now in force, and the result is written as at a load. Descriptors wait
+  // meanwhile; the slot offers no row until a fresh place is written.
+  prefix_or #(
+    .WIDTH(SLOTS)
+  ) u_replace_below (
+    .in(replace),
+    .out(replace_below)
+  );
+
+  assign replace_wanted = replace_below[SLOTS-1];
+  assign replace_first = replace & ~{replace_below[SLOTS-2:0], 1'b0};
+  assign replace_start = (load_state == LOAD_IDLE) & ~replace_busy & replace_wanted;
+  assign replace_write = replace_run & (frame_count == 4'd0);
+
+  generate
+    for (b = 0; b < 11; b = b + 1) begin : replace_row_bit
+      wire [SLOTS-1:0] column;
+      for (i = 0; i < SLOTS; i = i + 1) begin : gather
+        assign column[i] = issue[i*64 + 53 + b];
+      end
+      assign replace_y[b] = |(column & replace_target);
+    end
+    for (b = 0; b < 14; b = b + 1) begin : replace_base_bit
+      wire [SLOTS-1:0] column;
+      for (i = 0; i < SLOTS; i = i + 1) begin : gather
+        assign column[i] = term_base[i*14 + b];
+      end
+      assign replace_base[b] = |(column & replace_target);
+    end
+  endgenerate
+
+  assign replace_lines = replace_link ? lines1 : lines0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      replace_busy <= 1'b0;
+      replace_run <= 1'b0;
+      replace_link <= 1'b0;
+      replace_target <= {SLOTS{1'b0}};
+    end
+    else if (replace_start) begin
+      replace_busy <= 1'b1;
+      replace_run <= 1'b0;
+      replace_link <= |(replace_first & slot_link);
+      replace_target <= replace_first;
+    end
+    else if (replace_write) begin
+      replace_busy <= 1'b0;
+      replace_run <= 1'b0;
+    end
+    else if (replace_busy) begin
+      replace_run <= 1'b1;
+    end
+  end
+
+  // Reduce the row modulo LINES, beside the divider at a load
   // One compare and subtract of LINES << k for k from 10 down to 0 takes
   // 11 cycles, fewer than the divider's 19.
   always @(posedge clk) begin
@@ -250,18 +337,31 @@ module write_scheduler #(
       frame_row <= 11'd0;
       frame_step <= 22'd0;
       frame_count <= 4'd0;
+      frame_dirty <= 1'b0;
     end
     else if (place) begin
       frame_row <= load_y;
       frame_step <= {load_lines, 10'd0};
       frame_count <= 4'd11;
+      frame_dirty <= load_link ? lines_write[1] : lines_write[0];
     end
-    else if (frame_count != 4'd0) begin
-      if ({11'd0, frame_row} >= frame_step) begin
-        frame_row <= frame_row - frame_step[10:0];
+    else if (replace_busy & ~replace_run) begin
+      frame_row <= replace_y;
+      frame_step <= {replace_lines, 10'd0};
+      frame_count <= 4'd11;
+      frame_dirty <= replace_link ? lines_write[1] : lines_write[0];
+    end
+    else begin
+      if (frame_count != 4'd0) begin
+        if ({11'd0, frame_row} >= frame_step) begin
+          frame_row <= frame_row - frame_step[10:0];
+        end
+        frame_step <= {1'b0, frame_step[21:1]};
+        frame_count <= frame_count - 4'd1;
       end
-      frame_step <= {1'b0, frame_step[21:1]};
-      frame_count <= frame_count - 4'd1;
+      if (frame_link ? lines_write[1] : lines_write[0]) begin
+        frame_dirty <= 1'b1;
+      end
     end
   end
 
@@ -321,6 +421,7 @@ module write_scheduler #(
         .load_offset(load_offset),
         .load_blockers(overlap),
         .guard_write(slot_guard[i]),
+        .guard_fresh(guard_fresh),
         .guard_term(guard_term),
         .guard_row(frame_row),
         .overlap(overlap[i]),
@@ -332,6 +433,7 @@ module write_scheduler #(
         .hi_limit1(hi_limit1),
         .lines0(lines0),
         .lines1(lines1),
+        .lines_write(lines_write),
         .pick_open({pick_open1, pick_open0}),
         .pick(pick[i]),
         .finished(finished),
@@ -353,7 +455,9 @@ module write_scheduler #(
         .issue(issue[i*64 +: 64]),
         .words(fill_slot_words[i*9 +: 9]),
         .rows(fill_slot_rows[i*11 +: 11]),
-        .sent_waiting(fill_slot_sent[i])
+        .sent_waiting(fill_slot_sent[i]),
+        .replace(replace[i]),
+        .term_base(term_base[i*14 +: 14])
       );
     end
   endgenerate

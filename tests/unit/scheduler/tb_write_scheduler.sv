@@ -89,6 +89,7 @@ module tb_write_scheduler #(
     .line_time1(16'(LINE_TIME)),
     .lines0(12'(LINES)),
     .lines1(12'(LINES)),
+    .lines_write(2'b00),
     .est_valid(est_valid),
     .s_ahead0(s_ahead[0]),
     .s_ahead1(s_ahead[1]),
