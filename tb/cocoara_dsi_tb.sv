@@ -277,6 +277,10 @@ module cocoara_dsi_tb;
   bit [1:0] reg_ctrl = 2'b00;
   bit [31:0] irq_expected = 32'h0;
 
+  // LINES written since the last core reset, and when each took effect
+  real lines_from [2][$];
+  int lines_value [2][$];
+
   real shadow_accept [2] = '{-1.0, -1.0};
   real shadow_accept_before [2] = '{-1.0, -1.0};
   real sync_on_time [2] = '{0.0, 0.0};
@@ -768,9 +772,45 @@ module cocoara_dsi_tb;
     endfunction
 
     function automatic int shadow_line(int link, real now);
-      int lines_passed;
-      lines_passed = int'($floor((now - shadow_accept[link]) / line_ns(link)));
-      return (reg_te_line[link] + lines_passed) % reg_lines[link];
+      return estimate_line(link, shadow_accept[link], now);
+    endfunction
+
+    // LINES in force at time t
+    function automatic int lines_at(int link, real t);
+      for (int i = lines_value[link].size() - 1; i >= 0; i--) begin
+        if (lines_from[link][i] <= t) return lines_value[link][i];
+      end
+      return 1812;
+    endfunction
+
+    // Line of the estimate at time t from a TE accepted at time accept. At
+    // each line end the estimate goes to 0 when the next line is at or
+    // above the LINES in force then, so a LINES write acts from the next
+    // line end on, and a line above the new LINES wraps there.
+    function automatic int estimate_line(int link, real accept, real t);
+      int ends;
+      int done;
+      int s;
+      ends = int'($floor((t - accept) / line_ns(link)));
+      s = reg_te_line[link];
+      done = 0;
+      for (int i = -1; i < lines_value[link].size() && done < ends; i++) begin
+        int lines;
+        int last;
+        int count;
+        lines = i < 0 ? 1812 : lines_value[link][i];
+        last = ends;
+        if (i + 1 < lines_value[link].size()) begin
+          last = int'($ceil((lines_from[link][i + 1] - accept) / line_ns(link))) - 1;
+          if (last > ends) last = ends;
+        end
+        count = last - done;
+        if (count > 0) begin
+          s = s >= lines ? (count - 1) % lines : (s + count) % lines;
+          done = last;
+        end
+      end
+      return s;
     endfunction
 
     function automatic int circular_distance(int a, int b, int lines);
@@ -814,6 +854,7 @@ module cocoara_dsi_tb;
       real accept;
       int since;
       int s;
+      int lines;
       int drift;
       int d;
       if (t < sync_on_time[link]) return -1;
@@ -822,11 +863,12 @@ module cocoara_dsi_tb;
       if (shadow_invalid[link] > accept && shadow_invalid[link] <= t) return 0;
       if (t >= accept + missing_ns(link)) return 0;
       since = int'($floor((t - accept) / line_ns(link)));
-      s = (reg_te_line[link] + since) % reg_lines[link];
+      s = estimate_line(link, accept, t);
+      lines = lines_at(link, t);
       if (since > 4095) since = 4095;
       drift = (since + (1 << reg_drift_shift[link]) - 1) >> reg_drift_shift[link];
-      d = ((y - s - drift) % reg_lines[link] + reg_lines[link]) % reg_lines[link];
-      return guard < d && d < reg_lines[link] - reg_margin_base[link] - 2 * drift;
+      d = ((y - s - drift) % lines + lines) % lines;
+      return guard < d && d < lines - reg_margin_base[link] - 2 * drift;
     endfunction
 
     function automatic string estimate_text(int link, real t);
@@ -835,8 +877,7 @@ module cocoara_dsi_tb;
       accept = t >= shadow_accept[link] ? shadow_accept[link] : shadow_accept_before[link];
       if (accept < 0.0) return "no TE";
       since = int'($floor((t - accept) / line_ns(link)));
-      return $sformatf("TE at %0.1f ns, estimate %0d, %0d lines since TE", accept,
-                       (reg_te_line[link] + since) % reg_lines[link], since);
+      return $sformatf("TE at %0.1f ns, estimate %0d, %0d lines since TE", accept, estimate_line(link, accept, t), since);
     endfunction
 
     // The row was issued after its push and at most the guard's allowance
@@ -1780,6 +1821,8 @@ module cocoara_dsi_tb;
         pushes[l] = 0;
         dcs_pushes[l] = 0;
         reg_lines[l] = 1812;
+        lines_from[l].delete();
+        lines_value[l].delete();
         reg_line_time[l] = 4000;
         reg_te_line[l] = 0;
         reg_te_window[l] = 16;
@@ -1880,14 +1923,13 @@ module cocoara_dsi_tb;
 
     task automatic program_link(int link, int lines, int line_time, int te_line, int te_window,
                                 int margin_base, int drift_shift, int latency, bit [31:0] opcodes);
-      csr_wr(link_reg(link, LINES), lines);
+      set_lines(link, lines);
       csr_wr(link_reg(link, LINE_TIME), line_time);
       csr_wr(link_reg(link, TE_LINE), te_line);
       csr_wr(link_reg(link, TE_WINDOW), te_window);
       csr_wr(link_reg(link, MARGIN), margin_base | drift_shift << 16);
       csr_wr(link_reg(link, LATENCY), latency);
       csr_wr(link_reg(link, OPCODES), opcodes);
-      reg_lines[link] = lines;
       reg_line_time[link] = line_time;
       reg_te_line[link] = te_line;
       reg_te_window[link] = te_window;
@@ -1895,6 +1937,16 @@ module cocoara_dsi_tb;
       reg_margin_base[link] = margin_base;
       reg_drift_shift[link] = drift_shift;
       reg_latency[link] = latency;
+    endtask
+
+    // The estimate takes the new LINES from the acknowledge, by which the
+    // write has taken effect, so a line end during the access may be judged
+    // with either value.
+    task automatic set_lines(int link, int lines);
+      csr_wr(link_reg(link, LINES), lines);
+      reg_lines[link] = lines;
+      lines_from[link].push_back($realtime);
+      lines_value[link].push_back(lines);
     endtask
 
     // Rows count as unchecked from before a write that turns TE sync off
