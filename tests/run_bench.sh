@@ -28,7 +28,8 @@ mkdir -p "$BUILD"
 
 # design files
 if [ -n "${BENCH_DUT:-}" ]; then
-  read -r -a DUT_FILES <<< "$BENCH_DUT"
+  # names may be separated by spaces or newlines, as ls prints them
+  read -r -d '' -a DUT_FILES <<< "$BENCH_DUT"
 else
   DUT_FILES=(rtl/*.v)
 fi
