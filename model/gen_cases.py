@@ -126,8 +126,8 @@ def te_faults():
     # full rows around the late TE
     case.add(3, 0, 0, 272, 26, 6, m.RGB101010)
     case.add(3, 0, 0, 272, 0, 6, m.RGB888)
-    # the composer rounds that this run carries after its own checks
-    add_composer_ready(case, 10)
+    # the composer rounds and the LINES writes that this run carries after its own checks
+    add_lines_write(case, add_lines_write(case, add_composer_ready(case, 10)))
     return case
 
 
@@ -233,7 +233,7 @@ def regs():
     return case
 
 
-# Groups of the three runs below, which te_faults and te_drift_lock also
+# Groups of the five runs below, which te_faults and te_drift_lock also
 # carry from group 10 on. Each returns the next free group.
 
 def add_rows_past_lines(case, group):
@@ -264,6 +264,13 @@ def add_composer_ready(case, group):
     return group + 24
 
 
+def add_lines_write(case, group):
+    # a row of four groups at row 1000 on each link, loaded while LINES is written
+    for link in (0, 1):
+        case.add(group + link, link, 20, 4, 1000, 1, m.RGB101010)
+    return group + 2
+
+
 def rows_past_lines():
     case = Case("rows_past_lines", 22)
     add_rows_past_lines(case, 0)
@@ -282,8 +289,21 @@ def composer_ready():
     return case
 
 
+def lines_write_hang():
+    case = Case("lines_write_hang", 25)
+    add_lines_write(case, 0)
+    return case
+
+
+def lines_write_scan():
+    case = Case("lines_write_scan", 26)
+    add_lines_write(case, 0)
+    return case
+
+
 SCENARIOS = (workload, virus, rst_core, rst_ppi, rst_reg_pt, te_faults, te_drift_lock,
-             formats, dcs, order, regs, rows_past_lines, drift_round_up, composer_ready)
+             formats, dcs, order, regs, rows_past_lines, drift_round_up, composer_ready,
+             lines_write_hang, lines_write_scan)
 
 
 # File writers

@@ -325,6 +325,7 @@ module cocoara_dsi_tb;
   int cmp_mode = 0;
   int cmp_first_link = 0;
   int cmp_idle_pct = 0;
+  bit [1:0] cmp_hold = 2'b00;
   bit idle_noise = 1'b0;
   bit cmp_offer = 1'b0;
   int cmp_offer_link = 0;
@@ -1075,8 +1076,8 @@ module cocoara_dsi_tb;
       end
 
       // choose the next word
-      has[0] = composer_has(0);
-      has[1] = composer_has(1);
+      has[0] = composer_has(0) & ~cmp_hold[0];
+      has[1] = composer_has(1) & ~cmp_hold[1];
       link = -1;
       if (has != 2'b00 && !chance(RND_COMPOSER, cmp_idle_pct)) begin
         if (cmp_mode == 1) begin
@@ -2994,6 +2995,186 @@ module cocoara_dsi_tb;
       composer_ready_checks(0);
     endtask
 
+    function automatic int case_rect(int group);
+      for (int r = 0; r < rect_count; r++) begin
+        if (rects[r].group == group) return r;
+      end
+      fail($sformatf("no rectangle in group %0d of the case file", group));
+      return 0;
+    endfunction
+
+    // Wait until shortly after the estimate of a link enters a line. The
+    // tracker follows the TE pin by up to 6 core cycles.
+    task automatic wait_line_start(int link, int line);
+      real start;
+      real next;
+      start = $realtime;
+      forever begin
+        next = shadow_accept[link] + ($floor(($realtime - shadow_accept[link]) / line_ns(link)) + 1.0) * line_ns(link);
+        #(next + 10.0 * core_period - $realtime);
+        if (shadow_line(link, $realtime) == line) break;
+        if ($realtime - start > 2.0 * reg_lines[link] * line_ns(link)) begin
+          fail($sformatf("link %0d estimate never reached line %0d", link, line));
+          break;
+        end
+      end
+    endtask
+
+    // Within one line of the link: hold the composer, write LINES, push the
+    // rectangle, wait for its slot, and write LINES back. The estimate and
+    // its count of lines since TE must not move meanwhile.
+    task automatic lines_write_load(int r, int line, int lines, bit update_done);
+      int link;
+      int restore;
+      int since;
+      real start;
+      bit [31:0] value;
+      link = rects[r].link;
+      restore = reg_lines[link];
+      wait_line_start(link, line);
+      start = $realtime;
+      since = int'($floor((start - shadow_accept[link]) / line_ns(link)));
+      cmp_hold[link] = 1'b1;
+      set_lines(link, lines);
+      check_track(link);
+      push_rect(r);
+      csr_sync();
+
+      // wait for the slot
+      forever begin
+        csr_rd(REG_STATUS, value);
+        if (value[8 + 8 * link +: 5] == 5'd1) break;
+        if ($realtime - start > line_ns(link) / 2.0) begin
+          fail($sformatf("link %0d: STATUS shows %0d slots in use %0.1f ns after the push", link, value[8 + 8 * link +: 5],
+                         $realtime - start));
+          break;
+        end
+      end
+      note($sformatf("link %0d row %0d loaded with LINES %0d, %0.0f core cycles after the first write", link, rects[r].y,
+                     lines, ($realtime - start) / core_period));
+      set_lines(link, restore);
+
+      // check the line held
+      csr_rd(link_reg(link, TRACK), value);
+      if (value[11:0] != 12'(line) || value[27:16] != 12'(since)) begin
+        fail($sformatf("link %0d TRACK line %0d, %0d lines since TE after the LINES writes, expected %0d and %0d", link,
+                       value[11:0], value[27:16], line, since));
+      end
+      if (int'($floor(($realtime - shadow_accept[link]) / line_ns(link))) != since) begin
+        fail($sformatf("link %0d LINES writes and push took %0.1f ns, past the end of line %0d", link, $realtime - start, line));
+      end
+      check_track(link);
+      if (update_done) begin
+        csr_expect(REG_IRQ_STATUS, 32'h0, 32'h400 << link, $sformatf("UPDATE_DONE%0d with row %0d loaded", link, rects[r].y));
+      end
+    endtask
+
+    // A one-row rectangle at row 1000 loaded under LINES 1812 on a 229-line
+    // panel, with LINES back at 229 within the same line. Link 0 loads at
+    // line 84, the row's own line, so the row waits for the scan to pass,
+    // and link 1 loads at line 100, where the row is safe at once.
+    task automatic lines_write_hang_checks(int first);
+      int watched [$];
+      bit update_done;
+      real frames;
+      watchdog_ns += 1600000.0;
+      for (int l = 0; l < 2; l++) begin
+        program_link(l, 229, 2000, 10, 16, 8, 7, 256, OPCODES_RESET);
+        panel_move(l, 2000, 229, 10, 8);
+      end
+      probe_update_done(update_done);
+      csr_wr(REG_IRQ_ENABLE, 32'h3FF);
+      set_ctrl(2'b11);
+      scan_check = 2'b11;
+      panel_te_enable = '{1'b1, 1'b1};
+      wait_valid(0, 20000.0);
+      wait_valid(1, 20000.0);
+
+      // load each link's row and release it
+      frames = 2.0 * 229 * line_ns(0);
+      watched = {case_rect(first), case_rect(first + 1)};
+      fork
+        begin
+          lines_write_load(watched[0], 84, 1812, update_done);
+          cmp_hold[0] = 1'b0;
+          lines_write_load(watched[1], 100, 1812, update_done);
+          cmp_hold[1] = 1'b0;
+        end
+        watch_rows(watched, frames, "LINES written while the row was loaded");
+      join
+
+      // check that the slots free and the update is reported done
+      wait_slots(0, 0, frames);
+      if (update_done) csr_expect(REG_IRQ_STATUS, 32'hC00, 32'hC00, "UPDATE_DONE0 and UPDATE_DONE1 after row 1000 was sent");
+      wait_pass_through_drained();
+      check_counts();
+      check_irq("after the LINES writes with row 1000 loaded");
+    endtask
+
+    task automatic run_lines_write_hang();
+      bring_up();
+      pt_mode = 1;
+      lines_write_hang_checks(0);
+    endtask
+
+    // A one-row rectangle at row 1000 loaded under LINES 229 at estimate
+    // line 996 of a 1812-line panel, with LINES back at 1812 within the same
+    // line. The composer holds the row until the panel scans it, and the row
+    // must then wait for the scan to pass. Link 1 runs eight lines behind
+    // link 0.
+    task automatic lines_write_scan_checks(int first);
+      int watched [$];
+      bit update_done;
+      watchdog_ns += 400000.0;
+      for (int l = 0; l < 2; l++) begin
+        program_link(l, 1812, 2000, 950, 16, 8, 7, 256, OPCODES_RESET);
+        panel_move(l, 2000, 1812, 950, 949 - 8 * l);
+      end
+      probe_update_done(update_done);
+      csr_wr(REG_IRQ_ENABLE, 32'h3FF);
+      set_ctrl(2'b11);
+      scan_check = 2'b11;
+      panel_te_enable = '{1'b1, 1'b1};
+      wait_valid(0, 40000.0);
+      wait_valid(1, 40000.0);
+
+      // load each link's row, and release it when the panel scans it
+      watched = {case_rect(first), case_rect(first + 1)};
+      fork
+        begin
+          for (int l = 0; l < 2; l++) begin
+            lines_write_load(watched[l], 996, 229, update_done);
+            while (panel_line[l] != 1000) #(20.0);
+            note($sformatf("link %0d composer sends row 1000 as the panel scans it", l));
+            cmp_hold[l] = 1'b0;
+          end
+        end
+        watch_rows(watched, 80.0 * line_ns(0), "LINES written while the panel neared the row");
+      join
+
+      // note where each row left
+      foreach (watched[i]) begin
+        int key;
+        key = watched[i] * 4096 + 1000;
+        if (row_first_packet.exists(key)) begin
+          note($sformatf("link %0d row 1000 first sent at estimate line %0d", i, shadow_line(i, row_first_packet[key])));
+        end
+      end
+
+      // check that the slots free and the update is reported done
+      wait_slots(0, 0, 20000.0);
+      if (update_done) csr_expect(REG_IRQ_STATUS, 32'hC00, 32'hC00, "UPDATE_DONE0 and UPDATE_DONE1 after row 1000 was sent");
+      wait_pass_through_drained();
+      check_counts();
+      check_irq("after the LINES writes near the scan");
+    endtask
+
+    task automatic run_lines_write_scan();
+      bring_up();
+      pt_mode = 1;
+      lines_write_scan_checks(0);
+    endtask
+
     function automatic int group_size(int group);
       int count;
       count = 0;
@@ -3004,7 +3185,7 @@ module cocoara_dsi_tb;
     endfunction
 
     // The design files hold no more runs, so te_faults and te_drift_lock
-    // carry the checks of the three runs above after their own, from a core
+    // carry the checks of the five runs above after their own, from a core
     // reset, with the rectangles of their case files from group 10 on. The
     // panels send no TE until a check starts them again.
     task automatic carry_checks(string name, int first);
@@ -3017,6 +3198,8 @@ module cocoara_dsi_tb;
       if (name == "rows_past_lines") rows_past_lines_checks(first);
       if (name == "drift_round_up") drift_round_up_checks(first);
       if (name == "composer_ready") composer_ready_checks(first);
+      if (name == "lines_write_hang") lines_write_hang_checks(first);
+      if (name == "lines_write_scan") lines_write_scan_checks(first);
     endtask
 
     task automatic run_formats();
@@ -3725,6 +3908,8 @@ module cocoara_dsi_tb;
     else if (test_name == "te_faults") begin
       bench.run_te_faults();
       bench.carry_checks("composer_ready", 10);
+      bench.carry_checks("lines_write_hang", 34);
+      bench.carry_checks("lines_write_scan", 36);
     end
     else if (test_name == "te_drift_lock") begin
       bench.run_te_drift_lock();
@@ -3734,6 +3919,8 @@ module cocoara_dsi_tb;
     else if (test_name == "rows_past_lines") bench.run_rows_past_lines();
     else if (test_name == "drift_round_up") bench.run_drift_round_up();
     else if (test_name == "composer_ready") bench.run_composer_ready();
+    else if (test_name == "lines_write_hang") bench.run_lines_write_hang();
+    else if (test_name == "lines_write_scan") bench.run_lines_write_scan();
     else if (test_name == "formats") bench.run_formats();
     else if (test_name == "dcs") bench.run_dcs();
     else if (test_name == "order") bench.run_order();
