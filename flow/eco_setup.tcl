@@ -53,6 +53,51 @@ set before_nets [snapshot_nets]
 set eco_setup_margin 20.0
 remove_fillers
 start_incremental_route
+
+# Put the slack-rich loads of a wide patch net behind a buffer
+# The repair inserts no buffer in front of locked start cells, so a patch cell that drives many of them carries their
+# whole load on its critical sink.
+set eco_split_fanout 16
+set eco_split_buffer BUFx4_ASAP7_75t_R
+set eco_split_slack 100.0
+foreach name [dict keys $added] {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL"} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal]} {
+        set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        lappend loads [list [get_full_name $pin] [get_property $pin slack_max]]
+      }
+    }
+    if {[llength $loads] < $eco_split_fanout || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set worst [tcl::mathfunc::min {*}[lmap load $loads {lindex $load 1}]]
+    set rich {}
+    foreach load $loads {
+      if {[lindex $load 1] > $worst + $eco_split_slack} {
+        lappend rich [lindex $load 0]
+      }
+    }
+    if {[llength $rich] == 0} {
+      continue
+    }
+    # Free the loads' cells for the reconnection alone; they keep their size and place
+    set load_cells [get_cells -of_objects [get_pins $rich]]
+    unset_dont_touch $load_cells
+    insert_buffer -buffer_cell $eco_split_buffer -net [$net getName] -load_pins [get_pins $rich] \
+      -buffer_name ${name}_split -net_name [$net getName]_split
+    set_dont_touch $load_cells
+    puts [format "eco: %d of %d loads of %s put behind a buffer, worst load %.1f ps" [llength $rich] [llength $loads] \
+      [$net getName] $worst]
+  }
+}
+
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 
