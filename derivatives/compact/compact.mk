@@ -15,10 +15,14 @@ COMPACT_SDC_FILES = constraints/func.sdc constraints/flow.sdc constraints/shift.
 # The floorplan check holds the derivative to its own utilization and to release 1.0's pin order on each edge
 COMPACT_CHECK_TARGETS = CHECK_TARGET_UTILIZATION=65.0 CHECK_PIN_ORDER_LEF=$(abspath views/$(TOP).lef)
 
+# High effort builds the trackers' window compares as fast adders, where the default effort left a ripple chain of ten
+# full adders from TE_LINE into in_window that the layout missed by 390 ps
+COMPACT_SYNTH_EFFORT = high
+
 # The derivative's synthesis and layout rules, run on release 2.1's patched copy with release 1.0's constraints, the
 # derivative's settings and folders, and a pin stage that keeps release 1.0's order on each edge of the new outline
 COMPACT_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(COMPACT_SYNTH_DIR) SYNTH_SDC=constraints/func.sdc \
-  SYNTH_SDC_FILES=constraints/func.sdc LAYOUT_DIR=$(COMPACT_LAYOUT) DESIGN_SDC=constraints/flow.sdc \
+  SYNTH_SDC_FILES=constraints/func.sdc SYNTH_EFFORT=$(COMPACT_SYNTH_EFFORT) LAYOUT_DIR=$(COMPACT_LAYOUT) DESIGN_SDC=constraints/flow.sdc \
   FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc DESIGN_SDC_FILES="$(COMPACT_SDC_FILES)" \
   LAYOUT_SETTINGS=$(COMPACT_SETTINGS) LIMITS_FILE=$(COMPACT_LIMITS) \
   LAYOUT_PINS_SCRIPT=pins_order LAYOUT_PINS_INPUTS=views/$(TOP).lef LAYOUT_CHECK_ENV="$(COMPACT_CHECK_TARGETS)" \
