@@ -27,6 +27,11 @@ set bank_m6_pitch 5.4
 # pass-through's output repeaters, so the channels get M5 straps at the banks' 2.16 um pitch
 set channel_m5_pitch 2.16
 
+# Setup repair
+# The repairs aim 20 ps past the period, because detailed routing took 5 ps from the scheduler's pick loop
+# (tracker 0's hi_limit into issue_fields1) after the repair at global route had just met it
+set setup_margin 20.0
+
 # Placement
 # The links take the whole band under the bank row, and the pass-through registers stand in the third pin channel
 # from the west (channels count from 0), so that the bus crosses the die over the banks on M6
