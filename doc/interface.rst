@@ -228,9 +228,11 @@ where ``D = ceil(n / 2^DRIFT_SHIFT)`` for ``n`` lines since TE, rounded up so
 that it covers the whole error of a part line. The drift term ``D`` widens the
 unsafe band on both sides of the estimate, because an error in ``LINE_TIME``
 adds up from each TE. With ``DRIFT_SHIFT`` at its reset value 7, ``D`` reaches
-15 lines at the end of a 1,812-line frame. A rectangle takes its rows' places
-in the frame (``y mod LINES``) with the ``LINES`` in force when it is loaded,
-so write ``LINES`` only while the link has no rectangle loaded. The guard is
+15 lines at the end of a 1,812-line frame. A ``LINES`` write also applies to
+rectangles that are already loaded. Each loaded rectangle of that link issues
+no row until its next row has been placed in the frame again with the new
+``LINES``. This takes 14 core cycles a rectangle, one rectangle after another
+and after any load under way, and descriptors wait meanwhile. The guard is
 fixed when the rectangle is loaded:
 
     ``guard = floor((ceil(P / 2) + LATENCY) / LINE_TIME) + 1``,   ``P = B + 5184``
