@@ -37,6 +37,9 @@ set setup_margin 20.0
 # from the west (channels count from 0), so that the bus crosses the die over the banks on M6
 set south_band_height 30.5
 set pass_box_channel 2
+# The inputs are buffered before the first repair and the buffers stay beside their pins, since without them the
+# timing model read isp_data_in 13.9 ps early at SS in the one-instance top, beyond the boundary terms
+set buffer_inputs_first 1
 
 # Clock trees
 # The pass-through stands in a pin channel, so there is no band below the bank row for the clock buffers to keep out
