@@ -417,3 +417,63 @@ give the causes and fixes.
      - 0
      - 50,750
      - 8,064
+   * - `LINES write <lines_write.rst>`_: every level laid out again from the new scheduler
+     - bb2395c
+     - final timing of the flow; release 3.0 and the 1.1 ECO stopped there
+     - -390.0 (3.0, flow), -2.2 (1.1, flow); +8.2 to +32.8 elsewhere
+     - not read
+     - +5.0 to +5.6 (flow, FF)
+     - not counted
+     - 0
+     - 49,372 (1.0)
+     - 7,992 (1.0)
+   * - `LINES write <lines_write.rst>`_: ECO loads split onto a buffer, release 3.0 at high synthesis effort
+     - 282d5b4
+     - final timing of the flow, every level met
+     - 0 (+22.0 for 1.1, +26.0 for 3.0, flow)
+     - 0
+     - +5.3 (flow, FF)
+     - not counted
+     - 0
+     - 49,400 (1.1)
+     - 7,995 (1.1)
+   * - `LINES write <lines_write.rst>`_: release 3.0 on release 1.0's new pin order
+     - 3ad34fe
+     - final timing of the flow, failed
+     - -4.8 (3.0, flow)
+     - not read
+     - +5.1 (flow, FF)
+     - not counted
+     - 0
+     - not read
+     - not read
+   * - `LINES write <lines_write.rst>`_: release 3.0 with a 20 ps setup margin, release 3.1 on it
+     - 8bdb80f
+     - final timing of the flow, met; views committed
+     - 0 (+41.8 for 3.0, +35.3 for 3.1, flow)
+     - 0
+     - +5.2 (flow, FF)
+     - not counted
+     - 0
+     - not read
+     - not read
+   * - `LINES write <lines_write.rst>`_: clean sign-off run from an empty build
+     - 593f798
+     - all six layouts equal to their pinned hashes, own checks of releases 1.0, 2.0, 2.1 and 3.0 passed; stopped at release 3.0's one-instance top (``isp_data_in`` 13.9 ps beyond the boundary terms, limit 10)
+     - not run
+     - not run
+     - not run
+     - not counted
+     - 0
+     - not read
+     - not read
+   * - `LINES write <lines_write.rst>`_: release sign-off of the six levels
+     - 25cd0cb, 2b10782
+     - GDS, whole sign-off runs with --record; SIGNOFF PASS at 1.0, 2.0, 2.1, 3.0 and 3.1, FAIL on equiv alone at 1.1 (tool row); own checks passed but the enables proof's planted enable fault
+     - 0 (+27.8 to +46.8)
+     - 0
+     - +1.1 to +5.9
+     - 268 to 4,344 gcells
+     - 0
+     - 49,372 to 52,743
+     - 7,992 to 8,246
