@@ -2,69 +2,69 @@ Cocoara-DSI integration
 =======================
 
 Cocoara-DSI (``cocoara_dsi``) is a flat hard block of 270.216 x 137.160 um in
-ASAP7. It holds about 48,600 placed cells and 11 SRAM macros, runs its core
-at 900 MHz, and drives two MIPI DSI links through the PPI of a PHY. A 256-bit
-pass-through bus from the ISP to the fabric crosses it from west to east.
-The ports and registers are specified in the `interface specification
-<interface.rst>`_ and the design in the `plan <plan.rst>`_. Figures that
-come from a run are collected in `Results`_, each with the run that produced
-it.
+ASAP7. It holds 11 SRAM macros, runs its core at 900 MHz, and drives two MIPI
+DSI links through the PPI of a PHY. A 256-bit pass-through bus from the ISP to
+the fabric crosses it from west to east. The ports and registers are specified
+in the `interface specification <interface.rst>`_ and the design in the `plan
+<plan.rst>`_. The figures of the six released layouts are collected in
+`Results`_.
 
 Pins
 ----
 
 Every signal pin stands on the die edge. Pins on the north and south edges
 are on M5, and pins on the east and west edges are on M4. Positions are
-along the edge, from the south-west corner of the die. The table was read
-from the PINS section of the final DEF of the sign-off run of commit 214df43.
+along the edge, from the south-west corner of the die. They were read from
+the PINS section of ``build/layout/6_final.def`` in the clean sign-off run of
+commit 593f798. Releases 1.1, 2.0 and 2.1 have the same pins.
 
-========================  ====  =====  =====  ==============  ============================================
-Port                      Bits  Side   Layer  Position (um)   Purpose
-========================  ====  =====  =====  ==============  ============================================
-``core_clk``              1     north  M5     136.1           core clock, 900 MHz
-``core_rst_n``            1     north  M5     136.2           core reset
-``cmp_data``              128   north  M5     104.3-165.8     composer word
-``cmp_link``              1     north  M5     118.2           link of the composer word
-``cmp_valid``             1     north  M5     118.1           composer word valid
-``cmp_last``              1     north  M5     160.3           last word of a row
-``cmp_ready``             2     north  M5     165.1-165.5     composer ready, one bit for each link
-``ppi_clk``               1     south  M5     134.2           PPI byte clock from the PHY
-``ppi_rst_n``             1     south  M5     136.2           link reset
-``te0``                   1     south  M5     131.1           tearing effect, link 0 panel half
-``te1``                   1     south  M5     143.1           tearing effect, link 1 panel half
-``ppi0_data``             64    south  M5     47.7-54.4       link 0 high-speed data, four lanes
-``ppi0_byte_valid``       8     south  M5     47.6-51.2       link 0 byte valid
-``ppi0_hs_req``           1     south  M5     58.2            link 0 high-speed request
-``ppi0_hs_ready``         1     south  M5     55.9            link 0 PHY takes the word
-``ppi0_clk_req``          1     south  M5     58.1            link 0 clock lane request
-``ppi1_data``             64    south  M5     215.8-222.5     link 1 high-speed data, four lanes
-``ppi1_byte_valid``       8     south  M5     219.0-222.6     link 1 byte valid
-``ppi1_hs_req``           1     south  M5     212.0           link 1 high-speed request
-``ppi1_hs_ready``         1     south  M5     214.3           link 1 PHY takes the word
-``ppi1_clk_req``          1     south  M5     212.1           link 1 clock lane request
-``isp_data``              256   west   M4     46.2-73.8       pass-through data in
-``isp_be``                32    west   M4     48.2-69.7       pass-through byte enables in
-``isp_valid``             1     west   M4     74.0            pass-through valid in
-``isp_ready``             1     west   M4     73.9            pass-through ready out
-``pt_rst_n``              1     west   M4     90.0            pass-through reset
-``scan_en``               1     west   M4     90.1            scan shift enable
-``test_mode``             1     west   M4     91.0            test mode
-``scan_in``               8     west   M4     91.1-133.1      scan chain inputs
-``scan_out``              8     west   M4     90.2-90.9       scan chain outputs
-``fab_data``              256   east   M4     49.2-74.4       pass-through data out
-``fab_be``                32    east   M4     46.2-62.2       pass-through byte enables out
-``fab_valid``             1     east   M4     73.9            pass-through valid out
-``fab_ready``             1     east   M4     73.8            pass-through ready in
-``csr_req``               1     east   M4     94.2            register request
-``csr_write``             1     east   M4     97.4            register write
-``csr_addr``              12    east   M4     90.1-109.7      register byte address
-``csr_wdata``             32    east   M4     94.3-97.3       register write data
-``csr_ack``               1     east   M4     90.0            register acknowledge
-``csr_rdata``             32    east   M4     91.2-94.1       register read data
-``csr_irq``               1     east   M4     91.1            interrupt
-``reg_clk``               1     east   M4     97.5            register port clock, 100 MHz
-``reg_rst_n``             1     east   M4     97.6            register port reset
-========================  ====  =====  =====  ==============  ============================================
+===================  ====  =====  =====  ===========================  =====================================
+Port                 Bits  Side   Layer  Position (um)                Purpose
+===================  ====  =====  =====  ===========================  =====================================
+``core_clk``         1     north  M5     136.1                        core clock, 900 MHz
+``core_rst_n``       1     north  M5     136.2                        core reset
+``cmp_data``         128   north  M5     104.3-165.8                  composer word
+``cmp_link``         1     north  M5     118.1                        link of the composer word
+``cmp_valid``        1     north  M5     118.0                        composer word valid
+``cmp_last``         1     north  M5     165.6                        last word of a row
+``cmp_ready``        2     north  M5     158.8-162.8                  composer ready, one bit for each link
+``ppi_clk``          1     south  M5     134.2                        PPI byte clock from the PHY
+``ppi_rst_n``        1     south  M5     136.2                        link reset
+``te0``              1     south  M5     131.1                        tearing effect, link 0 panel half
+``te1``              1     south  M5     143.1                        tearing effect, link 1 panel half
+``ppi0_data``        64    south  M5     48.2-54.4                    link 0 high-speed data, four lanes
+``ppi0_byte_valid``  8     south  M5     47.6-50.8                    link 0 byte valid
+``ppi0_hs_req``      1     south  M5     62.0                         link 0 high-speed request
+``ppi0_hs_ready``    1     south  M5     59.6                         link 0 PHY takes the word
+``ppi0_clk_req``     1     south  M5     60.9                         link 0 clock lane request
+``ppi1_data``        64    south  M5     215.8-222.1                  link 1 high-speed data, four lanes
+``ppi1_byte_valid``  8     south  M5     219.4-222.6                  link 1 byte valid
+``ppi1_hs_req``      1     south  M5     208.2                        link 1 high-speed request
+``ppi1_hs_ready``    1     south  M5     210.6                        link 1 PHY takes the word
+``ppi1_clk_req``     1     south  M5     209.3                        link 1 clock lane request
+``isp_data``         256   west   M4     46.2-73.8                    pass-through data in
+``isp_be``           32    west   M4     48.6-65.4                    pass-through byte enables in
+``isp_valid``        1     west   M4     74.0                         pass-through valid in
+``isp_ready``        1     west   M4     73.9                         pass-through ready out
+``pt_rst_n``         1     west   M4     90.0                         pass-through reset
+``scan_en``          1     west   M4     90.1                         scan shift enable
+``test_mode``        1     west   M4     91.0                         test mode
+``scan_in``          8     west   M4     91.1-133.1                   scan chain inputs
+``scan_out``         8     west   M4     90.2-90.9                    scan chain outputs
+``fab_data``         256   east   M4     49.3-73.8                    pass-through data out
+``fab_be``           32    east   M4     46.2-49.2                    pass-through byte enables out
+``fab_valid``        1     east   M4     74.0                         pass-through valid out
+``fab_ready``        1     east   M4     73.9                         pass-through ready in
+``csr_req``          1     east   M4     94.2                         register request
+``csr_write``        1     east   M4     97.4                         register write
+``csr_addr``         12    east   M4     90.1-109.7                   register byte address
+``csr_wdata``        32    east   M4     94.3-97.3                    register write data
+``csr_ack``          1     east   M4     90.0                         register acknowledge
+``csr_rdata``        32    east   M4     91.2-94.1                    register read data
+``csr_irq``          1     east   M4     91.1                         interrupt
+``reg_clk``          1     east   M4     97.5                         register port clock, 100 MHz
+``reg_rst_n``        1     east   M4     97.6                         register port reset
+===================  ====  =====  =====  ===========================  =====================================
 
 The supplies ``VDD`` and ``VSS`` have no edge pins. They enter through the
 bumps on M9 (see `Power grid and bumps`_).
@@ -98,8 +98,8 @@ wire from the block's PPI pins to the PHY and the PHY's setup must together
 fit in 1,600 ps, and ``ppiN_hs_ready`` must arrive within 1,600 ps of the
 edge at the pin. The other budgets count from the mean arrival of the clock
 at the block's registers, so your source registers must be clocked by a tree
-that is balanced against the block's insertion delay (see `Results`_). The
-Liberty views express every budget at the pins.
+that is balanced against the block's insertion delay (see `Timing model`_).
+The Liberty views express every budget at the pins.
 
 ======================  =========  ====================  =========  ===========
 Ports                   Outside    Counted from          Period     Left inside
@@ -190,18 +190,19 @@ IR drop
 
 The limit is 3% static drop on each rail at 1.25 times the virus power,
 counted from the bump to the cell. Drops add along the path, so the chip's
-grid, the bumps and the package share what the block's own grid leaves. The
-block's drop was solved with ideal sources at the feed points under each
-pad, the SRAMs at their stated 6 and 2 mW and everything scaled by 1.25.
-`Results`_ gives that drop and the remainder for your part of the path, in
-percent and in millivolts at 0.70 V. These figures are estimates, because
-they rest on the SRAM power estimates and on typical-only SRAM views.
+grid, the bumps and the package share what the block's own grid leaves of
+the 3%. The block's drop was solved with ideal sources at the feed points
+under each pad, the SRAMs at their stated 6 and 2 mW and everything scaled
+by 1.25. `Results`_ gives that drop in percent of 0.70 V, where 1% is
+7 mV. These figures are estimates, because they rest on the SRAM
+power estimates and on typical-only SRAM views.
 
 Scan
 ----
 
 Every functional flop is a scan flop, stitched by the layout flow into 8
-chains that never cross a clock domain. Chain N runs from ``scan_in[N]`` to
+chains that never cross a clock domain: one on ``reg_clk``, one on
+``ppi_clk`` and six on ``core_clk``. Chain N runs from ``scan_in[N]`` to
 ``scan_out[N]``. The chains invert, because the kit's scan flop has only an
 inverted output.
 
@@ -210,8 +211,88 @@ pins at 100 MHz. ``test_mode`` also takes each reset straight from its pin,
 so the tester holds the resets high while it shifts. The scan ports have a
 budget of 2 ns of the 10 ns period outside the block, counted from the mean
 arrival of the chain's clock. In functional operation ``scan_en`` and
-``test_mode`` must be 0. The chain lengths are in `Results`_, and a load takes
-as many 10 ns shift cycles as the longest chain has flops.
+``test_mode`` must be 0. A load takes as many 10 ns shift cycles as the
+longest chain has flops.
+
+The stitch step numbers the chains by their place on the die, so the clock of
+each chain can differ between releases. The table gives each chain's flops
+and clock, as ``build/layout/scan_chains.txt`` and its counterparts list
+them for the released layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Chain
+     - 1.0
+     - 1.1
+     - 2.0
+     - 2.1
+     - 3.0
+     - 3.1
+   * - 0
+     - 1,790, core_clk
+     - 1,792, core_clk
+     - 81, reg_clk
+     - 81, reg_clk
+     - 81, reg_clk
+     - 81, reg_clk
+   * - 1
+     - 81, reg_clk
+     - 81, reg_clk
+     - 1,790, core_clk
+     - 1,791, core_clk
+     - 1,791, core_clk
+     - 1,791, core_clk
+   * - 2
+     - 1,790, core_clk
+     - 1,790, core_clk
+     - 1,790, core_clk
+     - 1,791, core_clk
+     - 1,791, core_clk
+     - 1,791, core_clk
+   * - 3
+     - 1,789, core_clk
+     - 1,789, core_clk
+     - 276, ppi_clk
+     - 276, ppi_clk
+     - 276, ppi_clk
+     - 1,791, core_clk
+   * - 4
+     - 276, ppi_clk
+     - 276, ppi_clk
+     - 1,790, core_clk
+     - 1,791, core_clk
+     - 1,791, core_clk
+     - 1,792, core_clk
+   * - 5
+     - 1,790, core_clk
+     - 1,790, core_clk
+     - 1,791, core_clk
+     - 1,792, core_clk
+     - 1,792, core_clk
+     - 1,791, core_clk
+   * - 6
+     - 1,790, core_clk
+     - 1,790, core_clk
+     - 1,790, core_clk
+     - 1,791, core_clk
+     - 1,790, core_clk
+     - 276, ppi_clk
+   * - 7
+     - 1,790, core_clk
+     - 1,790, core_clk
+     - 1,790, core_clk
+     - 1,791, core_clk
+     - 1,792, core_clk
+     - 1,791, core_clk
+   * - Shift cycles of a load
+     - 1,790
+     - 1,792
+     - 1,791
+     - 1,792
+     - 1,792
+     - 1,792
 
 Timing model
 ------------
@@ -241,17 +322,64 @@ tighter than the block.
 Time the models with propagated clocks. Each model carries the block's
 clock-tree insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs, and with ideal clocks the timer subtracts that insertion from arcs that
-already hold it, which moved slacks by up to 281 ps in the one-instance top.
-The block's own budgets count from its mean register arrival at each corner,
-which in the views of the sign-off run of commit 214df43 was:
+already hold it, which moves port slacks by about the insertion delay.
+The block's own budgets count from its mean register arrival at each corner.
+Balance your clock tree against these arrivals, which sign-off's clock check
+reports for the clean sign-off run of commit 593f798:
 
-=============  ===========  ===========
-Clock          SS           FF
-=============  ===========  ===========
-``core_clk``   246.9 ps     152.2 ps
-``ppi_clk``    168.4 ps     102.9 ps
-``reg_clk``    89.2 ps      56.5 ps
-=============  ===========  ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Clock, corner
+     - 1.0
+     - 1.1
+     - 2.0
+     - 2.1
+     - 3.0
+     - 3.1
+   * - ``core_clk``, SS
+     - 246.0 ps
+     - 246.1 ps
+     - 259.9 ps
+     - 247.8 ps
+     - 269.4 ps
+     - 276.9 ps
+   * - ``core_clk``, FF
+     - 154.0 ps
+     - 154.0 ps
+     - 158.2 ps
+     - 151.8 ps
+     - 162.0 ps
+     - 165.8 ps
+   * - ``ppi_clk``, SS
+     - 190.7 ps
+     - 190.7 ps
+     - 158.1 ps
+     - 157.8 ps
+     - 189.1 ps
+     - 166.3 ps
+   * - ``ppi_clk``, FF
+     - 115.6 ps
+     - 115.6 ps
+     - 96.4 ps
+     - 95.9 ps
+     - 116.7 ps
+     - 96.7 ps
+   * - ``reg_clk``, SS
+     - 91.1 ps
+     - 91.4 ps
+     - 108.0 ps
+     - 91.4 ps
+     - 111.8 ps
+     - 106.5 ps
+   * - ``reg_clk``, FF
+     - 56.0 ps
+     - 56.1 ps
+     - 70.6 ps
+     - 58.3 ps
+     - 70.6 ps
+     - 67.3 ps
 
 ``make update-done-top`` builds a top with one instance of the block from
 the LEF alone, routes every pin out to a top port, and times nine port paths
@@ -263,8 +391,10 @@ clock ports and the views leave out, and the reconvergence credit of the
 block's own timing on outputs. The table, with each term, is written to
 ``build/update_done/top/table.txt``, and the check fails on a path that is
 missing or off by more than 10 ps after the terms. It also fails on a buried
-pin and on a model with one arc removed. For how closely the paths of
-release 2.1's new views agree, see the README.
+pin and on a model with one arc removed. ``make grade-top``, ``make
+compact-top`` and ``make compact-lp-top`` do the same for releases 2.0, 3.0
+and 3.1, and `Results`_ gives how closely the paths agree where the check
+was run.
 
 The SRAM macros come with typical Liberty views only (0.70 V, 25 C). The
 block's paths through them carry a 10% derate at both corners instead of a
@@ -333,66 +463,6 @@ full-width RGB101010 rows with TE synchronization on, at their full word rate
 inside packets, and the pass-through is idle. `Results`_ gives both figures
 and their ratio.
 
-Results
--------
-
-The figures come from the layout of commit 214df43 and the whole sign-off run
-on it, which ended SIGNOFF PASS (`the sign-off run of commit 214df43
-<../runs/final_signoff.rst>`_). The project's own checks ran beside it, and
-the timing-model figures are from the `hand-off views <../runs/views.rst>`_
-written from the same database. That run and the runs quoted for releases
-1.1, 2.0, 3.0 and 3.1 below came before four faults of the RTL were mended
-(see the `plan <plan.rst>`_), which gave every release a new layout and new
-views. For the figures of the new layouts, see the README.
-
-=====================================  ===========================  ================================================
-Figure                                 Value                        Run
-=====================================  ===========================  ================================================
-Placed cells                           48,568                       sign-off ``placement``, sign-off run of commit
-                                                                    214df43
-Worst setup slack                      +43.8 ps at func SS          sign-off ``slack``, sign-off run of commit
-                                                                    214df43
-Worst hold slack                       +6.0 ps at FF, func and      sign-off ``slack``, sign-off run of commit
-                                       shift                        214df43
-core_clk insertion delay, SS           261.2 ps                     sign-off ``clocks``, sign-off run of commit
-                                                                    214df43
-Standard-cell power, virus             13.772 mW                    ``make power-ratio``, sign-off run of commit
-                                                                    214df43
-Standard-cell power, sustained         8.690 mW                     ``make power-ratio``, sign-off run of commit
-                                                                    214df43
-Virus against sustained                1.585 x (at least 1.3)       ``make power-ratio``, sign-off run of commit
-                                                                    214df43
-Power of the virus run, TT             95.11 mW                     sign-off ``power``, sign-off run of commit
-                                                                    214df43
-SRAMs in the line above                82.44 mW, from Liberty       sign-off ``power``, the same run
-Block drop at 1.25 x virus (estimate)  2.09% VDD, 1.77% VSS         ``make ir-map``, sign-off run of commit 214df43
-                                       (14.6 and 12.4 mV)
-Left for the chip's grid and bumps     0.91% VDD, 1.23% VSS         3% less the line above
-                                       (6.4 and 8.6 mV)
-Block drop at virus power (estimate)   2.06% VDD, 1.77% VSS         sign-off ``ir``, sign-off run of commit 214df43
-                                       (14.4 and 12.4 mV)
-Timing model against the database      setup and hold within        ``make views-compare`` on the database of the
-                                       0.1 ps, clock to output      sign-off run of commit 214df43
-                                       within 1.1 ps with the 5%
-                                       derate
-Minimum core_clk period of the model   1,085.4 ps at SS, 622.5 ps   ``make views``, sign-off run of commit 214df43
-                                       at FF
-Virus run length                       87.3 us, 78,574 core cycles  bench run ``test=virus``, sign-off run of
-                                                                    commit 214df43
-Link use, virus run                    92.7% and 93.4% of byte      bench run ``test=virus``, sign-off run of
-                                       clocks, first to last row    commit 214df43 (``build/power/virus.log``)
-Scan chain 0 (reg_clk)                 81 flops                     scan stitching, sign-off run of commit 214df43
-                                                                    (``build/layout/scan_chains.txt``)
-Scan chains 1, 4, 5, 7 (core_clk)      1,763 flops each             scan stitching, sign-off run of commit 214df43
-Scan chains 2, 6 (core_clk)            1,764 flops each             scan stitching, sign-off run of commit 214df43
-Scan chain 3 (ppi_clk)                 276 flops                    scan stitching, sign-off run of commit 214df43
-=====================================  ===========================  ================================================
-
-The block drop at 1.25 times the virus power takes the SRAMs at their stated
-6 and 2 mW. Sign-off's drop at 1.0 times takes them at their Liberty power
-instead, which is higher. With these chains a load took 1,764 shift cycles,
-17.64 us at 100 MHz.
-
 Release 1.1
 -----------
 
@@ -408,34 +478,16 @@ most one frame.
 The release is a functional ECO on the routed 1.0 database, so everything
 that the chip sees of the block's outside is unchanged: the outline, the pins
 and their order, the grid and its bumps, and the abstract LEF, which is the
-same file in ``views/te_edge/`` as in ``views/``. Inside, on the mended 1.0
-database, 45 cells are added (43 gates and two flops) and 23 dead gates
-removed, and no 1.0 cell moves or changes size. The two new ``CTRL`` flops
-sit on scan chain 1, directly after ``ctrl[1]``, so chain 1 holds two flops
-more than in release 1.0, and a load takes as many shift cycles as chain 1
-holds flops.
+same file in ``views/te_edge/`` as in ``views/``. Inside, the ECO adds gates
+and the two new ``CTRL`` flops and sweeps the gates left dead, and no 1.0
+cell moves or changes size. The two flops sit on the scan chain of
+``ctrl[1]``, directly after it, so that chain holds two flops more than in
+release 1.0 (see `Scan`_).
 
 ``make te-edge-views`` writes the views of 1.1 into ``build/te_edge/views/``
 with the same files and names as release 1.0's, and ``views/te_edge/`` holds
 the LEF and both timing models. Use the 1.1 models with the 1.1 netlist. Their
 arcs were not compared with 1.0's one by one.
-
-=====================================  ===========================  ================================================
-Figure, release 1.1                    Value                        Run
-=====================================  ===========================  ================================================
-Placed cells                           48,591                       final stage, sign-off run of commit
-                                                                    de0bd14
-Worst setup slack                      +42.4 ps at func SS          sign-off ``slack``, the same run
-Worst hold slack                       +6.0 ps at FF                sign-off ``slack``, the same run
-Power of the virus run, TT             95.12 mW                     sign-off ``power``, the same run
-Virus against sustained                1.586 x (at least 1.3)       ``make te-edge-power-ratio``, the same run
-Block drop at 1.25 x virus (estimate)  2.09% VDD, 1.77% VSS         ``make te-edge-ir-map``, the same run
-Block drop at virus power (estimate)   2.06% VDD, 1.77% VSS         sign-off ``ir``, the same run
-TE pin to decision, both edges         5 core cycles at most        ``make te-edge-te-latency`` on the ECO netlist,
-                                                                    the same run
-Scan chain 1 (core_clk)                1,765 flops                  ECO patch stage
-                                                                    (``build/te_edge/layout/scan_chains.txt``)
-=====================================  ===========================  ================================================
 
 Release 2.0: the 1 GHz grade
 ----------------------------
@@ -463,74 +515,52 @@ shortens, from 8.9 to 8 ns.
 
 ``make grade-views`` writes the grade's views into ``build/1ghz/views/``,
 with the same files and names as release 1.0's, and ``views/1ghz/`` holds the
-LEF and both timing models at 1.000 ns.
+LEF and both timing models at 1.000 ns. The block drop at 1.25 times the
+virus power takes the SRAMs at 6.667 and 2.222 mW, their 900 MHz energy per
+access at 1 GHz, and sign-off's drop at the virus power takes them at their
+Liberty power.
 
 The layout holds 480 spare cells for metal-only ECOs, in 40 groups on an even
 grid of about 19.6 um over the core, outside the macros' halos and outside
 the bank row and the 10 um band below it. Their instance names begin with
 ``spare_``, followed by the grid point's row and column. Each group holds:
 
-=========================  =====  =================================================
-Cell                       Count  Connection
-=========================  =====  =================================================
-``INVx2_ASAP7_75t_R``      3      input tied low, output open
-``NAND2x1_ASAP7_75t_R``    2      inputs tied low, output open
-``NOR2x1_ASAP7_75t_R``     2      inputs tied low, output open
-``AOI21x1_ASAP7_75t_R``    1      inputs tied low, output open
-``OAI21x1_ASAP7_75t_R``    1      inputs tied low, output open
-``BUFx2_ASAP7_75t_R``      1      input tied low, output open
-``SDFHx1_ASAP7_75t_R``     1      clock on a ``core_clk`` leaf, D, SI and SE tied
-                                  low, on no scan chain
-``TIELOx1_ASAP7_75t_R``    1      drives the group's tied inputs
-=========================  =====  =================================================
+=======================  =====  =====================================================================
+Cell                     Count  Connection
+=======================  =====  =====================================================================
+``INVx2_ASAP7_75t_R``    3      input tied low, output open
+``NAND2x1_ASAP7_75t_R``  2      inputs tied low, output open
+``NOR2x1_ASAP7_75t_R``   2      inputs tied low, output open
+``AOI21x1_ASAP7_75t_R``  1      inputs tied low, output open
+``OAI21x1_ASAP7_75t_R``  1      inputs tied low, output open
+``BUFx2_ASAP7_75t_R``    1      input tied low, output open
+``SDFHx1_ASAP7_75t_R``   1      clock on a ``core_clk`` leaf, D, SI and SE tied low, on no scan chain
+``TIELOx1_ASAP7_75t_R``  1      drives the group's tied inputs
+=======================  =====  =====================================================================
 
 The gates and tie cells are ``dont_touch``. The spare flops are clocked and
 timed like every other register, so a metal ECO that uses one finds it on
-the tree. By region the layout holds 108 spares north-west and 96 north-east
-of the bank row, 12, 90 and 12 in the middle band from west to east, and 12,
-138 and 12 in the south band.
+the tree. The layout check of the clean sign-off run of commit
+593f798 counts the spare cells by region:
 
-=====================================  ===========================  ================================================
-Figure, release 2.0                    Value                        Run
-=====================================  ===========================  ================================================
-Placed cells                           47,758, 480 of them spares   sign-off ``placement``, sign-off run of commit
-                                                                    47f9ed7
-Worst setup slack                      +36.6 ps at func SS          sign-off ``slack``, the same run
-Worst hold slack                       +5.1 ps at FF                sign-off ``slack``, the same run
-core_clk insertion delay, SS           246.8 ps                     sign-off ``clocks``, the same run
-Power of the virus run, TT             105.18 mW                    sign-off ``power``, the same run
-Standard-cell power, virus             14.958 mW                    ``make grade-power-ratio``, the same run
-Standard-cell power, sustained         9.679 mW                     ``make grade-power-ratio``, the same run
-Virus against sustained                1.545 x (at least 1.3)       ``make grade-power-ratio``, the same run
-Block drop at 1.25 x virus (estimate)  2.24% VDD, 1.79% VSS         ``make grade-ir-map``, the same run
-                                       (15.7 and 12.5 mV)
-Left for the chip's grid and bumps     0.76% VDD, 1.21% VSS         3% less the line above
-Block drop at virus power (estimate)   2.29% VDD, 1.81% VSS         sign-off ``ir``, the same run
-Minimum core_clk period of the model   972.0 ps at SS, 593.8 ps at  ``make grade-views``, the same run
-                                       FF
-TE pin to decision, both edges         5 core cycles at most        ``make grade-te-latency`` on the grade's
-                                                                    netlist, the same run
-Scan chain 0 (reg_clk)                 81 flops                     scan stitching (``build/1ghz/layout/
-                                                                    scan_chains.txt``)
-Scan chains 1 to 6 (core_clk)          1,763 or 1,764 flops each    scan stitching, the same run
-Scan chain 7 (ppi_clk)                 276 flops                    scan stitching, the same run
-=====================================  ===========================  ================================================
-
-A load took 1,764 shift cycles, as in release 1.0. The block drop at 1.25
-times takes the SRAMs at 6.667 and 2.222 mW, their 900 MHz energy per access
-at 1 GHz. Sign-off's drop at 1.0 times takes them at their Liberty power,
-91.4 mW at the virus run, which leaves 0.11% of the locked 2.4% on VDD.
+=====================  ==========================  ============================  ==========================
+Band                   West                        Middle                        East
+=====================  ==========================  ============================  ==========================
+north of the bank row  108                         none (bank row)               96
+middle                 12                          83                            12
+south                  12                          145                           12
+=====================  ==========================  ============================  ==========================
 
 Release 2.1: update done
 ------------------------
 
 Release 2.1 is release 2.0 with ``UPDATE_DONE0`` and ``UPDATE_DONE1``
 (``IRQ_STATUS`` and ``IRQ_ENABLE`` bits 10 and 11), laid out afresh in
-release 2.0's place in the chip. A bit is set once every rectangle that its
-link has taken has left on the PPI, so your driver can reuse the composer's
-buffers and queue the next update without polling ``STATUS``. The interface
-specification gives the cases where the bit meets a register write or a
-reset.
+release 2.0's outline, pins and bumps with the grade's flow, settings and
+spare plan. A bit is set once every rectangle that its link has taken has
+left on the PPI, so your driver can reuse the composer's buffers and queue
+the next update without polling ``STATUS``. The interface specification gives
+the cases where the bit meets a register write or a reset.
 
 Releases 1.0 to 2.0 read 0 from ``IRQ_ENABLE`` bits 10 and 11 and ignore
 writes to them, and ``ID`` is the same in every release. To find the bits,
@@ -552,11 +582,6 @@ listed above, and uses none of them. Its scan chains are stitched afresh,
 eight by domain as in release 2.0, so the chain files and test patterns of
 release 2.0 do not apply to 2.1.
 
-The figures of the new layout come from its first whole sign-off run and the
-project's own checks beside it: placed cells, setup and hold slack, insertion
-delay, power, drop, the model's minimum period, TE latency and chain lengths.
-For these, see the README.
-
 Release 3.0: the compact derivative
 -----------------------------------
 
@@ -570,43 +595,43 @@ the software and the constraints outside the block are the same, and the
 
 Each interface keeps its edge and its pins keep release 1.0's order along
 it, on the same layers, so the chip's channels keep their order. The places
-along each edge are new:
+along each edge are new. They were read from ``build/compact/layout/6_final.def``
+in the clean sign-off run of commit 593f798:
 
-==================  ====  =====  =====  ==============
-Port                Bits  Side   Layer  Position (um)
-==================  ====  =====  =====  ==============
-``cmp_data``        128   north  M5     78.9-140.2
-``cmp_link``        1     north  M5     92.7
-``cmp_valid``       1     north  M5     92.5
-``core_clk``        1     north  M5     109.5
-``core_rst_n``      1     north  M5     112.0
-``cmp_last``        1     north  M5     136.6
-``cmp_ready``       2     north  M5     139.5-139.8
-``ppi0_*``          75    south  M5     41.6-81.1
-``te0``             1     south  M5     116.7
-``ppi_clk``         1     south  M5     122.7
-``ppi_rst_n``       1     south  M5     125.2
-``te1``             1     south  M5     128.7
-``ppi1_*``          75    south  M5     164.3-203.8
-``isp_*``           290   west   M4     46.2-87.9
-``pt_rst_n``        1     west   M4     90.7
-``scan_en``         1     west   M4     92.4
-``scan_out``        8     west   M4     94.0-105.3
-``test_mode``       1     west   M4     107.0
-``scan_in``         8     west   M4     108.6-119.9
-``fab_*``           290   east   M4     46.2-87.9
-``csr_*``           80    east   M4     90.1-120.5
-``reg_clk``         1     east   M4     119.4
-``reg_rst_n``       1     east   M4     119.8
-==================  ====  =====  =====  ==============
+==============  ====  =====  =====  ==========================
+Port            Bits  Side   Layer  Position (um)
+==============  ====  =====  =====  ==========================
+``cmp_data``    128   north  M5     78.9-140.2
+``cmp_link``    1     north  M5     92.5
+``cmp_valid``   1     north  M5     92.2
+``core_clk``    1     north  M5     109.5
+``core_rst_n``  1     north  M5     112.0
+``cmp_ready``   2     north  M5     133.9-138.5
+``cmp_last``    1     north  M5     139.8
+``ppi0_*``      75    south  M5     41.6-81.1
+``te0``         1     south  M5     116.7
+``ppi_clk``     1     south  M5     122.7
+``ppi_rst_n``   1     south  M5     125.2
+``te1``         1     south  M5     128.7
+``ppi1_*``      75    south  M5     164.3-203.8
+``isp_*``       290   west   M4     46.2-87.9
+``pt_rst_n``    1     west   M4     90.7
+``scan_en``     1     west   M4     92.4
+``scan_out``    8     west   M4     94.0-105.3
+``test_mode``   1     west   M4     107.0
+``scan_in``     8     west   M4     108.6-119.9
+``fab_*``       290   east   M4     46.2-87.9
+``csr_*``       80    east   M4     90.1-120.5
+``reg_clk``     1     east   M4     119.4
+``reg_rst_n``   1     east   M4     119.8
+==============  ====  =====  =====  ==========================
 
-The table was read from the final DEF of the sign-off run of commit
-4b5e783. ``views/compact/cocoara_dsi.lef`` holds every shape. The
-``core_clk`` pin stands in the middle of the bank row, above the gap between
-the fourth and fifth banks, where the SRAM clock branch starts, so your clock
-tree must reach it there. The rectangle queue no longer stands in the
-north-east corner, and the register port runs up the east edge to 4 um below
-the corner.
+``views/compact/cocoara_dsi.lef`` holds every shape. The ``core_clk`` pin
+stands in the middle of the bank row, above the gap between the fourth and
+fifth banks, where the SRAM clock branch starts, so your clock tree must
+reach it there. The rectangle queue stands beside the east end of the bank
+row rather than in the north-east corner, and the register port runs up the
+east edge to 4 um below the corner.
 
 The bumps keep the 50 um checkerboard of 16 um pads on M9, laid afresh over
 the new die with the first column at 30 um, so that four columns stand over
@@ -633,59 +658,32 @@ as release 1.0's, and ``views/compact/`` holds the LEF, both timing models and
 the bump list and centres. Use the derivative's netlist, models and GDS
 together, and never mix them with another release's.
 
-The layout holds 480 spare cells in 30 groups of 16, with four ``NAND2`` and
-four ``NOR2`` each, because the update-done ECO on release 2.0's spares, as it
-ran up to commit 3611445, ran short of two-input gates near the register file
-(``runs/eco_update_done.rst``):
+The layout holds 480 spare cells in 30 groups of 16. A group holds four
+``NAND2`` and four ``NOR2``, twice the grade's, because a small fix in the
+register file is built mostly of two-input gates:
 
-=========================  =====  =================================================
-Cell                       Count  Connection
-=========================  =====  =================================================
-``INVx2_ASAP7_75t_R``      3      input tied low, output open
-``NAND2x1_ASAP7_75t_R``    4      inputs tied low, output open
-``NOR2x1_ASAP7_75t_R``     4      inputs tied low, output open
-``AOI21x1_ASAP7_75t_R``    1      inputs tied low, output open
-``OAI21x1_ASAP7_75t_R``    1      inputs tied low, output open
-``BUFx2_ASAP7_75t_R``      1      input tied low, output open
-``SDFHx1_ASAP7_75t_R``     1      clock on a ``core_clk`` leaf, D, SI and SE tied
-                                  low, on no scan chain
-``TIELOx1_ASAP7_75t_R``    1      drives the group's tied inputs
-=========================  =====  =================================================
+=======================  =====  =====================================================================
+Cell                     Count  Connection
+=======================  =====  =====================================================================
+``INVx2_ASAP7_75t_R``    3      input tied low, output open
+``NAND2x1_ASAP7_75t_R``  4      inputs tied low, output open
+``NOR2x1_ASAP7_75t_R``   4      inputs tied low, output open
+``AOI21x1_ASAP7_75t_R``  1      inputs tied low, output open
+``OAI21x1_ASAP7_75t_R``  1      inputs tied low, output open
+``BUFx2_ASAP7_75t_R``    1      input tied low, output open
+``SDFHx1_ASAP7_75t_R``   1      clock on a ``core_clk`` leaf, D, SI and SE tied low, on no scan chain
+``TIELOx1_ASAP7_75t_R``  1      drives the group's tied inputs
+=======================  =====  =====================================================================
 
-Eight groups stand over the register file and the bridge, in the north-east
-corner beside the register port, at twice the density by open area of the
-22 elsewhere: 16 in the south band under the bank row and 6 more on the east
-side. The names begin with ``spare_`` and the grid point's row and column, as
-in release 2.0, in the form that ``flow/eco_map.tcl`` takes spares by.
+In the same run 8 groups stand over the register
+file and the bridge, in the north-east corner beside the register port, at
+2.12 times the density by open area of the
+22 elsewhere. The names begin with ``spare_`` and
+the grid point's row and column, as in release 2.0, in the form that
+``flow/eco_map.tcl`` takes spares by.
 
-Scan keeps release 1.0's eight chains by domain: chain 0 on ``reg_clk``,
-chain 4 on ``ppi_clk`` and chains 1 to 3 and 5 to 7 on ``core_clk``. In the
-sign-off run of commit 4b5e783 they held 81, 276 and 1,764 or 1,765 flops,
-so a load took 1,765 shift cycles.
-
-=====================================  ===========================  ================================================
-Figure, release 3.0                    Value                        Run
-=====================================  ===========================  ================================================
-Die                                    245.376 x 124.740 um,        sign-off ``goals``, sign-off run of commit
-                                       30,608 um2                   4b5e783
-Placed cells                           49,681, 480 of them spares   sign-off ``placement``, the same run
-Worst setup slack                      +77.1 ps at func SS          sign-off ``slack``, the same run
-Worst hold slack                       +4.8 ps at FF                sign-off ``slack``, the same run
-core_clk insertion delay, SS           259.6 ps                     sign-off ``clocks``, the same run
-Power of the virus run, TT             95.17 mW                     sign-off ``power``, the same run
-Virus against sustained                1.558 x (at least 1.3)       ``make compact-power-ratio``, the same run
-Block drop at 1.25 x virus (estimate)  1.21% VDD, 1.49% VSS         ``make compact-ir-map``, the same run
-Block drop at virus power (estimate)   1.29% VDD, 2.00% VSS         sign-off ``ir``, the same run
-Minimum core_clk period of the model   1,052.9 ps at SS, 632.8 ps   ``make compact-views``, the same run
-                                       at FF
-TE pin to decision, both edges         5 core cycles at most        ``make compact-te-latency``, the same run
-Port paths in a one-instance top       within 6.8 ps at SS and 2.6  ``make compact-top``, the same run
-                                       ps at FF of the netlist,
-                                       known terms out
-=====================================  ===========================  ================================================
-
-The block drop at virus power is worst on VSS at the rectangle queue (14.0
-mV), which leaves 0.40% of the locked 2.4% for your grid and bumps.
+Scan keeps release 1.0's eight chains by domain, one on ``reg_clk``, one on
+``ppi_clk`` and six on ``core_clk``, with the lengths given in `Scan`_.
 
 Release 3.1: the low-power compact derivative
 ---------------------------------------------
@@ -703,32 +701,9 @@ specification and the constraints outside the block are release 3.0's.
 Power for the chip's budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All figures are at TT on the final netlist with extracted parasitics, from
-the build of commit da00e1c. The standard cells come first; the SRAMs follow
-apart, since their models carry no real power.
-
-=========================  ==============  ==============  =====================================
-Standard cells             Release 3.0     Release 3.1     Run
-=========================  ==============  ==============  =====================================
-Sustained workload         8.279 mW        5.507 mW        sign-off ``power``, ``test=workload``
-Virus workload             12.762 mW       10.387 mW       sign-off ``power``, ``test=virus``
-Idle, TE arriving          5.837 mW        2.933 mW        ``make compact-lp-power-recovery``
-=========================  ==============  ==============  =====================================
-
-The idle figure comes from the power script with the project's own idle
-stimulus (both links programmed, TE sync on, TE pulses on both links, no
-rectangle, the register port quiet and the pass-through idle); the script
-reads 7% to 11% above sign-off on the busy runs, so take it as an upper
-figure. Sign-off's whole power at the virus workload, which sets the static
-drop, is 92.81 mW against release 3.0's 95.17 mW.
-
-The SRAMs are clocked every cycle, as in release 3.0, so their Liberty
-figure is about 28.3 mW in every run. By the specification's energy per
-access (6 mW for a line bank and 2 mW for a queue at one access a cycle)
-and the access rates of the RTL runs (each line bank 5.19% of cycles in the
-sustained run and 7.31% at the virus, the queues under 0.7%), they draw
-about 2.49 mW sustained and 3.53 mW at the virus. Sign-off adds the stated
-54 mW to its macro figure, which is why its whole power is 90 to 93 mW.
+The SRAMs are clocked every cycle, as in release 3.0, so their Liberty power
+is nearly the same in every run. Sign-off adds the stated 54 mW to its
+macro figure.
 
 Clock gates
 ~~~~~~~~~~~
@@ -736,42 +711,263 @@ Clock gates
 The block holds 138 integrated clock gates (``ICGx1``), 47 more than release
 3.0, in front of 2,066 more flops. Each new gate's test enable is
 ``scan_en``, so every gate is open in scan shift, and the eight chains by
-domain are release 3.0's, with each gate's flops kept together in their
-lane. In functional mode a gate opens only in the cycles where its registers
-load, which in the sustained run is under 0.25% of cycles for 33 of the 47
-gates and 10% to 34% for the others (the packet builder's row and checksum
-registers, the realigner and reader counters, the line banks' read outputs
-and the line fill's word counters). Capture with ``test_mode`` at 1 and
-``scan_en`` at 0 runs through the functional enables, as release 3.0's gates
-do. The SRAMs keep their ungated clocks.
+domain are stitched as in release 3.0, with each gate's flops kept together
+in their lane. In functional mode a gate opens only in the cycles where its
+registers load. In the sustained run that is rare for most of the 47 gates,
+and frequent only for the packet builder's row and checksum registers, the
+realigner and reader counters, the line banks' read outputs and the line
+fill's word counters. Capture with ``test_mode`` at 1 and ``scan_en`` at 0
+runs through the functional enables, as release 3.0's gates do. The SRAMs
+keep their ungated clocks.
 
 What differs in the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The models in ``views/compact_lp`` have release 3.0's pins, arcs and
-related clocks, with new values. Each input is now buffered beside its pin,
-so the input pins' capacitance falls by up to 18.7 fF (``isp_data[244]``),
-and the clock pins' by 0.8 fF (``core_clk``), 0.4 fF (``ppi_clk``) and
-1.3 fF (``reg_clk``), since a small root buffer now drives each tree.
-The small roots and the subtrees behind the new gates make the ``core_clk``
-insertion 15.8 ps longer, so set your clock balance for this block anew:
+related clocks, with values of their own. Each input is buffered beside its
+pin, so an input pin's capacitance is that of its buffer, and it differs from
+release 3.0's by up to 3.0 fF (``te0``). The subtrees behind the new gates
+change the ``core_clk`` insertion, so set your clock balance for this block
+from its own arrivals in `Timing model`_.
 
-=====================================  ===========================  ================================================
-Figure, release 3.1                    Value                        Run
-=====================================  ===========================  ================================================
-Die                                    245.376 x 124.740 um,        sign-off ``goals``, sign-off run of commit
-                                       30,608 um2                   da00e1c
-Worst setup slack                      +48.3 ps at func SS          sign-off ``slack``, the same run
-core_clk insertion delay, SS           275.4 ps (release 3.0:       sign-off ``clocks``, the same run
-                                       259.6 ps)
-Worst hold slack                       +0.8 ps at FF (shift mode,   sign-off ``slack``, the same run
-                                       ``scan_in[1]``)
-Minimum core_clk period of the model   1,081.2 ps at SS, 663.9 ps   ``make compact-lp-views``, commit da00e1c
-                                       at FF
-Port paths in a one-instance top       within 5.9 ps at SS and 2.1  ``make compact-lp-top``, commit da00e1c
-                                       ps at FF of the netlist,
-                                       known terms out
-=====================================  ===========================  ================================================
+Results
+-------
+
+The figures come from the release sign-off of `runs/lines_write.rst
+<../runs/lines_write.rst>`_ and from the project's own checks and hand-off
+views on the released layouts. Releases 1.0, 2.0, 2.1, 3.0 and 3.1 ended
+SIGNOFF PASS. Release 1.1 passed every sign-off check but ``equiv``, which
+left the next state of five CRC registers of the packet builders undecided
+at its conflict limit. That item stands in ``signoff/pending`` as a fault of
+the command, and ``make te-edge-equivalence`` and sign-off's ``rtl`` check,
+which both pass, stand in for it. DRC, LVS and routing are clean at every
+level. A cell reads not run where that check was not run for the release.
+Figures that rest on the
+SRAMs' typical-only views or on their stated power are estimates. The checks
+are named as for release 1.0, and the other releases run each as ``make
+PREFIX-NAME``, with PREFIX ``te-edge``, ``grade``, ``update-done``,
+``compact`` or ``compact-lp``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 9 9 9 9 9 9 14
+
+   * - Figure
+     - Limit
+     - 1.0
+     - 1.1
+     - 2.0
+     - 2.1
+     - 3.0
+     - 3.1
+     - Check
+   * - Placed cells, 480 of them spares from 2.0 on
+     - about 50,000; under 100,000 for 2.0 to 3.1
+     - 49,372
+     - 49,400
+     - 51,825
+     - 49,762
+     - 50,913
+     - 52,743
+     - sign-off ``placement``
+   * - Worst setup slack, func SS
+     - >= 0
+     - +42.0 ps
+     - +38.7 ps
+     - +27.8 ps
+     - +33.2 ps
+     - +46.8 ps
+     - +42.7 ps
+     - sign-off ``slack``
+   * - Worst hold slack, FF
+     - >= 0
+     - +5.1 ps
+     - +4.9 ps
+     - +1.1 ps
+     - +5.1 ps
+     - +4.1 ps
+     - +5.9 ps
+     - sign-off ``slack``
+   * - Standard-cell power, virus run, TT
+     - none
+     - 13.856 mW
+     - 13.858 mW
+     - 15.331 mW
+     - 15.262 mW
+     - 14.416 mW
+     - 11.466 mW
+     - ``make power-ratio``
+   * - Standard-cell power, sustained run, TT
+     - none
+     - 8.834 mW
+     - 8.834 mW
+     - 9.914 mW
+     - 9.795 mW
+     - 9.140 mW
+     - 6.151 mW
+     - ``make power-ratio``
+   * - Virus against sustained
+     - >= 1.3 x
+     - 1.569 x
+     - 1.569 x
+     - 1.547 x
+     - 1.558 x
+     - 1.577 x
+     - 1.864 x
+     - ``make power-ratio``
+   * - Power of the virus run, TT
+     - none; <= 95.17 mW for 3.1
+     - 95.17 mW
+     - 95.17 mW
+     - 105.44 mW
+     - 105.43 mW
+     - 95.68 mW
+     - 92.78 mW
+     - sign-off ``power``
+   * - SRAMs in the line above, from Liberty
+     - none
+     - 82.43 mW
+     - 82.43 mW
+     - 91.40 mW
+     - 91.39 mW
+     - 82.41 mW
+     - 82.42 mW
+     - sign-off ``power``
+   * - Block drop at 1.25 x virus, VDD (estimate)
+     - <= 3%
+     - 2.05%
+     - 2.05%
+     - 2.29%
+     - 2.35%
+     - 1.21%
+     - 1.22%
+     - ``make ir-map``
+   * - Block drop at 1.25 x virus, VSS (estimate)
+     - <= 3%
+     - 1.54%
+     - 1.54%
+     - 1.85%
+     - 1.81%
+     - 1.69%
+     - 1.39%
+     - ``make ir-map``
+   * - Block drop at virus power, VDD (estimate)
+     - <= 2.4%
+     - 2.11%
+     - 2.11%
+     - 2.3186%
+     - 2.3174%
+     - 1.2976%
+     - 1.2983%
+     - sign-off ``ir``
+   * - Block drop at virus power, VSS (estimate)
+     - <= 2.4%
+     - 1.58%
+     - 1.58%
+     - 1.8671%
+     - 1.8343%
+     - 2.0393%
+     - 1.9226%
+     - sign-off ``ir``
+   * - Minimum core_clk period of the model, SS
+     - none
+     - 1,085.3 ps
+     - 1,089.0 ps
+     - 969.6 ps
+     - 981.9 ps
+     - 1,078.0 ps
+     - 1,068.1 ps
+     - ``make views``
+   * - Minimum core_clk period of the model, FF
+     - none
+     - 629.5 ps
+     - 629.8 ps
+     - 575.6 ps
+     - 585.7 ps
+     - 690.2 ps
+     - 675.3 ps
+     - ``make views``
+   * - Model against the database, setup and hold
+     - none
+     - within 0.5 ps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``make views-compare``
+   * - Model against the database, clock to output with the 5% derate
+     - none
+     - within 1.2 ps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``make views-compare``
+   * - Port paths in a one-instance top, SS
+     - 10 ps after the known terms
+     - not run
+     - not run
+     - within 7.7 ps
+     - within 8.3 ps
+     - within 6.0 ps
+     - within 6.7 ps
+     - ``make PREFIX-top``
+   * - Port paths in a one-instance top, FF
+     - 10 ps after the known terms
+     - not run
+     - not run
+     - within 2.8 ps
+     - within 3.0 ps
+     - within 2.3 ps
+     - within 2.4 ps
+     - ``make PREFIX-top``
+   * - Virus run length, core cycles
+     - none
+     - 78,574
+     - 78,574
+     - 87,296
+     - 87,296
+     - 78,574
+     - 78,574
+     - bench run ``test=virus``
+   * - Virus run length, time
+     - none
+     - 87.3 us
+     - 87.3 us
+     - 87.3 us
+     - 87.3 us
+     - 87.3 us
+     - 87.3 us
+     - bench run ``test=virus``
+   * - Link 0 busy, virus run, first to last row
+     - none
+     - 92.7%
+     - 92.7%
+     - 92.7%
+     - 92.7%
+     - not run
+     - not run
+     - bench run ``test=virus``
+   * - Link 1 busy, virus run, first to last row
+     - none
+     - 93.4%
+     - 93.4%
+     - 93.4%
+     - 93.4%
+     - not run
+     - not run
+     - bench run ``test=virus``
+   * - TE pin to scheduler decision
+     - <= 6 core cycles
+     - 5 core cycles (rising edge)
+     - 5 core cycles (both edges, both links)
+     - 5 core cycles (both edges, both links)
+     - 5 core cycles (both edges, both links)
+     - 5 core cycles (both edges, both links)
+     - 5 core cycles (both edges, both links)
+     - ``make te-latency``
 
 Known limitations
 -----------------
@@ -780,35 +976,36 @@ Known limitations
   with their LEF pins, and the GDS holds them the same way.
   ``fakeram7_128x64`` has no simulation model from the kit either (the
   project keeps its own in ``sim/``).
-- Sign-off's DRC deck ran on 79 of the die's 392 windows.
+- Sign-off's DRC deck runs on a sample of the die's windows, at release 1.0
+  on 79 of 392.
 - The SRAMs have typical timing views only, and their power is the
   specification's estimate (6 mW for each line bank, 2 mW for each queue), so
   every timing arc, power figure and IR figure that involves them is an
-  estimate. Sign-off's power check gives the SRAMs 82.44 mW from their
-  Liberty, more than the stated 54 mW. At that power the block's own drop of
-  2.06% at virus power scales to about 2.6% at 1.25 times, which leaves only
-  about 0.4% on VDD for your grid.
-- In ``make power-ratio`` on the layout of commit 214df43 only 6.8% of the
-  pins (14,603 of 214,282) took their activity from the simulation, and the
-  power tool propagated the rest.
-- Three of the 30 mutants over all modules survive. Survivor 0 was proved
-  equivalent to the design by a SAT proof on a mutated copy. Survivors 11 and
-  23 change no port in any cycle that the logic around them allows.
-- In the sign-off run of commit 214df43 the worst setup path was the deep TE
-  window compare, from the register file (``te_line_value``) to tracker 0's
-  window register, with +43.8 ps at func SS.
-- The ``core_clk`` pin stands on the north edge, above the line banks. A pin
-  on the south edge gave more setup slack, but from there the SRAM clock
-  branch reached the SRAMs up to 152 ps behind its target. Your clock tree
-  must therefore reach the middle of the block's north edge.
-- The minimum external delay is 0 ps. In the sign-off run of commit 214df43
-  the worst hold slack, +6.0 ps at FF, lay on an input port path
-  (``csr_addr[10]``), and in the grade's run of commit 47f9ed7 it was
-  +5.1 ps on ``csr_wdata[4]``.
+  estimate. Sign-off's power check takes the SRAMs from their Liberty, which
+  gives more than the stated 54 mW (see `Results`_), so its drop at the virus
+  power, scaled to 1.25 times, leaves less of the 3% for your grid than the
+  block drop at 1.25 times suggests.
+- In ``make power-ratio`` on release 1.0 only 6.7% of the pins (14,762 of
+  220,183) take their activity from the simulation, and the power tool
+  propagates the rest.
+- Of the 30 mutants over all modules, 3 survive at release 1.0 (survivors 0,
+  11 and 23). Survivor 0 was proved equivalent to the design by a SAT proof
+  on a mutated copy. Survivors 11 and 23 change no port in any cycle that the
+  logic around them allows.
+- Release 1.0's worst setup path runs from
+  ``u_write_scheduler.slot[0].u_slot.ahead_term[0]`` to
+  ``u_write_scheduler.slot[4].u_slot.ahead_term[13]``.
+- The ``core_clk`` pin stands on the north edge, above the line banks,
+  because from the south edge the SRAM clock branch cannot reach the SRAMs
+  ahead of their registers. Your clock tree must therefore reach the middle
+  of the block's north edge.
+- The minimum external delay is 0 ps, so a port hold path has only the
+  block's own delay to spare. Release 1.0's worst hold path runs from
+  ``csr_addr[10]`` to ``u_csr_bridge.hold_addr[10]``.
 - ``make update-done-top`` and ``make grade-top`` route the views of
   releases 2.1 and 2.0 in a one-instance top and time them there, but no real
   chip top has read them. OpenROAD's own router, as opposed to the project's,
   stops at the ``ppi_clk`` pin of the abstract, where the M6 obstruction
-  reaches to 64 nm from the south edge.
+  reaches to 192 nm from the south edge.
 - Sign-off times the functional and shift modes only. Scan capture with
   ``test_mode`` at 1 and ``scan_en`` at 0 has no constraints of its own.

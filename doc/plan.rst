@@ -7,20 +7,14 @@ composer, holds up to four panel lines of them in eight line banks, and writes
 each row into the frame memory of a 2176 x 1812 command-mode OLED over two
 MIPI DSI links, one for each half of the panel. A row is sent only when the
 panel's scan cannot reach it before the write lands, so no row is shown half
-written. The block is one flat level in ASAP7 with about 48,600 placed cells
-and 11 SRAM macros, and its core clock runs at 900 MHz.
+written. The block is one flat level in ASAP7 with 11 SRAM macros, sized for
+about 50,000 placed cells, and its core clock runs at 900 MHz.
 
 This page is the specification of the design with its floorplan and clocking.
 What you can see at the ports and registers, including what each reset does
 alone, is given in the `interface specification`_ and is not repeated here.
 Panel behaviour follows the reference document "DSI Video Mode vs Command
 Mode: From GRAM and TE to Panel Bring-up".
-
-Layout figures in this page, other than those it gives for the mended RTL,
-were measured before four faults of the RTL were mended. The mends cover the
-slot compare of rows at or above ``LINES``, the drift rounding, the link
-reset into core registers and the composer ready, and they gave every release
-a new layout. For the figures of the new layouts, see the README.
 
 .. _interface specification: interface.rst
 .. _design review: design_review.rst
@@ -133,27 +127,14 @@ Placed cells           56,474       43,352
 Each slot costs about 1,200 synthesized and 1,650 placed cells, more than the
 estimate of the table above, because each slot keeps its own safety compare
 and hold multiplexers behind a single clock gate. At 16 slots the placed count
-would end far above 50,000 once the buffers are added, so ``SLOTS`` was first
-set to 8. The runs are recorded in ``runs/trial_slots16.rst`` and
-``runs/trial_slots8.rst``.
+would end far above 50,000 once the buffers are added. The trial runs are
+recorded in ``runs/trial_slots16.rst`` and ``runs/trial_slots8.rst``.
 
-The first routed layout at 8 slots counted 50,031 placed cells, of which
-4,944 were hold buffers. Once the SRAMs were clocked ahead of their write
-registers and hold was judged one corner at a time (see `Clock structure`_),
-the routed layout at 8 slots held 47,596 cells and the one at 9 slots 51,118.
-Nine slots came nearer the planned 50,000, so ``SLOTS`` is 9, set after the
-RTL freeze with the outline kept as frozen. Ordering the scan chains by clock
-gate then took another 3,000 hold buffers out, and the routed layout at 9
-slots held 48,568 cells. The starting utilization is specified as 53%, and
-the floorplan check then held it to within half a point, so 53.45% at 9 slots
-passed and 54.0% at 10 slots, which would have come nearer 50,000 cells, did
-not. ``SLOTS`` therefore stays 9, and the planned size is corrected to about
-48,600 placed cells. The counts move by more than the slot alone between
-runs, because the repair buffers and the tree change with placement: from 8
-to 9 slots the count rose by 3,522 where a slot costs about 1,650 cells, and
-the reordered chains took out 2,903 hold buffers while the count fell by
-2,550. The runs are recorded in
-``runs/closure.rst``. Every unit is built at its full size.
+``SLOTS`` is 9. A slot moves the routed count by about 1,650 cells, and 9
+slots bring it nearest the requirements' 50,000 within the outline fixed at
+RTL freeze (see `Sizes and margins`_). The routed count of each release is
+given in the Results of the `integration guide <integration.rst>`_. Every
+unit is built at its full size.
 
 Memories
 --------
@@ -378,8 +359,7 @@ registered "rows to issue" bits, and the successors of the next row and ring
 address are kept ready, so the update is a load enable. The path is about 25
 gate levels at 24 slots. Synthesis of the scheduler alone at the slow corner
 left 14 ps at 16 slots and 4 ps at 24, so the loop also bounds the choice of
-``SLOTS``. At 9 slots the routed design has over 70 ps to spare on core_clk at
-the slow corner, and the loop is not its worst path.
+``SLOTS``.
 
 A slot whose mask names an older slot that still has rows to issue does not
 issue. Rows of overlapping rectangles of one link therefore reach the panel
@@ -488,8 +468,8 @@ The chains are stitched after global placement, each in lanes of 4 um that
 run west to east and back. Within a lane the flops behind one clock gate are
 kept together, because the tree balances gated branches only coarsely and a
 shift path from one branch to another meets 20 to 35 ps of skew against a
-hold slack of about 15 ps at zero skew. Ordered by place alone, the chains
-needed 3,117 hold buffers, and ordered by gate within each lane 214.
+hold slack of about 15 ps at zero skew. Ordering by gate within each lane
+therefore keeps most shift paths free of hold buffers.
 
 Sizes and margins
 -----------------
@@ -508,14 +488,13 @@ cells, taps and macros the core needs 35,322 um2. At 2:1 that is 492 rows of 0.2
 side makes the die 270.216 x 137.160 um, for which sign-off reports
 ``die_area_um2`` = 37,063 and ``core_area_um2`` = 35,322. This outline was
 fixed at RTL freeze and is kept by the floorplan stage (``frozen_rows`` and
-``frozen_sites`` in ``flow/settings.tcl``). The netlist at 9 slots had 41,520
-cells and filled the same core to 53.45% at the floorplan. The mended RTL
-adds 189 um2 of cells, mostly the slots' place in the frame and the first
-row's reduction, and fills it to 53.98%. The grade's netlist, synthesized at
-high effort, fills the same outline to 54.02%. A frozen outline cannot grow
-with its netlist, so the floorplan stage and its check allow it up to one and
-a half points over its target, while a level sized afresh keeps half a point
-both ways.
+``frozen_sites`` in ``flow/settings.tcl``). At the floorplan of the clean
+sign-off run of commit 593f798 the netlist at 9 slots fills the same
+core to 54.00%, the grade's netlist, synthesized at high
+effort, to 54.30%, and release 2.1's to
+53.85%. A frozen outline cannot grow with its netlist, so the
+floorplan stage and its check allow it up to one and a half points over its
+target, while a level sized afresh keeps half a point both ways.
 
 Ring capacity
 ~~~~~~~~~~~~~
@@ -630,19 +609,17 @@ of 0.288 um and M7 straps of 0.544 um, a VDD and VSS pair every 5.4, 5.4 and
 tracks and 11% of the M7 tracks. Over the banks the straps stand 2.5, 2 and 2
 times as dense on M5, M6 and M7.
 
-The two maps set the budget. The IR map at 1.25 times the virus power
-(``make ir-map``) gives a worst drop of 8.4 mV on VDD and 7.3 mV on VSS in the
-band, 40% of the 21 mV limit, while the worst of the block, 14.6 mV, lies at
-the north end of the middle channels under the composer register. The
+The two maps set the budget. On the layout of the clean sign-off run of
+commit 593f798, the IR map at 1.25 times the virus power (``make
+ir-map``) gives a worst drop of 8.0 mV on VDD and
+6.6 mV on VSS in the band, against the limit of 21 mV. The
 congestion map (``scripts/congestion_map.py`` on the global router's report)
-counts 150 of the 783 gcells over the router's adjusted capacity in the band,
-most of them in a column 30 um wide where the band meets both readers, and
-every gcell there still has free tracks once the router's 25% reserve is
-counted. The band could give up half its M6 straps for 6% more M6
-tracks and about 1 mV more drop, but routing closes without them, so the band
-keeps the core grid's straps and adds none. Clock buffers are kept out of it
-(see `Clock structure`_). The figures are from the layout of the sign-off run
-of commit 214df43 (``runs/final_signoff.rst``).
+counts 49 of the 268 gcells over the
+router's adjusted capacity in the band, and every gcell there still has free
+tracks once the router's 25% reserve is counted. The band could give up half
+its M6 straps for 6% more M6 tracks and about 1 mV more drop, but routing
+closes without them, so the band keeps the core grid's straps and adds none.
+Clock buffers are kept out of it (see `Clock structure`_).
 
 Floorplan
 ---------
@@ -662,9 +639,9 @@ queue of each link stands at that link's end of the bank row, near the south
 corner. The rectangle queue stands at the east end, next to the register
 file.
 
-The placer does not find this order by itself. Left free, it drew the
-scheduler east towards the rectangle queue and the register file, and link
-1's pipeline then sat 40 to 100 um west of its PPI pins and DCS queue. The
+The placer does not find this order by itself. Left free, it draws the
+scheduler east towards the rectangle queue and the register file, and pulls
+link 1's pipeline well west of its PPI pins and DCS queue. The
 global placement step therefore labels every cell with its unit, the
 registers by name and the gates between them by the units of the cells that
 share their nets, and fences three units while it runs: every cell of
@@ -676,10 +653,9 @@ trackers, the read ports, the register file and the line fill are placed
 freely around the fences. The fences come off as soon as global placement
 ends, before any buffer is added, since the buffers that repair and the tree
 add belong to no unit, and detailed placement keeps the cells where global
-placement put them. A narrower middle fence that also held
-the scheduler and the read ports packed them so tightly that the global
-router found 1,194 gcells over their adjusted capacity, against 264 with the
-fences above (``runs/closure.rst``).
+placement put them. A narrower middle fence that also holds the scheduler
+and the read ports packs them too tightly for the global router
+(``runs/closure.rst``).
 
 The macros' pins are all on the left edge, on horizontal M4. Macros are
 therefore placed in R0, MY, MX or R180 and never turned by 90 degrees. In
@@ -747,9 +723,10 @@ fast corner, is about 20 ps, and launching registers stand up to 15 ps either
 side of the register mean. An SRAM clocked at the mean therefore needs about
 60 ps of hold buffers on each input, and one clocked 60 ps ahead needs none.
 That lead costs the write paths the same 60 ps of setup at the fast corner and
-about 100 ps at the slow corner, where they had 210 ps or more to spare. It
-gives the read paths as much setup and takes as much hold from them, which
-the SRAMs' clock-to-output of 218 ps (196 ps with the early derate) covers.
+about 100 ps at the slow corner, which their slack covers (see the table
+below). It gives the read paths as much setup and takes as much hold from
+them, which the SRAMs' clock-to-output of 218 ps (196 ps with the early
+derate) covers.
 The clock tree step prints each SRAM's arrival against the target of the
 register mean less 60 ps (``sram_clock_lead`` in ``flow/settings.tcl``).
 The target is a guide, not a limit: the criterion is that the SRAM inputs
@@ -757,37 +734,64 @@ meet hold without padding, and hold repair still pads any that do not.
 
 The branch reaches every SRAM ahead of its registers, though by different
 amounts, since the wires to the corners are long (``make
-layout-sram-clock``, on the layout of the sign-off run of commit 214df43).
-Slacks are those of the final layout, after repair:
+layout-sram-clock`` on the layout of the clean sign-off run of commit
+593f798). Slacks are those of the final layout, after repair:
 
-=================  ==========  ===========  ===========  ===========  ===========  ===========
-SRAM               Lead, FF    Input hold,  Write setup  Read setup,  Read hold,   Read hold,
-                   (ps)        FF (ps)      SS (ps)      SS (ps)      FF (ps)      SS (ps)
-=================  ==========  ===========  ===========  ===========  ===========  ===========
-line banks 0 to 7  52 to 75    54 to 63     227 to 350   521 to 604   150 to 212   154 to 229
-DCS queues         38 and 47   53 and 49    202 and 255  678 and 692  149 and 142  108 and 97
-rectangle queue    55          36           264          830          131          91
-=================  ==========  ===========  ===========  ===========  ===========  ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - SRAM
+     - Lead, FF (ps)
+     - Input hold, FF (ps)
+     - Write setup, SS (ps)
+     - Read setup, SS (ps)
+     - Read hold, FF (ps)
+     - Read hold, SS (ps)
+   * - line banks 0 to 7
+     - 42 to 70
+     - 42 to 69
+     - 170 to 343
+     - 514 to 603
+     - 161 to 223
+     - 166 to 250
+   * - DCS queues
+     - 27 and 41
+     - 42 and 45
+     - 231 and 196
+     - 667 and 669
+     - 161 and 143
+     - 134 and 113
+   * - rectangle queue
+     - 50
+     - 38
+     - 262
+     - 830
+     - 129
+     - 98
 
 Input hold comes out higher than the derivation's worst case, because the
 write data reach the banks over long wires, so ``d_min`` is well above 20 ps
-on most inputs, and it does not follow the lead from SRAM to SRAM, since each
-one's launching registers and wires differ. In the first routed layout, whose
-SRAMs were hung on the register tree, they were 9 to 21 ps late at the fast
-corner and 743 hold buffers stood at their inputs. Now 53 do, most of them on
-nets that also reach registers.
+on most inputs. Across the eight banks it stays within 7 ps of the lead, but
+not across the queues, whose launching registers and wires differ: the DCS
+queue of link 0 has the smallest lead and more input hold than the
+rectangle queue. Hold repair still places
+38 hold buffers at SRAM inputs (``make
+buffer-report``).
 
 A core_clk pin at the middle of the south edge, among the links and the
-scheduler, gave 40 ps more setup slack, but from there the branch reached the
-SRAMs 24 to 152 ps behind their target, so the pin stays at the north edge.
+scheduler, would give the logic more setup slack, but from there the branch
+cannot reach the SRAMs ahead of their registers, so the pin stands at the
+north edge.
 
 Clock buffers are kept out of the pass-through band, the fewest rows that
 hold nine in ten of the pass-through registers. After the tree is built, each
 clock buffer in the band is moved two rows below it and legalized, because
 the bus and the read ports there take the tracks and the virus current.
-In the final layout none of the 949 clock buffers stands in the band, and
-sign-off's skew check holds the pass-through registers, which are port
-registers, within 10 ps of the mean.
+In the final layout none of the
+982 clock buffers stand in the band (``make clock-band``),
+and sign-off's skew check holds the pass-through registers, which are port
+registers, within 12.6 ps of the mean at SS.
 
 Timing repair runs one corner at a time: after the tree, setup and the slow
 corner's hold in a session with the slow libraries alone, then the fast
@@ -798,10 +802,10 @@ corner in a session of its own and stops the flow on any negative slack, so a
 setup loss from the fast corner's hold buffers or a slow hold miss in the
 shift mode would end the run. The port budgets count from
 the register nearest the mean arrival at the loaded corner, and with both
-corners loaded one register had to serve both, so the flow saw port hold
-paths about 4 ps better than sign-off. With one corner loaded the flow's
-worst hold at the fast corner agrees with sign-off's within 0.1 ps, and at the
-slow corner the flow is 2.8 ps pessimistic.
+corners loaded one register would have to serve both, so each session loads
+one corner, as sign-off does. The flow's worst hold at the fast corner then
+agrees with sign-off's within 0.2 ps, and its worst setup
+at the slow corner lies 16.3 ps below sign-off's.
 
 Hierarchy
 ---------
@@ -824,8 +828,7 @@ bit and holds back ``TE_GLITCHn`` and ``TE_MISSINGn`` in that cycle.
 
 The change is made on the routed database of release 1.0, which ``make``
 rebuilds from the 1.0 sources, and ``eco/te_edge/start.sha256`` pins the
-database and DEF that it starts from. Since the RTL mends it starts from the
-mended 1.0 database. The 1.1 sources are one patch,
+database and DEF that it starts from. The 1.1 sources are one patch,
 ``eco/te_edge/te_edge.patch``, which the build applies to a copy in
 ``build/te_edge/src`` and synthesizes with the 1.0 script. The ECO then runs
 these stages on the 1.0 final database:
@@ -834,7 +837,7 @@ these stages on the 1.0 final database:
    signature by simulating 16,384 patterns, with the registers, ports, macro
    outputs and clock gates as leaves matched by name. A register input whose
    signature differs, or whose cone reads a new register, has changed. Where
-   one old net, given the value of a new net, mends every changed input it
+   one old net, given the value of a new net, corrects every changed input it
    reaches and leaves every other one as it was, the old net's loads move to
    the new net. Otherwise the new cone is copied gate by gate down to nets
    that the 1.0 layout holds.
@@ -849,32 +852,34 @@ these stages on the 1.0 final database:
    and at each corner, unchanged.
 
 Because synthesis restructures the whole netlist when one register's logic
-changes, a comparison by structure found 5,445 changed inputs on the 1.0
-database before the mends. By simulated function it found the real 162: every
+changes, a comparison by structure finds thousands of changed inputs. By
+simulated function it finds the real 162: every
 register of both trackers that reads ``accept``, the two valid, glitch and
 missing bits and ``read_data`` bits 2 and 3. Moving the loads of each
-tracker's ``accept`` mended 154 of them, so the trackers keep their 1.0 line,
-drift and limit logic. On the mended database the patch is 43 gates and the
-two flops, 23 dead gates are swept, and 121 nets are routed after the patch
-and 17 after setup repair.
+tracker's ``accept`` corrects 154 of them, so the
+trackers keep their 1.0 line, drift and limit logic. The patch is
+49 gates and the two flops, 24 dead
+gates are swept, and 132 nets are routed after the
+patch and 14 after setup repair
+(``build/te_edge/layout/edits.log`` and the patch and setup logs).
 
 Signatures only propose. Every substitution is proved sink by sink with an SMT
-solver (``z3``): each mended input takes its new function, and each untouched
-one keeps its old one. Every old net that the copied cones read in place of a
-new net is proved equal to it, and a refuted one is not taken. The first
-routed ECO, built on signatures alone, took tracker 1's edge term without the
-change gate and failed sign-off's ``equiv`` on 80 registers. Whether a register
-input has changed at all still rests on simulation, so the ECO netlist is
+solver (``z3``): each corrected input takes its new function, and each
+untouched one keeps its old one. Every old net that the copied cones read in
+place of a new net is proved equal to it, and a refuted one is not taken,
+because a substitution taken on signatures alone can drop a term that the
+patterns never exercise. Whether a register input has changed at all still
+rests on simulation, so the ECO netlist is
 proved equal to the 1.1 RTL by sign-off's ``equiv`` and ``rtl`` checks and by
 ``make te-edge-equivalence``.
 
-The new ``accept`` now depends on the register port's decode, through
+The new ``accept`` depends on the register port's decode, through
 ``fall_change``, and enters the same ripple chain of the line-time counter as
-before. Copying the trackers' cones whole had put a 16-stage chain behind it
-and missed the slow corner by 675 ps. With the substitution the path was
-about 175 ps longer than in 1.0 before repair, and the repair on the patch
-cells alone, with a 20 ps margin for the flow's known pessimism at the slow
-corner, brought it back to the 1.0 slack.
+in 1.0. Copying the trackers' cones whole would put a second 16-stage chain
+behind it, far beyond the slow corner's period, so the substitutions keep the
+1.0 chain and only the decode in front of it is new. Setup repair then runs
+on the patch cells alone, with a 20 ps margin for the flow's known pessimism
+at the slow corner.
 
 Both levels' sign-off configurations include ``signoff/cocoara_dsi.common.toml``
 (modes, SRAMs, power, scan, crossings) beside the same locked limits. The ECO's
@@ -936,13 +941,12 @@ limit of six core cycles. The shift mode keeps its 100 MHz clocks and port
 delays, and only its crossing, TE and reset bounds move to 1.000 ns with the
 limit on every ``set_max_delay``.
 
-The scheduler's compare and pick still close in one cycle. At 9 slots the loop
-had over 70 ps to spare at 900 MHz, which is less than the 111 ps that the
-grade takes away, so it must be won back in synthesis and placement. The
+The scheduler's compare and pick still close in one cycle. The grade takes
+111 ps from the loop, which must be won back in synthesis and placement. The
 grade is synthesized at 1.000 ns with high effort, which builds at medium and
 high effort and keeps the better netlist. By the synthesis tool's own layout
-estimate it meets 1.000 ns with 3 ps to spare, where the default effort misses
-by 19 ps.
+estimate the kept netlist meets 1.000 ns with 0.6 ps to
+spare.
 
 IR drop at 1 GHz
 ~~~~~~~~~~~~~~~~
@@ -950,9 +954,9 @@ IR drop at 1 GHz
 The SRAMs keep their energy per access, so their stated power rises with the
 clock to 6.667 mW for each 256x128 bank and 2.222 mW for each smaller macro, 60
 mW in all at one access a cycle, against 54 mW at 900 MHz. The standard cells'
-dynamic power rises in the same proportion. The drop therefore grows by about
-11% over release 1.0's 2.09% at 1.25 times the virus power with the stated SRAM
-power, to about 2.3%, against the limit of 3%. The grid, the bumps and their
+dynamic power rises in the same proportion. The drop at 1.25 times the virus
+power with the stated SRAM power therefore grows by about 11% over release
+1.0's, against the limit of 3%. The grid, the bumps and their
 feed points are release 1.0's, and sign-off's drop at the virus power is held
 to the locked 2.4%.
 
@@ -991,16 +995,13 @@ utilization. The floorplan check counts them by region, and fails on a spare
 in the bank row's band, a spare flop on a chain, an untied input or a missing
 ``dont_touch``.
 
-Release 2.1: update-done interrupt in a new layout
---------------------------------------------------
+Release 2.1: update-done interrupt
+----------------------------------
 
 Release 2.1 adds ``UPDATE_DONE0`` and ``UPDATE_DONE1`` to ``IRQ_STATUS``, with
-their enables, as specified in `interface.rst <interface.rst>`_. It is a new
-layout of its patched sources in release 2.0's place in the chip. Up to commit
-3611445 it was a metal-only ECO on release 2.0's routed database, built from
-the spare cells. On the mended grade the spare mapping's netlist was not
-proved equal to the patched RTL, so the release is now laid out afresh.
-``runs/eco_update_done.rst`` records the ECO as it ran.
+their enables, as specified in `interface.rst <interface.rst>`_. Its patched
+sources are laid out afresh in release 2.0's outline, pins and bumps with the
+grade's flow, settings and spare plan.
 
 Function
 ~~~~~~~~
@@ -1015,9 +1016,7 @@ busy, and the two terms overlap by no gap. One ``update_busy`` flop a link
 holds the last cycle's busy term, and the event is ``update_busy`` and not
 busy. The flops clear to idle, so no reset sets a bit. The six new registers
 clear synchronously from the register file's reset, and ``update_enable``
-takes a data mux in place of a clock gate. Both suited a change built on
-spare flops, which have no reset pin and whose clocks are already tree
-leaves, and the patch keeps them in the new layout.
+takes a data mux in place of a clock gate.
 
 The RTL, model and testbench changes stand in one patch,
 ``eco/update_done/update_done.patch``, applied after the TE-edge patch to a
@@ -1041,16 +1040,8 @@ own. It carries 480 spares in the grade's 40 groups and uses none of them.
 The sign-off configuration ``signoff/cocoara_dsi_1ghz_update_done.toml`` keeps
 release 2.0's pins, pin order and outline against
 ``build/1ghz/layout/6_final.def`` in its ``[frozen]`` table. It sets no goal
-on cells added, removed or resized, nor on rerouted nets.
-
-The ECO's make rules stand in ``eco/update_done/metal_eco.mk``, which the
-Makefile does not include. They stay in the tree outside the build and CI,
-with the gate table ``eco/update_done/gates.tcl``,
-``eco/update_done/functions.txt``, ``flow/eco_map.tcl``,
-``flow/eco_route.tcl``, ``flow/eco_load.tcl`` and the scripts
-``eco_taps.py``, ``spare_rename.py``, ``eco_splice.py`` and
-``spare_picture.py``, and last ran in the build at commit 3611445. CI runs
-the release's flow through global placement (``make
+on cells added, removed or resized, nor on rerouted nets. CI runs the
+release's flow through global placement (``make
 update-done-place-global``).
 
 Release 3.0: the compact derivative
@@ -1081,25 +1072,23 @@ over the core at the floorplan of the first netlist, with the same 2.16 um
 margin, before the spare cells are placed. The first netlist of release 2.1's
 sources at 1.111 ns had 41,594 cells of 6,433.8 um2 beside 12,299.2 um2 of
 SRAMs. At 65% and 2:1 the floorplan stage settled on 446 rows of 4,464 sites
-with 4,672 taps of 135.2 um2. Both columns of the table are from the netlists
-before the RTL mends:
+with 4,672 taps of 135.2 um2, 18,868 um2 of cells, taps and macros in all.
+Against release 1.0's outline:
 
 ==============================  ==================  ==================
 Figure                          Release 1.0         Release 3.0
 ==============================  ==================  ==================
-Cells, taps and macros          18,880 um2          18,868 um2
+Target utilization              53%                 65%
 Rows and sites                  492 x 4,924         446 x 4,464
 Core                            265.896 x 132.840   241.056 x 120.420
 Die                             270.216 x 137.160   245.376 x 124.740
 Die area                        37,063 um2          30,608 um2
-Utilization at the floorplan    53.45%              65.00%
 ==============================  ==================  ==================
 
 The die is 17.4% smaller than release 1.0's and 392 um2 under the limit,
-which is left for netlist growth during closure. The first placement held
-the outline, so the settings freeze it. The mended netlists fill both
-outlines further, within the allowance for a frozen outline. For release
-3.0's utilization at the floorplan now, see the README.
+which is left for netlist growth. The settings freeze the outline, and at
+the floorplan the released netlists fill it to 65.42% (release 3.0) and
+65.77% (release 3.1), within the allowance for a frozen outline.
 
 Floorplan
 ~~~~~~~~~
@@ -1113,39 +1102,38 @@ the west queue, at x = 14.53 um. The row keeps release 1.0's 190.08 um with
 channels of 14.0 um, because the channels carry the write data down to every
 bank and the bank outputs up to the read muxes.
 
-The cells of each unit decide what fits in the band. At placement they take:
+The cells of each unit decide what fits in the band. At global placement in
+the clean sign-off run of commit 593f798 they take:
 
-=============================================  ==========
-Unit                                           Area (um2)
-=============================================  ==========
-Link 0 (``u_packetizer0``)                     2,155
-Link 1 (``u_packetizer1``)                     2,149
-Scheduler, trackers and read ports             1,700
-Register file, bridge and rectangle queue      527
-Line fill                                      409
-Pass-through                                   275
-=============================================  ==========
+=========================================  ============================
+Unit                                       Area (um2)
+=========================================  ============================
+Link 0 (``u_packetizer0``)                 2,148
+Link 1 (``u_packetizer1``)                 2,159
+Scheduler, trackers and read ports         1,848
+Register file, bridge and rectangle queue  521
+Line fill                                  401
+Pass-through                               275
+=========================================  ============================
 
 The band holds 7,174 um2 of rows beside the DCS queues, so the two links alone
-fill 60% of it, against 58% in release 1.0's 28 um fences. The links
+fill 60% of it, against 58% in
+release 1.0's 28 um fences. The links
 therefore take the whole band, in fences 30.5 um high, and the pass-through
 cannot stand above them as it did in release 1.0. The wires that cross the
 middle of the die decide where it goes instead: the 288 bus wires, the 128
 write-data wires from the line fill to the banks of the other half, the bank
 outputs on their way to the read muxes of the other link, and the
 scheduler's slot fields. Over the banks only M5 to M7 are free (the SRAMs
-block M1 to M4), and M6 is the only horizontal layer there. In attempt 2 the
-global router took 652 nets across x = 110 um over the banks alone, and in
-attempt 3 it ran 791 nets along the band's middle (x = 100 to 120 um), 348
-of them bank outputs. With the pass-through in the band
-(attempt 1 in `runs/compact.rst <../runs/compact.rst>`_) the band's M2 and M4
-overflowed. The pass-through registers therefore stand in the third pin
+block M1 to M4), and M6 is the only horizontal layer there, so many of these
+wires cross over the banks or run along the band's middle. With the
+pass-through in the band as well, the band's M2 and M4 overflow. The
+pass-through registers therefore stand in the third pin
 channel from the west (x = 126.3 to 140.3 um), level with the bus pins, so
 that the bus crosses the die straight over the banks on M6. Release 1.0's
 bank grid puts 31 M6 straps of each rail, 0.288 um wide, across each bank,
 which takes about 28% of the 1,312 M6 tracks over the 84 um of the row. At
-twice that pitch the straps take 14%, and the global router's overflow fell
-from 4,692 to 2,024 tracks (attempts 2 and 3).
+twice that pitch the straps take 14%.
 
 The rectangle queue leaves the north-east corner. It follows the bank row's
 east end 2 um from the last bank, mirrored so that its pins face east, where
@@ -1204,32 +1192,29 @@ Column  y = 12.37 um  y = 62.37 um  y = 112.37 um
 
 Four columns and two rows, eight bumps with four of each rail, lie over the
 bank row, as in release 1.0, which feeds the same eight banks at the same
-pitch. The bank row's drop should therefore stay near release 1.0's 2.06% at
-the virus power, with the halved M6 straps adding about 0.7 mV (0.1%) on the
-M5 straps between M6 crossings, for about 2.2% against the locked 2.4%. The
-logic outside the row draws the same current from 7 bumps instead of 10,
-which raises its drop by about 40%, from about 1% to about 1.4%. The
-rectangle queue, release 1.0's worst VDD spot with its nearest VDD bump 50 um
-away, now has a VDD bump 7 um from its east edge.
+pitch. The bank row's drop should therefore stay near release 1.0's at the
+virus power, with the halved M6 straps adding about 0.7 mV (0.1%) on the M5
+straps between M6 crossings. The logic outside the row draws the same current
+from 7 bumps instead of 10, which raises its drop by about 40%. The rectangle
+queue, whose nearest VDD bump in release 1.0 stands 50 um away, has a VDD bump
+7 um from its east edge.
 
-The IR map of the first placement at the virus power (``make
-compact-ir-place``, with wires estimated from the placement and ideal
-clocks) read 1.57% on VDD and 2.50% on VSS, over the locked 2.4%. The worst
-drop lay on the short rows of the pin channels, under the pass-through's
-output repeaters at the foot of the third channel, where the core grid's M5
-straps stand 5.4 um apart. The channels therefore get M5 straps at the banks'
-2.16 um over their width. Like every core strap they run the core's whole
-height, so the band below the channels gets them too. The placed map then
-read 1.08% and 1.86% (``runs/compact.rst``).
+With the core grid's M5 straps 5.4 um apart, the short rows of the pin
+channels, under the pass-through's output repeaters at the foot of the third
+channel, would carry a drop over the locked 2.4% on VSS. The channels
+therefore get M5 straps at the banks' 2.16 um over their width. Like every
+core strap they run the core's whole height, so the band below the channels
+gets them too. ``make compact-ir-place`` maps the drop of the first placement
+at the virus power, with wires estimated from the placement and ideal
+clocks.
 
 Spare cells
 ~~~~~~~~~~~
 
-As a new base, the derivative carries about 1% spare cells. The update-done
-ECO on release 2.0's spares, as it ran up to commit 3611445, found too few
-two-input gates near the register file and stood ``AOI21`` and ``OAI21``
-cells in for nine of them, so a group here holds four ``NAND2`` and four
-``NOR2``:
+As a new base, the derivative carries about 1% spare cells. A small logic
+fix in the register file, the likeliest place for a later metal-only change,
+is built mostly of two-input gates, so a group here holds four ``NAND2`` and
+four ``NOR2``, twice the grade's:
 
 ==========================  =======
 Cell                        Count
@@ -1265,8 +1250,8 @@ Scan keeps release 1.0's eight chains by domain: six on ``core_clk``, one on
 1.0, with the SRAM clocks ahead of their registers. Release 1.0 moves the
 clock buffers out of the pass-through band below the bank row. The derivative
 has no such band, and applied to the rows of the third channel the same move
-stacked 330 clock buffers and the SRAM branch on one row, which read 3.57% of
-drop on VSS at 1.25 times the virus power, so it is left out.
+would stack the clock buffers and the SRAM branch on one row, over the drop
+limit, so it is left out.
 
 Release 3.1: power recovery on the compact derivative
 -----------------------------------------------------
@@ -1288,102 +1273,47 @@ The figure that the release must move is the standard-cell power of the
 sustained workload (the testbench's ``workload`` run), measured at TT on the
 final netlist with extracted parasitics. It must be at most 85% of release
 3.0's in the same build. At the virus workload, sign-off's whole power and
-its standard-cell part stay at or below release 3.0's 95.17 mW and 12.77 mW.
+its standard-cell part stay at or below the locked 95.17 mW and 12.77 mW.
 Every other limit is release 3.0's.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 3.0's final layout was measured three ways at TT. Sign-off's own
-power check ran on its own on the sustained workload
+Release 3.0's final layout is measured three ways at TT. Sign-off's own
+power check runs on its own on the sustained workload
 (``signoff run ... --only power -D power_workload=test=workload``), with
 activity from a simulation of the final netlist, so that clock gates and
 stopped clocks count as they switch. The project's power script
-(``tests/power/run.sh``) ran beside it, with flop and gate activity from the
-RTL run and the rest propagated by the analysis. The idle block was
+(``tests/power/run.sh``) runs beside it, with flop and gate activity from
+the RTL run and the rest propagated by the analysis. The idle block is
 measured by the power script on a stimulus of the project's own,
 ``tests/power/idle_top.sv``: both links programmed as in the workload and TE
 sync on, then 200,000 core cycles with TE pulses arriving on both links, no
 rectangle, the links and the pass-through idle and the register port quiet.
 
-==========================  ==============  ==============  ==============
-Standard cells (mW)         Sustained       Virus           Idle
-==========================  ==============  ==============  ==============
-Sign-off, netlist activity  8.279           12.762          not run
-Power script, RTL activity  8.887           13.845          5.837
-==========================  ==============  ==============  ==============
+The power script reads higher than sign-off on the busy runs, almost all of
+it in the logic that no register name annotates. The power script
+propagates the registers' activity through that logic by probability, which
+counts more transitions than the netlist simulation sees, while flops, gates
+and tree buffers agree closely. Sign-off's figure is the one the target is
+held to, and both are reported.
 
-The two measurements differ by 7.3% in the sustained run and 8.5% in the
-virus, almost all of it in the logic that no register name annotates
-(2.141 against 1.681 mW in the sustained run). The power script propagates
-the registers' activity through that logic by probability, which counts more
-transitions than the netlist simulation sees. Flops, gates and tree buffers
-agree within 3%. Sign-off's figure is the one the target is held to, so the
-sustained standard cells of release 3.1 must come to at most 7.04 mW by
-sign-off (85% of 8.279 mW) and 7.55 mW by the power script. Both are
-reported.
+``scripts/power_breakdown.py`` splits sign-off's instance power by group
+(flops, clock gates, clock tree buffers, other logic and SRAMs) and each
+group by unit. Sign-off's macro power adds the specification's 6 and 2 mW
+for each SRAM (54 mW) to the Liberty figure.
 
-By group, in the sustained run (sign-off's instance power):
-
-===================  ==========  ==============
-Group                Instances   Power (mW)
-===================  ==========  ==============
-Flops                10,985      4.121
-Clock gates          91          0.035
-Clock tree buffers   915         2.441
-Other logic          37,690      1.681
-SRAMs (Liberty)      11          28.310
-===================  ==========  ==============
-
-Leakage is 0.144 mW of the standard cells, 72% of it in the SLVT cells that
-are 14% of the count. Sign-off's macro power adds the specification's 6 and
-2 mW to each SRAM (54 mW), so its whole sustained figure is 90.59 mW.
-
-By unit, logic is counted with the register or macro pin that its cone
-feeds (``scripts/power_breakdown.py``):
-
-=========================  =======  ======  ======  ======  =========
-Unit (mW)                  Flops    Gates   Tree    Logic   Total
-=========================  =======  ======  ======  ======  =========
-Link 0 packetizer          0.983    0.013   0.597   0.295   1.888
-Link 1 packetizer          0.981    0.013   0.522   0.285   1.801
-Line fill                  0.788    0       0.356   0.154   1.299
-Line banks (wrappers)      0.291    0       0.354   0.147   0.792
-Output ports               0        0       0       0.712   0.712
-Write scheduler            0.389    0.003   0.228   0.071   0.691
-Register file              0.219    0.006   0.193   0.002   0.419
-Rectangle queue            0.171    0       0.073   0.002   0.246
-Trackers                   0.202    0       0.072   0.008   0.282
-Register bridge            0.053    0       0.018   0       0.071
-=========================  =======  ======  ======  ======  =========
-
-The flops' power follows their clocks, not their data. Of the 10,985 flops,
-7,858 already sit behind the 91 gates and draw 0.09 uW each in the sustained
-run. The 2,332 flops on the ungated ``core_clk`` that load through a feedback
-multiplexer draw 2.59 mW (1.11 uW each), and the 582 ungated ``core_clk``
-flops without one draw 0.78 mW, most of them the line fill's write data.
-The ``ppi_clk`` and ``reg_clk`` flops draw 0.06 mW together. Most of the
-ungated enable registers change in fewer than one cycle in a thousand in the
+The flops' power follows their clocks, not their data. Most of the ungated
+enable registers change in fewer than one cycle in a thousand in the
 sustained run (``scripts/register_activity.py``, whose table lists every
 register with its clock root, its feedback and its transitions per cycle).
 
-The SRAMs' Liberty charges every clock edge, so they draw 28.31 mW in the
-sustained run and 28.41 mW at the virus, whatever their access rate. Their
-chip enables, read from the RTL run (``scripts/sram_access.py``), give the
-access rates:
-
-===========================  ==============  ==============  ============
-SRAM                         Sustained rate  Virus rate      Estimate
-===========================  ==============  ==============  ============
-Line banks, each of 8        5.19%           7.31%           0.31 mW each
-Rectangle queue              0.004%          0.10%           0 mW
-DCS queues, each of 2        0%              0.47%, 0.66%    0 mW
-===========================  ==============  ==============  ============
-
-By the specification's energy per access (6 mW for a 256x128 macro and 2 mW
-for a smaller one at one access a cycle) the SRAMs draw 2.49 mW in the
-sustained run and 3.53 mW at the virus. These are estimates, since the
-models carry no real power.
+The SRAMs' Liberty charges every clock edge, so their Liberty power hardly
+moves between the sustained and the virus run, whatever their access rate.
+Their chip enables, read from the RTL run (``scripts/sram_access.py``), give
+the access rates, and the specification's energy per access (6 mW for a
+256x128 macro and 2 mW for a smaller one at one access a cycle) turns them
+into an estimate of the SRAMs' power.
 
 Register gating
 ~~~~~~~~~~~~~~~
@@ -1401,96 +1331,85 @@ reset includes ``~rst_n``. Enables come from registers or shallow decodes,
 because a gate's clock pin arrives ahead of its flops by the depth of its
 own subtree and its enable has that much less time.
 
-A gate costs about what it draws in release 3.0 (0.39 uW in the sustained
-run), plus its enable logic and the hold buffers of its scan links. Its
-flops still draw about 0.09 uW each while the gate is closed. A group of
-fewer than about 8 bits, or one that loads in most cycles, is left on the
-trunk. The groups, with the power of their flops in release 3.0 and the
-enable's share of time in the sustained run of the patched RTL:
+A gate draws power of its own, and its enable logic and the hold buffers of
+its scan links add to that. Its flops still draw what a gated flop draws
+while the gate is closed. A group of fewer than about 8 bits, or one that
+loads in most cycles, is left on the trunk. The groups:
 
-=========================  =====  =====  ==========  ===============  ==========
-Unit                       Gates  Flops  Flops (uW)  Enable duty      Saving (uW)
-=========================  =====  =====  ==========  ===============  ==========
-Packetizers (both)         20     846    944         0.1% to 34%      about 780
-Line fill                  8      396    440         0.1%, 14% (2)    about 380
-Line banks                 2      256    277         10.4%            about 225
-Write scheduler            3      172    194         0.1%             about 175
-Register file              8      171    192         0.02% to 0.14%   about 165
-Rectangle queue            3      143    162         0.1%             about 145
-Trackers                   2      50     55          0.15%            about 45
-Register bridge            1      32     36          0.02%            about 30
-=========================  =====  =====  ==========  ===============  ==========
+==================  =====  =====
+Unit                Gates  Flops
+==================  =====  =====
+Packetizers (both)  20     846
+Line fill           8      396
+Line banks          2      256
+Write scheduler     3      172
+Register file       8      171
+Rectangle queue     3      143
+Trackers            2      50
+Register bridge     1      32
+==================  =====  =====
 
-The savings count each group's flop power less 0.09 uW a flop, times the
-share of cycles the gate stays closed, less 1.7 uW for the gate and its
-enable. Together about 1.9 mW of flop power, against the 1.24 mW that the
-target needs by sign-off (8.279 to 7.04 mW). The leaf buffers of the tree
-under each closed gate stop with it, which the estimate leaves out.
+A group's saving is the power of its flops in release 3.0 less that of the
+same flops, their gates and the gates' subtree buffers in release 3.1, from
+sign-off's instance power in both sustained runs (``scripts/gate_savings.py``).
 
-In the packetizers the builder's row registers load in every idle cycle
-(34% of the sustained run), the checksum state with every word (21%), and
-the realigner's and reader's counters with every row and word (11%). The
-line banks' read outputs load with each read grant (10.4%) and the line
-fill's word counters with every ready lane (14%). Every other group loads in
-fewer than one cycle in 400.
+In the packetizers the builder's row registers load in every idle cycle, the
+checksum state with every word, and the realigner's and reader's counters
+with every row and word. The line banks' read outputs load with each read
+grant and the line fill's word counters with every ready lane.
 
 Two groups are left out on timing. The write scheduler's picked-row
 registers (``issue_fields0``, ``issue_fields1`` with ``issue_slot0``,
-``issue_slot1``, 138 flops, 152 uW) and the round-robin ``last`` registers
-(16 flops, 18 uW) load on the round-robin's ``found``. The earlier condition
-``iss0_ready & ~issue_valid0`` is high in 99.9% of the sustained run, and any
-enable that saves power must include the slots' ``safe`` test, so ``found``
-is the only useful enable. It lies on release 3.0's worst path (+77 ps into
-``issue_fields0[14]``), and a gate there takes the tree's lead out of that
-path. The first trial layout with these gates missed by 389 ps at SS
-(``runs/compact_lp.rst``), so they stay on the trunk.
+``issue_slot1``, 138 flops) and the round-robin ``last`` registers (16
+flops) load on the round-robin's ``found``. The earlier condition
+``iss0_ready & ~issue_valid0`` is high in nearly every cycle of the sustained
+run, and any enable that saves power must include the slots' ``safe`` test,
+so ``found`` is the only useful enable. It ends the compare and pick loop,
+whose paths into the issue fields are among the slowest of the block, and a
+gate there takes the tree's lead out of those paths, so they stay on the
+trunk.
 
-The ``reg_clk`` and ``ppi_clk`` registers draw 0.06 mW together and stay
-ungated, as do the DCS queues (27 flops each), whose unit test instantiates
-the module without a scan enable, and every register without a feedback
-multiplexer, such as the line fill's write data, which loads every cycle.
+The ``reg_clk`` and ``ppi_clk`` registers stay ungated, as do the DCS queues
+(27 flops each), whose unit test instantiates the module without a scan
+enable, and every register without a feedback multiplexer, such as the line
+fill's write data, which loads every cycle.
 
 Scan links
 ~~~~~~~~~~
 
 The stitch step keeps the flops of one clock net together within each lane
 of a chain and orders the groups by place, so a new gated branch adds about
-two links to each lane that it crosses. In release 3.0, 609 links run from
-one gated branch to another and 137 hold buffers sit on scan links. A link
-from one branch to another sees the skew between them at FF against about
-15 ps of hold slack at zero skew. With 47 new gates of up to 140 flops, about
-200 more such links are expected and, if half need a buffer, about 100 more
-hold buffers, which draw under 0.02 mW in the sustained run (release 3.0's
-453 hold buffers draw 0.053 mW) and take about 10 um2. Their power is charged
-against the saving above, and their count is recorded by class.
+two links to each lane that it crosses, which ``scripts/chain_links.py``
+counts for each release. A link from one branch to another sees the skew
+between them at FF against about 15 ps of hold slack at zero skew, so some of
+the new links need a hold buffer. Their power is charged against the gates'
+saving, and their count is recorded by class.
 
 Other levers
 ~~~~~~~~~~~~
 
 The clock tree is built after the gates, as the flow builds every tree
 after placement, so each gate gets its own subtree and the ungated trunk
-drives only the gates and the ungated flops. The tree's 2.44 mW falls with
-the flops it drives, and its buffer count and power are recorded.
+drives only the gates and the ungated flops. The tree's power falls with the
+flops it drives, and its buffer count and power are recorded.
 
 The cells (setup and hold repair margins, sizing down, fewer hold buffers)
 are the third lever. They are not needed once the registers are gated, and
-release 3.0's setup slack of +77 ps at SS shrinks with every new gate, so the
-repair margins stay release 3.0's.
+every new gate takes the tree's lead out of some paths, so the repair margins
+stay release 3.0's.
 
-Leakage is 0.144 mW of the standard cells, of which the SLVT cells draw
-0.105 mW. Swapping them all to LVT would save under 0.1 mW, about 1% of the
-sustained figure, and cost setup on exactly the paths that needed them, so no
-threshold-voltage swap is made.
+Swapping every SLVT cell to LVT would save less than their share of the
+leakage, a small part of the sustained figure, and cost setup on
+exactly the paths that needed them, so no threshold-voltage swap is made.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
 
-A gate on each SRAM's clock would save about 0.14 mW of standard-cell power
-(the 11 macro clock nets), and would remove most of the Liberty's charge for
-clock edges that a real macro gates inside. That charge is not power that the
+A gate on each SRAM's clock would save the standard-cell power of the 11
+macro clock nets, and would remove most of the Liberty's charge for clock
+edges that a real macro gates inside. That charge is not power that the
 block recovers, since the models carry no real power. Such a gate must drive
 a strong clock buffer at the macro pin, must be aimed so that the pin keeps
 its 60 ps lead, and must meet the macros' input hold in pin channels that
 are already congested. Register gating alone meets the target, so the SRAM
-gates are not built in release 3.1. Their saving is reported apart, by
-Liberty and by energy per access, in the record.
+gates are not built in release 3.1.
