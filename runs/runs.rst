@@ -477,3 +477,13 @@ give the causes and fixes.
      - 0
      - 49,372 to 52,743
      - 7,992 to 8,246
+   * - `Open checks <open_checks.rst>`_: the six levels rebuilt from an empty build on a new machine, release 1.0 and 1.1 sign-off again
+     - b9ff301
+     - all six layouts equal to their pinned hashes; SIGNOFF PASS at 1.0, SIGNOFF OPEN at 1.1 (equiv, tool row); the enables proof's planted enable fault still without an answer
+     - 0 (+42.0 for 1.0, +38.7 for 1.1)
+     - 0
+     - +5.1 and +4.9
+     - not counted
+     - 0
+     - not read
+     - 7,992 and 7,995
