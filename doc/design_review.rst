@@ -279,8 +279,8 @@ after (rows E6 on).
      - low
      - One common configuration file holds the shared tables, and both
        configurations include it.
-     - sign-off ``equiv``, ``crossings`` and ``slack`` (shift) on the ECO
-       configuration
+     - sign-off ``equiv`` (which leaves five CRC registers undecided),
+       ``crossings`` and ``slack`` (shift) on the ECO configuration
    * - E4
      - The 1.0 ECO stage repairs hold only, at the fast corner, so nothing
        repairs setup on the new tracker cones (13- and 15-bit add and compare
@@ -314,7 +314,10 @@ after (rows E6 on).
        stands for a new one, and every substitution, is proved with an SMT
        solver before the edits are written. The first routed ECO had failed
        sign-off's ``equiv`` on 80 registers of tracker 1.
-     - sign-off ``equiv`` and ``gatesim`` on the ECO configuration; the proof
+     - ``make te-edge-equivalence``; sign-off ``rtl``, ``gatesim`` and
+       ``equiv`` on the ECO configuration, where ``equiv`` and ``rtl``
+       decide the trackers' registers and leave CRC registers undecided; the
+       proof
        lines of ``build/te_edge/layout/edits.log``
    * - E7
      - A copied full adder had its second output tied to an old net that an
@@ -322,7 +325,8 @@ after (rows E6 on).
      - high
      - Every other output of a copied cell gets a new net or stays open, and
        the patch stage stops on a net with two drivers.
-     - sign-off ``structure`` and ``equiv``; the patch stage's own check
+     - sign-off ``structure``; the patch stage's own check;
+       ``make te-edge-equivalence``
    * - E8
      - The tracker's comment said that the falling edge waits for the
        settled synchronizer, but ``te_last`` keeps its reset value one cycle
@@ -868,11 +872,14 @@ patch, scripts, make rules and checks.
        RTLs as a load enable (each register block on the gate's own clock
        under its enable or test enable) and refuses any other use of a gated
        clock; the rewritten release 3.1, synthesized without gates, is
-       proved equal to the rewritten release 3.0 RTL (17 s, commit 1d57fb9),
-       and an enable without its reset term and one without a load term end
-       not equivalent. The rewrite itself is a text rule, proved by no tool.
-     - ``make compact-lp-enables-proof``; sign-off ``equiv``;
-       ``make compact-lp-trace-compare``
+       proved equal to the rewritten release 3.0 RTL, and an enable without
+       its reset term ends not equivalent. A planted enable without a load
+       term (the byte realigner's ``start_enable`` without ``emit``) ends
+       with no answer, so the check fails and shows nothing for that kind of
+       fault (`runs/open_checks.rst <../runs/open_checks.rst>`_). The rewrite
+       itself is a text rule, proved by no tool.
+     - ``make compact-lp-enables-proof`` (fails on its planted enable fault);
+       sign-off ``equiv``; ``make compact-lp-trace-compare``
    * - M4
      - Repair drove an input (``isp_data[3]``) from a buffer 80 um in, and
        the block's timing model, written with a sharp edge at its pins, read

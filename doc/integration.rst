@@ -12,11 +12,12 @@ in the `interface specification <interface.rst>`_ and the design in the `plan
 Pins
 ----
 
-Every signal pin stands on the die edge. Pins on the north and south edges
-are on M5, and pins on the east and west edges are on M4. Positions are
-along the edge, from the south-west corner of the die. They were read from
-the PINS section of ``build/layout/6_final.def`` in the clean sign-off run of
-commit 593f798. Releases 1.1, 2.0 and 2.1 have the same pins.
+Every signal pin stands on the die edge. Pins on the north and south edges are
+on M5, and pins on the east and west edges are on M4. Positions are along the
+edge, from the south-west corner of the die. They were read from the PINS
+section of ``build/layout/6_final.def`` in the release sign-off of
+`runs/lines_write.rst <../runs/lines_write.rst>`_. Releases 1.1, 2.0 and 2.1
+have the same pins.
 
 ===================  ====  =====  =====  ===========================  =====================================
 Port                 Bits  Side   Layer  Position (um)                Purpose
@@ -193,8 +194,8 @@ counted from the bump to the cell. Drops add along the path, so the chip's
 grid, the bumps and the package share what the block's own grid leaves of
 the 3%. The block's drop was solved with ideal sources at the feed points
 under each pad, the SRAMs at their stated 6 and 2 mW and everything scaled
-by 1.25. `Results`_ gives that drop in percent of 0.70 V, where 1% is
-7 mV. These figures are estimates, because they rest on the SRAM
+by 1.25. `Results`_ gives that drop for each release in percent of 0.70 V,
+where 1% is 7 mV. These figures are estimates, because they rest on the SRAM
 power estimates and on typical-only SRAM views.
 
 Scan
@@ -215,9 +216,9 @@ arrival of the chain's clock. In functional operation ``scan_en`` and
 longest chain has flops.
 
 The stitch step numbers the chains by their place on the die, so the clock of
-each chain can differ between releases. The table gives each chain's flops
-and clock, as ``build/layout/scan_chains.txt`` and its counterparts list
-them for the released layouts.
+each chain can differ between releases. The table gives each chain's flops and
+clock, as ``build/layout/scan_chains.txt`` and its counterparts in the release
+sign-off of `runs/lines_write.rst <../runs/lines_write.rst>`_ list them.
 
 .. list-table::
    :header-rows: 1
@@ -322,10 +323,11 @@ tighter than the block.
 Time the models with propagated clocks. Each model carries the block's
 clock-tree insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs, and with ideal clocks the timer subtracts that insertion from arcs that
-already hold it, which moves port slacks by about the insertion delay.
-The block's own budgets count from its mean register arrival at each corner.
+already hold it, which moves port slacks by about the insertion delay. The
+block's own budgets count from its mean register arrival at each corner.
 Balance your clock tree against these arrivals, which sign-off's clock check
-reports for the clean sign-off run of commit 593f798:
+reports for the release sign-off of
+`runs/lines_write.rst <../runs/lines_write.rst>`_:
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +395,7 @@ block's own timing on outputs. The table, with each term, is written to
 missing or off by more than 10 ps after the terms. It also fails on a buried
 pin and on a model with one arc removed. ``make grade-top``, ``make
 compact-top`` and ``make compact-lp-top`` do the same for releases 2.0, 3.0
-and 3.1, and `Results`_ gives how closely the paths agree where the check
-was run.
+and 3.1, and `Results`_ gives how closely each release's paths agree.
 
 The SRAM macros come with typical Liberty views only (0.70 V, 25 C). The
 block's paths through them carry a 10% derate at both corners instead of a
@@ -539,9 +540,10 @@ Cell                     Count  Connection
 =======================  =====  =====================================================================
 
 The gates and tie cells are ``dont_touch``. The spare flops are clocked and
-timed like every other register, so a metal ECO that uses one finds it on
-the tree. The layout check of the clean sign-off run of commit
-593f798 counts the spare cells by region:
+timed like every other register, so a metal ECO that uses one finds it on the
+tree. The layout check of the release sign-off of
+`runs/lines_write.rst <../runs/lines_write.rst>`_ counts the spare cells by
+region:
 
 =====================  ==========================  ============================  ==========================
 Band                   West                        Middle                        East
@@ -596,7 +598,7 @@ the software and the constraints outside the block are the same, and the
 Each interface keeps its edge and its pins keep release 1.0's order along
 it, on the same layers, so the chip's channels keep their order. The places
 along each edge are new. They were read from ``build/compact/layout/6_final.def``
-in the clean sign-off run of commit 593f798:
+in the release sign-off of `runs/lines_write.rst <../runs/lines_write.rst>`_:
 
 ==============  ====  =====  =====  ==========================
 Port            Bits  Side   Layer  Position (um)
@@ -701,9 +703,32 @@ specification and the constraints outside the block are release 3.0's.
 Power for the chip's budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+All figures are at TT on the final netlist with extracted parasitics, from the
+release sign-off of `runs/lines_write.rst <../runs/lines_write.rst>`_ and the
+release's own checks beside it. The standard cells come first, and the SRAMs
+follow apart, since their models carry no real power.
+
+==================  ===========  ===========  =====================================
+Standard cells      Release 3.0  Release 3.1  Run
+==================  ===========  ===========  =====================================
+Sustained workload  8.515 mW     5.583 mW     sign-off ``power``, ``test=workload``
+Virus workload      13.267 mW    10.357 mW    sign-off ``power``, ``test=virus``
+Idle, TE arriving   6.042 mW     2.968 mW     ``make compact-lp-power-recovery``
+==================  ===========  ===========  =====================================
+
+The idle figure comes from the power script with the project's own idle
+stimulus (both links programmed, TE sync on, TE pulses on both links, no
+rectangle, the register port quiet and the pass-through idle). The script
+reads higher than sign-off on the busy runs, so take it as an upper figure.
+Sign-off's whole power at the virus workload, which sets the static drop, is
+given in `Results`_.
+
 The SRAMs are clocked every cycle, as in release 3.0, so their Liberty power
-is nearly the same in every run. Sign-off adds the stated 54 mW to its
-macro figure.
+is nearly the same in every run. By the specification's energy per access
+(6 mW for a line bank and 2 mW for a queue at one access a cycle) and the
+access rates of the RTL runs, they draw about 2.47 mW sustained and 3.53 mW at
+the virus. Sign-off adds the stated 54 mW to its macro figure, which is why
+its whole power stands far above the standard cells' figures.
 
 Clock gates
 ~~~~~~~~~~~
@@ -733,20 +758,23 @@ from its own arrivals in `Timing model`_.
 Results
 -------
 
-The figures come from the release sign-off of `runs/lines_write.rst
-<../runs/lines_write.rst>`_ and from the project's own checks and hand-off
-views on the released layouts. Releases 1.0, 2.0, 2.1, 3.0 and 3.1 ended
-SIGNOFF PASS. Release 1.1 passed every sign-off check but ``equiv``, which
-left the next state of five CRC registers of the packet builders undecided
-at its conflict limit. That item stands in ``signoff/pending`` as a fault of
-the command, and ``make te-edge-equivalence`` and sign-off's ``rtl`` check,
-which both pass, stand in for it. DRC, LVS and routing are clean at every
-level. A cell reads not run where that check was not run for the release.
-Figures that rest on the
-SRAMs' typical-only views or on their stated power are estimates. The checks
-are named as for release 1.0, and the other releases run each as ``make
-PREFIX-NAME``, with PREFIX ``te-edge``, ``grade``, ``update-done``,
-``compact`` or ``compact-lp``.
+The figures come from the layouts of the release sign-off of
+`runs/lines_write.rst <../runs/lines_write.rst>`_ and from the project's own
+checks and hand-off views on the same layouts. Releases 1.0, 2.0, 2.1, 3.0 and
+3.1 ended SIGNOFF PASS. Release 1.1 is not signed off: its one failed check,
+``equiv``, leaves 5 of 11,108 registers (the packetizers' CRC registers)
+undecided at its conflict limit, and with that item listed in
+``signoff/pending`` as a fault of the command its run ends SIGNOFF OPEN.
+``make te-edge-equivalence``, the project's own proof of the final netlist
+against the patched RTL, stands in for it. Sign-off's ``rtl`` check passes,
+but at releases 1.0 and 1.1, the two whose runs were read for it, it rests
+the CRC registers (33 and 31 compare points) on random cycles, not on a
+proof. DRC, LVS and routing are clean at
+every level. A cell reads not run where the release has no such check. Figures
+that rest on the SRAMs' typical-only views or on their stated power are
+estimates. The checks are named as for release 1.0, and the other releases run
+each as ``make PREFIX-NAME``, with PREFIX ``te-edge``, ``grade``,
+``update-done``, ``compact`` or ``compact-lp``.
 
 .. list-table::
    :header-rows: 1
@@ -794,7 +822,7 @@ PREFIX-NAME``, with PREFIX ``te-edge``, ``grade``, ``update-done``,
      - 13.858 mW
      - 15.331 mW
      - 15.262 mW
-     - 14.416 mW
+     - 14.417 mW
      - 11.466 mW
      - ``make power-ratio``
    * - Standard-cell power, sustained run, TT
@@ -855,19 +883,19 @@ PREFIX-NAME``, with PREFIX ``te-edge``, ``grade``, ``update-done``,
      - <= 2.4%
      - 2.11%
      - 2.11%
-     - 2.3186%
-     - 2.3174%
-     - 1.2976%
-     - 1.2983%
+     - 2.32%
+     - 2.32%
+     - 1.30%
+     - 1.30%
      - sign-off ``ir``
    * - Block drop at virus power, VSS (estimate)
      - <= 2.4%
      - 1.58%
      - 1.58%
-     - 1.8671%
-     - 1.8343%
-     - 2.0393%
-     - 1.9226%
+     - 1.87%
+     - 1.83%
+     - 2.04%
+     - 1.92%
      - sign-off ``ir``
    * - Minimum core_clk period of the model, SS
      - none
@@ -947,8 +975,8 @@ PREFIX-NAME``, with PREFIX ``te-edge``, ``grade``, ``update-done``,
      - 92.7%
      - 92.7%
      - 92.7%
-     - not run
-     - not run
+     - 92.7%
+     - 92.7%
      - bench run ``test=virus``
    * - Link 1 busy, virus run, first to last row
      - none
@@ -956,8 +984,8 @@ PREFIX-NAME``, with PREFIX ``te-edge``, ``grade``, ``update-done``,
      - 93.4%
      - 93.4%
      - 93.4%
-     - not run
-     - not run
+     - 93.4%
+     - 93.4%
      - bench run ``test=virus``
    * - TE pin to scheduler decision
      - <= 6 core cycles

@@ -483,18 +483,19 @@ estimated at about 7,000 um2, which gave a core of about 270 x 135 um.
 
 The netlist at 8 slots that the outline was frozen on has 40,476 cells of
 6,268 um2. The floorplan adds 5,277 tap cells, and at 53% utilization of
-cells, taps and macros the core needs 35,322 um2. At 2:1 that is 492 rows of 0.270 um and 4,924 sites of
-0.054 um, so the core is 265.896 x 132.840 um. A margin of 2.16 um on each
-side makes the die 270.216 x 137.160 um, for which sign-off reports
-``die_area_um2`` = 37,063 and ``core_area_um2`` = 35,322. This outline was
-fixed at RTL freeze and is kept by the floorplan stage (``frozen_rows`` and
-``frozen_sites`` in ``flow/settings.tcl``). At the floorplan of the clean
-sign-off run of commit 593f798 the netlist at 9 slots fills the same
-core to 54.00%, the grade's netlist, synthesized at high
-effort, to 54.30%, and release 2.1's to
-53.85%. A frozen outline cannot grow with its netlist, so the
-floorplan stage and its check allow it up to one and a half points over its
-target, while a level sized afresh keeps half a point both ways.
+cells, taps and macros the core needs 35,322 um2. At 2:1 that is 492 rows of
+0.270 um and 4,924 sites of 0.054 um, so the core is 265.896 x 132.840 um. A
+margin of 2.16 um on each side makes the die 270.216 x 137.160 um, for which
+sign-off reports ``die_area_um2`` = 37,063 and ``core_area_um2`` = 35,322.
+This outline was fixed at RTL freeze and is kept by the floorplan stage
+(``frozen_rows`` and ``frozen_sites`` in ``flow/settings.tcl``). At the
+floorplan of the release sign-off of
+`runs/lines_write.rst <../runs/lines_write.rst>`_ the netlist at 9 slots fills
+the same core to 54.00%, the grade's netlist, synthesized at high effort, to
+54.30%, and release 2.1's to 53.85%. A frozen outline cannot grow with its
+netlist, so the floorplan stage and its check allow it up to one and a half
+points over its target, while a level sized afresh keeps half a point both
+ways.
 
 Ring capacity
 ~~~~~~~~~~~~~
@@ -609,17 +610,17 @@ of 0.288 um and M7 straps of 0.544 um, a VDD and VSS pair every 5.4, 5.4 and
 tracks and 11% of the M7 tracks. Over the banks the straps stand 2.5, 2 and 2
 times as dense on M5, M6 and M7.
 
-The two maps set the budget. On the layout of the clean sign-off run of
-commit 593f798, the IR map at 1.25 times the virus power (``make
-ir-map``) gives a worst drop of 8.0 mV on VDD and
-6.6 mV on VSS in the band, against the limit of 21 mV. The
-congestion map (``scripts/congestion_map.py`` on the global router's report)
-counts 49 of the 268 gcells over the
-router's adjusted capacity in the band, and every gcell there still has free
-tracks once the router's 25% reserve is counted. The band could give up half
-its M6 straps for 6% more M6 tracks and about 1 mV more drop, but routing
-closes without them, so the band keeps the core grid's straps and adds none.
-Clock buffers are kept out of it (see `Clock structure`_).
+The two maps set the budget. On the layout of the release sign-off of
+`runs/lines_write.rst <../runs/lines_write.rst>`_, the IR map at 1.25 times
+the virus power (``make ir-map``) gives a worst drop of 8.0 mV on VDD and
+6.6 mV on VSS in the band, against the limit of 21 mV. The congestion map
+(``scripts/congestion_map.py`` on the global router's report) counts 49 of the
+268 gcells over the router's adjusted capacity in the band, and every gcell
+there still has free tracks once the router's 25% reserve is counted. The band
+could give up half its M6 straps for 6% more M6 tracks and about 1 mV more
+drop, but routing closes without them, so the band keeps the core grid's
+straps and adds none. Clock buffers are kept out of it (see
+`Clock structure`_).
 
 Floorplan
 ---------
@@ -733,9 +734,10 @@ The target is a guide, not a limit: the criterion is that the SRAM inputs
 meet hold without padding, and hold repair still pads any that do not.
 
 The branch reaches every SRAM ahead of its registers, though by different
-amounts, since the wires to the corners are long (``make
-layout-sram-clock`` on the layout of the clean sign-off run of commit
-593f798). Slacks are those of the final layout, after repair:
+amounts, since the wires to the corners are long (``make layout-sram-clock``
+on the layout of the release sign-off of
+`runs/lines_write.rst <../runs/lines_write.rst>`_). Slacks are those of the
+final layout, after repair:
 
 .. list-table::
    :header-rows: 1
@@ -869,9 +871,15 @@ untouched one keeps its old one. Every old net that the copied cones read in
 place of a new net is proved equal to it, and a refuted one is not taken,
 because a substitution taken on signatures alone can drop a term that the
 patterns never exercise. Whether a register input has changed at all still
-rests on simulation, so the ECO netlist is
-proved equal to the 1.1 RTL by sign-off's ``equiv`` and ``rtl`` checks and by
-``make te-edge-equivalence``.
+rests on simulation, so the ECO netlist is proved equal to the 1.1 RTL by
+``make te-edge-equivalence``. Sign-off's ``rtl`` check passes on it, but
+rests 31 CRC registers on random cycles, not on a proof. Sign-off's
+``equiv`` check, which compares it with the patched RTL
+synthesized anew, decides every register but five CRC registers of the
+packet builders: the ECO keeps release 1.0's CRC gates, the new synthesis
+builds the same logic with other gates, and the check leaves their next
+state undecided. That miss stands in ``signoff/pending`` as a fault of the
+command (`runs/open_checks.rst <../runs/open_checks.rst>`_).
 
 The new ``accept`` depends on the register port's decode, through
 ``fall_change``, and enters the same ripple chain of the line-time counter as
@@ -1085,10 +1093,12 @@ Die                             270.216 x 137.160   245.376 x 124.740
 Die area                        37,063 um2          30,608 um2
 ==============================  ==================  ==================
 
-The die is 17.4% smaller than release 1.0's and 392 um2 under the limit,
-which is left for netlist growth. The settings freeze the outline, and at
-the floorplan the released netlists fill it to 65.42% (release 3.0) and
-65.77% (release 3.1), within the allowance for a frozen outline.
+The die is 17.4% smaller than release 1.0's and 392 um2 under the limit, which
+is left for netlist growth. The settings freeze the outline, and at the
+floorplan of the release sign-off of
+`runs/lines_write.rst <../runs/lines_write.rst>`_ the released netlists fill
+it to 65.42% (release 3.0) and 65.77% (release 3.1), within the allowance for
+a frozen outline.
 
 Floorplan
 ~~~~~~~~~
@@ -1103,7 +1113,8 @@ channels of 14.0 um, because the channels carry the write data down to every
 bank and the bank outputs up to the read muxes.
 
 The cells of each unit decide what fits in the band. At global placement in
-the clean sign-off run of commit 593f798 they take:
+the release sign-off of `runs/lines_write.rst <../runs/lines_write.rst>`_ they
+take:
 
 =========================================  ============================
 Unit                                       Area (um2)
@@ -1290,6 +1301,8 @@ measured by the power script on a stimulus of the project's own,
 ``tests/power/idle_top.sv``: both links programmed as in the workload and TE
 sync on, then 200,000 core cycles with TE pulses arriving on both links, no
 rectangle, the links and the pass-through idle and the register port quiet.
+The `integration guide <integration.rst>`_ gives these figures for releases
+3.0 and 3.1.
 
 The power script reads higher than sign-off on the busy runs, almost all of
 it in the logic that no register name annotates. The power script
@@ -1298,22 +1311,53 @@ counts more transitions than the netlist simulation sees, while flops, gates
 and tree buffers agree closely. Sign-off's figure is the one the target is
 held to, and both are reported.
 
-``scripts/power_breakdown.py`` splits sign-off's instance power by group
-(flops, clock gates, clock tree buffers, other logic and SRAMs) and each
-group by unit. Sign-off's macro power adds the specification's 6 and 2 mW
-for each SRAM (54 mW) to the Liberty figure.
+By group, in sign-off's sustained run on the layout of the release sign-off of
+`runs/lines_write.rst <../runs/lines_write.rst>`_ (sign-off's instance power,
+split by ``scripts/power_breakdown.py``, which also splits each group by
+unit):
 
-The flops' power follows their clocks, not their data. Most of the ungated
-enable registers change in fewer than one cycle in a thousand in the
-sustained run (``scripts/register_activity.py``, whose table lists every
-register with its clock root, its feedback and its transitions per cycle).
+==================  =========  ==========
+Group               Instances  Power (mW)
+==================  =========  ==========
+Flops               11,144     4.180
+Clock gates         91         0.035
+Clock tree buffers  1,107      2.562
+Other logic         38,571     1.737
+SRAMs (Liberty)     11         28.311
+==================  =========  ==========
+
+Leakage is 0.161 mW of the standard cells, 0.120 mW of it in the SLVT cells.
+Sign-off's macro power adds the specification's 6 and 2 mW for each SRAM
+(54 mW) to the Liberty figure.
+
+The flops' power follows their clocks, not their data. Of the flops, 7,966
+already sit behind the 91 gates and draw 0.09 uW each in the sustained run.
+The 2,382 flops on the ungated ``core_clk`` that load through a feedback
+multiplexer draw 2.65 mW (1.11 uW each), and the 553 ungated ``core_clk``
+flops without one draw 0.75 mW, the largest of them the line fill's write data
+(``u_line_fill.write_data``, 128 flops). The ``ppi_clk`` and ``reg_clk`` flops
+draw 0.06 mW together. Most of the ungated enable registers change in fewer
+than one cycle in a thousand in the sustained run
+(``scripts/register_activity.py``, whose table lists every register with its
+clock root, its feedback and its transitions per cycle).
 
 The SRAMs' Liberty charges every clock edge, so their Liberty power hardly
 moves between the sustained and the virus run, whatever their access rate.
 Their chip enables, read from the RTL run (``scripts/sram_access.py``), give
-the access rates, and the specification's energy per access (6 mW for a
-256x128 macro and 2 mW for a smaller one at one access a cycle) turns them
-into an estimate of the SRAMs' power.
+the access rates:
+
+=====================  ==============  ============  ===================
+SRAM                   Sustained rate  Virus rate    Estimate, sustained
+=====================  ==============  ============  ===================
+Line banks, each of 8  5.13%           7.31%         0.31 mW each
+Rectangle queue        0%              0.10%         0 mW
+DCS queues, each of 2  0%              0.47%, 0.66%  0 mW each
+=====================  ==============  ============  ===================
+
+By the specification's energy per access (6 mW for a 256x128 macro and 2 mW
+for a smaller one at one access a cycle) the SRAMs draw 2.47 mW in the
+sustained run and 3.53 mW at the virus. These are estimates, since the models
+carry no real power.
 
 Register gating
 ~~~~~~~~~~~~~~~
@@ -1331,43 +1375,46 @@ reset includes ``~rst_n``. Enables come from registers or shallow decodes,
 because a gate's clock pin arrives ahead of its flops by the depth of its
 own subtree and its enable has that much less time.
 
-A gate draws power of its own, and its enable logic and the hold buffers of
-its scan links add to that. Its flops still draw what a gated flop draws
-while the gate is closed. A group of fewer than about 8 bits, or one that
-loads in most cycles, is left on the trunk. The groups:
+A gate draws about 0.39 uW in the sustained run, and its enable logic and the
+hold buffers of its scan links add to that. Its flops still draw what a gated
+flop draws (above) while the gate is closed. A group of fewer than about 8
+bits, or one that loads in most cycles, is left on the trunk. The groups, with
+the power of their flops in release 3.0, the enable's share of time in the
+sustained run of release 3.1's RTL and the saving:
 
-==================  =====  =====
-Unit                Gates  Flops
-==================  =====  =====
-Packetizers (both)  20     846
-Line fill           8      396
-Line banks          2      256
-Write scheduler     3      172
-Register file       8      171
-Rectangle queue     3      143
-Trackers            2      50
-Register bridge     1      32
-==================  =====  =====
+==================  =====  =====  =================  ==============  ===========
+Unit                Gates  Flops  Flops in 3.0 (uW)  Enable duty     Saving (uW)
+==================  =====  =====  =================  ==============  ===========
+Packetizers (both)  20     846    942                0.10% to 34.4%  826
+Line fill           8      396    440                0.10% to 13.9%  417
+Line banks          2      256    279                10.3%           223
+Write scheduler     3      172    194                0.10% to 0.14%  192
+Register file       8      171    192                0.02% to 0.14%  189
+Rectangle queue     3      143    162                0% to 0.10%     160
+Trackers            2      50     55                 0.14% to 0.15%  54
+Register bridge     1      32     36                 0.02%           36
+==================  =====  =====  =================  ==============  ===========
 
 A group's saving is the power of its flops in release 3.0 less that of the
 same flops, their gates and the gates' subtree buffers in release 3.1, from
 sign-off's instance power in both sustained runs (``scripts/gate_savings.py``).
+The 47 gates together save 2.10 mW.
 
-In the packetizers the builder's row registers load in every idle cycle, the
-checksum state with every word, and the realigner's and reader's counters
-with every row and word. The line banks' read outputs load with each read
-grant and the line fill's word counters with every ready lane.
+In the packetizers the builder's row registers load in every idle cycle, which
+sets the top of their range, the checksum state with every word, and the
+realigner's and reader's counters with every row and word. The line banks'
+read outputs load with each read grant and the line fill's word counters with
+every ready lane.
 
-Two groups are left out on timing. The write scheduler's picked-row
-registers (``issue_fields0``, ``issue_fields1`` with ``issue_slot0``,
-``issue_slot1``, 138 flops) and the round-robin ``last`` registers (16
-flops) load on the round-robin's ``found``. The earlier condition
+Two groups are left out on timing. The write scheduler's picked-row registers
+(``issue_fields0``, ``issue_fields1`` with ``issue_slot0``, ``issue_slot1``,
+138 flops, 152 uW) and the round-robin ``last`` registers (16 flops, 18 uW)
+load on the round-robin's ``found``. The earlier condition
 ``iss0_ready & ~issue_valid0`` is high in nearly every cycle of the sustained
-run, and any enable that saves power must include the slots' ``safe`` test,
-so ``found`` is the only useful enable. It ends the compare and pick loop,
-whose paths into the issue fields are among the slowest of the block, and a
-gate there takes the tree's lead out of those paths, so they stay on the
-trunk.
+run, and any enable that saves power must include the slots' ``safe`` test, so
+``found`` is the only useful enable. It ends the compare and pick loop, whose
+paths into the issue fields are among the slowest of the block, and a gate
+there takes the tree's lead out of those paths, so they stay on the trunk.
 
 The ``reg_clk`` and ``ppi_clk`` registers stay ungated, as do the DCS queues
 (27 flops each), whose unit test instantiates the module without a scan
@@ -1377,13 +1424,14 @@ fill's write data, which loads every cycle.
 Scan links
 ~~~~~~~~~~
 
-The stitch step keeps the flops of one clock net together within each lane
-of a chain and orders the groups by place, so a new gated branch adds about
-two links to each lane that it crosses, which ``scripts/chain_links.py``
-counts for each release. A link from one branch to another sees the skew
-between them at FF against about 15 ps of hold slack at zero skew, so some of
-the new links need a hold buffer. Their power is charged against the gates'
-saving, and their count is recorded by class.
+The stitch step keeps the flops of one clock net together within each lane of
+a chain and orders the groups by place, so a new gated branch adds about two
+links to each lane that it crosses. ``scripts/chain_links.py`` counts 667
+links from one gated branch to another in release 3.0 and 855 in release 3.1.
+A link from one branch to another sees the skew between them at FF against
+about 15 ps of hold slack at zero skew, so some of the new links need a hold
+buffer. Their power is charged against the saving above, and their count is
+recorded by class.
 
 Other levers
 ~~~~~~~~~~~~
@@ -1399,7 +1447,7 @@ every new gate takes the tree's lead out of some paths, so the repair margins
 stay release 3.0's.
 
 Swapping every SLVT cell to LVT would save less than their share of the
-leakage, a small part of the sustained figure, and cost setup on
+leakage above, a small part of the sustained figure, and cost setup on
 exactly the paths that needed them, so no threshold-voltage swap is made.
 
 SRAM clock gates
