@@ -13,7 +13,10 @@ The build
 
 On a new machine, ``make -j2 all`` from an empty ``build/`` at commit b9ff301,
 whose sources are those of the release commit 2d0d3e5, synthesized and laid
-out all six levels in 20 minutes, and ``scripts/released_check.sh`` found all
+out all six levels in 20 minutes (the layout stages alone, by the sums of
+each level's ``logs/*.time``: 229 s for release 1.0, 60 s for the 1.1 ECO,
+315 s for the grade, 309 s for release 2.1, 347 s for release 3.0 and 319 s
+for release 3.1), and ``scripts/released_check.sh`` found all
 20 listed files of releases 1.0 to 3.0 equal to their pinned hashes. Every
 run below reads that build.
 
